@@ -113,203 +113,971 @@ reason = "scan flops are swapped in and chains stitched after placement"
 
 # Supply bumps on a 50 um grid for each rail. The source points below are
 # written by flow/scripts/top_bumps.tcl (results/power_sources.toml) from the
-# M9 straps under each 16 um pad, three points a strap.
+# M9 straps under each 16 um pad, eight points a strap.
 [power]
 sources.VDD = [
-  ["M9", 19.280, 3.160],
-  ["M9", 19.280, 9.160],
-  ["M9", 19.280, 15.160],
-  ["M9", 19.280, 53.160],
-  ["M9", 19.280, 59.160],
-  ["M9", 19.280, 65.160],
-  ["M9", 19.280, 103.160],
-  ["M9", 19.280, 109.160],
-  ["M9", 19.280, 115.160],
-  ["M9", 19.280, 153.160],
-  ["M9", 19.280, 159.160],
-  ["M9", 19.280, 165.160],
-  ["M9", 62.480, 3.160],
-  ["M9", 62.480, 9.160],
-  ["M9", 62.480, 15.160],
-  ["M9", 73.280, 3.160],
-  ["M9", 73.280, 9.160],
-  ["M9", 73.280, 15.160],
-  ["M9", 62.480, 53.160],
-  ["M9", 62.480, 59.160],
-  ["M9", 62.480, 65.160],
-  ["M9", 73.280, 53.160],
-  ["M9", 73.280, 59.160],
-  ["M9", 73.280, 65.160],
-  ["M9", 62.480, 103.160],
-  ["M9", 62.480, 109.160],
-  ["M9", 62.480, 115.160],
-  ["M9", 73.280, 103.160],
-  ["M9", 73.280, 109.160],
-  ["M9", 73.280, 115.160],
-  ["M9", 62.480, 153.160],
-  ["M9", 62.480, 159.160],
-  ["M9", 62.480, 165.160],
-  ["M9", 73.280, 153.160],
-  ["M9", 73.280, 159.160],
-  ["M9", 73.280, 165.160],
-  ["M9", 116.480, 3.160],
-  ["M9", 116.480, 9.160],
-  ["M9", 116.480, 15.160],
-  ["M9", 127.280, 3.160],
-  ["M9", 127.280, 9.160],
-  ["M9", 127.280, 15.160],
-  ["M9", 116.480, 53.160],
-  ["M9", 116.480, 59.160],
-  ["M9", 116.480, 65.160],
-  ["M9", 127.280, 53.160],
-  ["M9", 127.280, 59.160],
-  ["M9", 127.280, 65.160],
-  ["M9", 116.480, 103.160],
-  ["M9", 116.480, 109.160],
-  ["M9", 116.480, 115.160],
-  ["M9", 127.280, 103.160],
-  ["M9", 127.280, 109.160],
-  ["M9", 127.280, 115.160],
-  ["M9", 116.480, 153.160],
-  ["M9", 116.480, 159.160],
-  ["M9", 116.480, 165.160],
-  ["M9", 127.280, 153.160],
-  ["M9", 127.280, 159.160],
-  ["M9", 127.280, 165.160],
-  ["M9", 170.480, 3.160],
-  ["M9", 170.480, 9.160],
-  ["M9", 170.480, 15.160],
-  ["M9", 170.480, 53.160],
-  ["M9", 170.480, 59.160],
-  ["M9", 170.480, 65.160],
-  ["M9", 170.480, 103.160],
-  ["M9", 170.480, 109.160],
-  ["M9", 170.480, 115.160],
-  ["M9", 170.480, 153.160],
-  ["M9", 170.480, 159.160],
-  ["M9", 170.480, 165.160],
-  ["M9", 213.680, 3.160],
-  ["M9", 213.680, 9.160],
-  ["M9", 213.680, 15.160],
-  ["M9", 224.480, 3.160],
-  ["M9", 224.480, 9.160],
-  ["M9", 224.480, 15.160],
-  ["M9", 213.680, 53.160],
-  ["M9", 213.680, 59.160],
-  ["M9", 213.680, 65.160],
-  ["M9", 224.480, 53.160],
-  ["M9", 224.480, 59.160],
-  ["M9", 224.480, 65.160],
-  ["M9", 213.680, 103.160],
-  ["M9", 213.680, 109.160],
-  ["M9", 213.680, 115.160],
-  ["M9", 224.480, 103.160],
-  ["M9", 224.480, 109.160],
-  ["M9", 224.480, 115.160],
-  ["M9", 213.680, 153.160],
-  ["M9", 213.680, 159.160],
-  ["M9", 213.680, 165.160],
-  ["M9", 224.480, 153.160],
-  ["M9", 224.480, 159.160],
-  ["M9", 224.480, 165.160],
-  ["M9", 267.680, 3.160],
-  ["M9", 267.680, 9.160],
-  ["M9", 267.680, 15.160],
-  ["M9", 267.680, 53.160],
-  ["M9", 267.680, 59.160],
-  ["M9", 267.680, 65.160],
-  ["M9", 267.680, 103.160],
-  ["M9", 267.680, 109.160],
-  ["M9", 267.680, 115.160],
-  ["M9", 267.680, 153.160],
-  ["M9", 267.680, 159.160],
-  ["M9", 267.680, 165.160]
+  ["M9", 12.080, 2.160],
+  ["M9", 12.080, 4.160],
+  ["M9", 12.080, 6.160],
+  ["M9", 12.080, 8.160],
+  ["M9", 12.080, 10.160],
+  ["M9", 12.080, 12.160],
+  ["M9", 12.080, 14.160],
+  ["M9", 12.080, 16.160],
+  ["M9", 18.080, 2.160],
+  ["M9", 18.080, 4.160],
+  ["M9", 18.080, 6.160],
+  ["M9", 18.080, 8.160],
+  ["M9", 18.080, 10.160],
+  ["M9", 18.080, 12.160],
+  ["M9", 18.080, 14.160],
+  ["M9", 18.080, 16.160],
+  ["M9", 24.080, 2.160],
+  ["M9", 24.080, 4.160],
+  ["M9", 24.080, 6.160],
+  ["M9", 24.080, 8.160],
+  ["M9", 24.080, 10.160],
+  ["M9", 24.080, 12.160],
+  ["M9", 24.080, 14.160],
+  ["M9", 24.080, 16.160],
+  ["M9", 12.080, 52.160],
+  ["M9", 12.080, 54.160],
+  ["M9", 12.080, 56.160],
+  ["M9", 12.080, 58.160],
+  ["M9", 12.080, 60.160],
+  ["M9", 12.080, 62.160],
+  ["M9", 12.080, 64.160],
+  ["M9", 12.080, 66.160],
+  ["M9", 18.080, 52.160],
+  ["M9", 18.080, 54.160],
+  ["M9", 18.080, 56.160],
+  ["M9", 18.080, 58.160],
+  ["M9", 18.080, 60.160],
+  ["M9", 18.080, 62.160],
+  ["M9", 18.080, 64.160],
+  ["M9", 18.080, 66.160],
+  ["M9", 24.080, 52.160],
+  ["M9", 24.080, 54.160],
+  ["M9", 24.080, 56.160],
+  ["M9", 24.080, 58.160],
+  ["M9", 24.080, 60.160],
+  ["M9", 24.080, 62.160],
+  ["M9", 24.080, 64.160],
+  ["M9", 24.080, 66.160],
+  ["M9", 12.080, 102.160],
+  ["M9", 12.080, 104.160],
+  ["M9", 12.080, 106.160],
+  ["M9", 12.080, 108.160],
+  ["M9", 12.080, 110.160],
+  ["M9", 12.080, 112.160],
+  ["M9", 12.080, 114.160],
+  ["M9", 12.080, 116.160],
+  ["M9", 18.080, 102.160],
+  ["M9", 18.080, 104.160],
+  ["M9", 18.080, 106.160],
+  ["M9", 18.080, 108.160],
+  ["M9", 18.080, 110.160],
+  ["M9", 18.080, 112.160],
+  ["M9", 18.080, 114.160],
+  ["M9", 18.080, 116.160],
+  ["M9", 24.080, 102.160],
+  ["M9", 24.080, 104.160],
+  ["M9", 24.080, 106.160],
+  ["M9", 24.080, 108.160],
+  ["M9", 24.080, 110.160],
+  ["M9", 24.080, 112.160],
+  ["M9", 24.080, 114.160],
+  ["M9", 24.080, 116.160],
+  ["M9", 12.080, 152.160],
+  ["M9", 12.080, 154.160],
+  ["M9", 12.080, 156.160],
+  ["M9", 12.080, 158.160],
+  ["M9", 12.080, 160.160],
+  ["M9", 12.080, 162.160],
+  ["M9", 12.080, 164.160],
+  ["M9", 12.080, 166.160],
+  ["M9", 18.080, 152.160],
+  ["M9", 18.080, 154.160],
+  ["M9", 18.080, 156.160],
+  ["M9", 18.080, 158.160],
+  ["M9", 18.080, 160.160],
+  ["M9", 18.080, 162.160],
+  ["M9", 18.080, 164.160],
+  ["M9", 18.080, 166.160],
+  ["M9", 24.080, 152.160],
+  ["M9", 24.080, 154.160],
+  ["M9", 24.080, 156.160],
+  ["M9", 24.080, 158.160],
+  ["M9", 24.080, 160.160],
+  ["M9", 24.080, 162.160],
+  ["M9", 24.080, 164.160],
+  ["M9", 24.080, 166.160],
+  ["M9", 66.080, 2.160],
+  ["M9", 66.080, 4.160],
+  ["M9", 66.080, 6.160],
+  ["M9", 66.080, 8.160],
+  ["M9", 66.080, 10.160],
+  ["M9", 66.080, 12.160],
+  ["M9", 66.080, 14.160],
+  ["M9", 66.080, 16.160],
+  ["M9", 72.080, 2.160],
+  ["M9", 72.080, 4.160],
+  ["M9", 72.080, 6.160],
+  ["M9", 72.080, 8.160],
+  ["M9", 72.080, 10.160],
+  ["M9", 72.080, 12.160],
+  ["M9", 72.080, 14.160],
+  ["M9", 72.080, 16.160],
+  ["M9", 66.080, 52.160],
+  ["M9", 66.080, 54.160],
+  ["M9", 66.080, 56.160],
+  ["M9", 66.080, 58.160],
+  ["M9", 66.080, 60.160],
+  ["M9", 66.080, 62.160],
+  ["M9", 66.080, 64.160],
+  ["M9", 66.080, 66.160],
+  ["M9", 72.080, 52.160],
+  ["M9", 72.080, 54.160],
+  ["M9", 72.080, 56.160],
+  ["M9", 72.080, 58.160],
+  ["M9", 72.080, 60.160],
+  ["M9", 72.080, 62.160],
+  ["M9", 72.080, 64.160],
+  ["M9", 72.080, 66.160],
+  ["M9", 66.080, 102.160],
+  ["M9", 66.080, 104.160],
+  ["M9", 66.080, 106.160],
+  ["M9", 66.080, 108.160],
+  ["M9", 66.080, 110.160],
+  ["M9", 66.080, 112.160],
+  ["M9", 66.080, 114.160],
+  ["M9", 66.080, 116.160],
+  ["M9", 72.080, 102.160],
+  ["M9", 72.080, 104.160],
+  ["M9", 72.080, 106.160],
+  ["M9", 72.080, 108.160],
+  ["M9", 72.080, 110.160],
+  ["M9", 72.080, 112.160],
+  ["M9", 72.080, 114.160],
+  ["M9", 72.080, 116.160],
+  ["M9", 66.080, 152.160],
+  ["M9", 66.080, 154.160],
+  ["M9", 66.080, 156.160],
+  ["M9", 66.080, 158.160],
+  ["M9", 66.080, 160.160],
+  ["M9", 66.080, 162.160],
+  ["M9", 66.080, 164.160],
+  ["M9", 66.080, 166.160],
+  ["M9", 72.080, 152.160],
+  ["M9", 72.080, 154.160],
+  ["M9", 72.080, 156.160],
+  ["M9", 72.080, 158.160],
+  ["M9", 72.080, 160.160],
+  ["M9", 72.080, 162.160],
+  ["M9", 72.080, 164.160],
+  ["M9", 72.080, 166.160],
+  ["M9", 114.080, 2.160],
+  ["M9", 114.080, 4.160],
+  ["M9", 114.080, 6.160],
+  ["M9", 114.080, 8.160],
+  ["M9", 114.080, 10.160],
+  ["M9", 114.080, 12.160],
+  ["M9", 114.080, 14.160],
+  ["M9", 114.080, 16.160],
+  ["M9", 120.080, 2.160],
+  ["M9", 120.080, 4.160],
+  ["M9", 120.080, 6.160],
+  ["M9", 120.080, 8.160],
+  ["M9", 120.080, 10.160],
+  ["M9", 120.080, 12.160],
+  ["M9", 120.080, 14.160],
+  ["M9", 120.080, 16.160],
+  ["M9", 126.080, 2.160],
+  ["M9", 126.080, 4.160],
+  ["M9", 126.080, 6.160],
+  ["M9", 126.080, 8.160],
+  ["M9", 126.080, 10.160],
+  ["M9", 126.080, 12.160],
+  ["M9", 126.080, 14.160],
+  ["M9", 126.080, 16.160],
+  ["M9", 114.080, 52.160],
+  ["M9", 114.080, 54.160],
+  ["M9", 114.080, 56.160],
+  ["M9", 114.080, 58.160],
+  ["M9", 114.080, 60.160],
+  ["M9", 114.080, 62.160],
+  ["M9", 114.080, 64.160],
+  ["M9", 114.080, 66.160],
+  ["M9", 120.080, 52.160],
+  ["M9", 120.080, 54.160],
+  ["M9", 120.080, 56.160],
+  ["M9", 120.080, 58.160],
+  ["M9", 120.080, 60.160],
+  ["M9", 120.080, 62.160],
+  ["M9", 120.080, 64.160],
+  ["M9", 120.080, 66.160],
+  ["M9", 126.080, 52.160],
+  ["M9", 126.080, 54.160],
+  ["M9", 126.080, 56.160],
+  ["M9", 126.080, 58.160],
+  ["M9", 126.080, 60.160],
+  ["M9", 126.080, 62.160],
+  ["M9", 126.080, 64.160],
+  ["M9", 126.080, 66.160],
+  ["M9", 114.080, 102.160],
+  ["M9", 114.080, 104.160],
+  ["M9", 114.080, 106.160],
+  ["M9", 114.080, 108.160],
+  ["M9", 114.080, 110.160],
+  ["M9", 114.080, 112.160],
+  ["M9", 114.080, 114.160],
+  ["M9", 114.080, 116.160],
+  ["M9", 120.080, 102.160],
+  ["M9", 120.080, 104.160],
+  ["M9", 120.080, 106.160],
+  ["M9", 120.080, 108.160],
+  ["M9", 120.080, 110.160],
+  ["M9", 120.080, 112.160],
+  ["M9", 120.080, 114.160],
+  ["M9", 120.080, 116.160],
+  ["M9", 126.080, 102.160],
+  ["M9", 126.080, 104.160],
+  ["M9", 126.080, 106.160],
+  ["M9", 126.080, 108.160],
+  ["M9", 126.080, 110.160],
+  ["M9", 126.080, 112.160],
+  ["M9", 126.080, 114.160],
+  ["M9", 126.080, 116.160],
+  ["M9", 114.080, 152.160],
+  ["M9", 114.080, 154.160],
+  ["M9", 114.080, 156.160],
+  ["M9", 114.080, 158.160],
+  ["M9", 114.080, 160.160],
+  ["M9", 114.080, 162.160],
+  ["M9", 114.080, 164.160],
+  ["M9", 114.080, 166.160],
+  ["M9", 120.080, 152.160],
+  ["M9", 120.080, 154.160],
+  ["M9", 120.080, 156.160],
+  ["M9", 120.080, 158.160],
+  ["M9", 120.080, 160.160],
+  ["M9", 120.080, 162.160],
+  ["M9", 120.080, 164.160],
+  ["M9", 120.080, 166.160],
+  ["M9", 126.080, 152.160],
+  ["M9", 126.080, 154.160],
+  ["M9", 126.080, 156.160],
+  ["M9", 126.080, 158.160],
+  ["M9", 126.080, 160.160],
+  ["M9", 126.080, 162.160],
+  ["M9", 126.080, 164.160],
+  ["M9", 126.080, 166.160],
+  ["M9", 162.080, 2.160],
+  ["M9", 162.080, 4.160],
+  ["M9", 162.080, 6.160],
+  ["M9", 162.080, 8.160],
+  ["M9", 162.080, 10.160],
+  ["M9", 162.080, 12.160],
+  ["M9", 162.080, 14.160],
+  ["M9", 162.080, 16.160],
+  ["M9", 168.080, 2.160],
+  ["M9", 168.080, 4.160],
+  ["M9", 168.080, 6.160],
+  ["M9", 168.080, 8.160],
+  ["M9", 168.080, 10.160],
+  ["M9", 168.080, 12.160],
+  ["M9", 168.080, 14.160],
+  ["M9", 168.080, 16.160],
+  ["M9", 174.080, 2.160],
+  ["M9", 174.080, 4.160],
+  ["M9", 174.080, 6.160],
+  ["M9", 174.080, 8.160],
+  ["M9", 174.080, 10.160],
+  ["M9", 174.080, 12.160],
+  ["M9", 174.080, 14.160],
+  ["M9", 174.080, 16.160],
+  ["M9", 162.080, 52.160],
+  ["M9", 162.080, 54.160],
+  ["M9", 162.080, 56.160],
+  ["M9", 162.080, 58.160],
+  ["M9", 162.080, 60.160],
+  ["M9", 162.080, 62.160],
+  ["M9", 162.080, 64.160],
+  ["M9", 162.080, 66.160],
+  ["M9", 168.080, 52.160],
+  ["M9", 168.080, 54.160],
+  ["M9", 168.080, 56.160],
+  ["M9", 168.080, 58.160],
+  ["M9", 168.080, 60.160],
+  ["M9", 168.080, 62.160],
+  ["M9", 168.080, 64.160],
+  ["M9", 168.080, 66.160],
+  ["M9", 174.080, 52.160],
+  ["M9", 174.080, 54.160],
+  ["M9", 174.080, 56.160],
+  ["M9", 174.080, 58.160],
+  ["M9", 174.080, 60.160],
+  ["M9", 174.080, 62.160],
+  ["M9", 174.080, 64.160],
+  ["M9", 174.080, 66.160],
+  ["M9", 162.080, 102.160],
+  ["M9", 162.080, 104.160],
+  ["M9", 162.080, 106.160],
+  ["M9", 162.080, 108.160],
+  ["M9", 162.080, 110.160],
+  ["M9", 162.080, 112.160],
+  ["M9", 162.080, 114.160],
+  ["M9", 162.080, 116.160],
+  ["M9", 168.080, 102.160],
+  ["M9", 168.080, 104.160],
+  ["M9", 168.080, 106.160],
+  ["M9", 168.080, 108.160],
+  ["M9", 168.080, 110.160],
+  ["M9", 168.080, 112.160],
+  ["M9", 168.080, 114.160],
+  ["M9", 168.080, 116.160],
+  ["M9", 174.080, 102.160],
+  ["M9", 174.080, 104.160],
+  ["M9", 174.080, 106.160],
+  ["M9", 174.080, 108.160],
+  ["M9", 174.080, 110.160],
+  ["M9", 174.080, 112.160],
+  ["M9", 174.080, 114.160],
+  ["M9", 174.080, 116.160],
+  ["M9", 162.080, 152.160],
+  ["M9", 162.080, 154.160],
+  ["M9", 162.080, 156.160],
+  ["M9", 162.080, 158.160],
+  ["M9", 162.080, 160.160],
+  ["M9", 162.080, 162.160],
+  ["M9", 162.080, 164.160],
+  ["M9", 162.080, 166.160],
+  ["M9", 168.080, 152.160],
+  ["M9", 168.080, 154.160],
+  ["M9", 168.080, 156.160],
+  ["M9", 168.080, 158.160],
+  ["M9", 168.080, 160.160],
+  ["M9", 168.080, 162.160],
+  ["M9", 168.080, 164.160],
+  ["M9", 168.080, 166.160],
+  ["M9", 174.080, 152.160],
+  ["M9", 174.080, 154.160],
+  ["M9", 174.080, 156.160],
+  ["M9", 174.080, 158.160],
+  ["M9", 174.080, 160.160],
+  ["M9", 174.080, 162.160],
+  ["M9", 174.080, 164.160],
+  ["M9", 174.080, 166.160],
+  ["M9", 216.080, 2.160],
+  ["M9", 216.080, 4.160],
+  ["M9", 216.080, 6.160],
+  ["M9", 216.080, 8.160],
+  ["M9", 216.080, 10.160],
+  ["M9", 216.080, 12.160],
+  ["M9", 216.080, 14.160],
+  ["M9", 216.080, 16.160],
+  ["M9", 222.080, 2.160],
+  ["M9", 222.080, 4.160],
+  ["M9", 222.080, 6.160],
+  ["M9", 222.080, 8.160],
+  ["M9", 222.080, 10.160],
+  ["M9", 222.080, 12.160],
+  ["M9", 222.080, 14.160],
+  ["M9", 222.080, 16.160],
+  ["M9", 216.080, 52.160],
+  ["M9", 216.080, 54.160],
+  ["M9", 216.080, 56.160],
+  ["M9", 216.080, 58.160],
+  ["M9", 216.080, 60.160],
+  ["M9", 216.080, 62.160],
+  ["M9", 216.080, 64.160],
+  ["M9", 216.080, 66.160],
+  ["M9", 222.080, 52.160],
+  ["M9", 222.080, 54.160],
+  ["M9", 222.080, 56.160],
+  ["M9", 222.080, 58.160],
+  ["M9", 222.080, 60.160],
+  ["M9", 222.080, 62.160],
+  ["M9", 222.080, 64.160],
+  ["M9", 222.080, 66.160],
+  ["M9", 216.080, 102.160],
+  ["M9", 216.080, 104.160],
+  ["M9", 216.080, 106.160],
+  ["M9", 216.080, 108.160],
+  ["M9", 216.080, 110.160],
+  ["M9", 216.080, 112.160],
+  ["M9", 216.080, 114.160],
+  ["M9", 216.080, 116.160],
+  ["M9", 222.080, 102.160],
+  ["M9", 222.080, 104.160],
+  ["M9", 222.080, 106.160],
+  ["M9", 222.080, 108.160],
+  ["M9", 222.080, 110.160],
+  ["M9", 222.080, 112.160],
+  ["M9", 222.080, 114.160],
+  ["M9", 222.080, 116.160],
+  ["M9", 216.080, 152.160],
+  ["M9", 216.080, 154.160],
+  ["M9", 216.080, 156.160],
+  ["M9", 216.080, 158.160],
+  ["M9", 216.080, 160.160],
+  ["M9", 216.080, 162.160],
+  ["M9", 216.080, 164.160],
+  ["M9", 216.080, 166.160],
+  ["M9", 222.080, 152.160],
+  ["M9", 222.080, 154.160],
+  ["M9", 222.080, 156.160],
+  ["M9", 222.080, 158.160],
+  ["M9", 222.080, 160.160],
+  ["M9", 222.080, 162.160],
+  ["M9", 222.080, 164.160],
+  ["M9", 222.080, 166.160],
+  ["M9", 264.080, 2.160],
+  ["M9", 264.080, 4.160],
+  ["M9", 264.080, 6.160],
+  ["M9", 264.080, 8.160],
+  ["M9", 264.080, 10.160],
+  ["M9", 264.080, 12.160],
+  ["M9", 264.080, 14.160],
+  ["M9", 264.080, 16.160],
+  ["M9", 270.080, 2.160],
+  ["M9", 270.080, 4.160],
+  ["M9", 270.080, 6.160],
+  ["M9", 270.080, 8.160],
+  ["M9", 270.080, 10.160],
+  ["M9", 270.080, 12.160],
+  ["M9", 270.080, 14.160],
+  ["M9", 270.080, 16.160],
+  ["M9", 276.080, 2.160],
+  ["M9", 276.080, 4.160],
+  ["M9", 276.080, 6.160],
+  ["M9", 276.080, 8.160],
+  ["M9", 276.080, 10.160],
+  ["M9", 276.080, 12.160],
+  ["M9", 276.080, 14.160],
+  ["M9", 276.080, 16.160],
+  ["M9", 264.080, 52.160],
+  ["M9", 264.080, 54.160],
+  ["M9", 264.080, 56.160],
+  ["M9", 264.080, 58.160],
+  ["M9", 264.080, 60.160],
+  ["M9", 264.080, 62.160],
+  ["M9", 264.080, 64.160],
+  ["M9", 264.080, 66.160],
+  ["M9", 270.080, 52.160],
+  ["M9", 270.080, 54.160],
+  ["M9", 270.080, 56.160],
+  ["M9", 270.080, 58.160],
+  ["M9", 270.080, 60.160],
+  ["M9", 270.080, 62.160],
+  ["M9", 270.080, 64.160],
+  ["M9", 270.080, 66.160],
+  ["M9", 276.080, 52.160],
+  ["M9", 276.080, 54.160],
+  ["M9", 276.080, 56.160],
+  ["M9", 276.080, 58.160],
+  ["M9", 276.080, 60.160],
+  ["M9", 276.080, 62.160],
+  ["M9", 276.080, 64.160],
+  ["M9", 276.080, 66.160],
+  ["M9", 264.080, 102.160],
+  ["M9", 264.080, 104.160],
+  ["M9", 264.080, 106.160],
+  ["M9", 264.080, 108.160],
+  ["M9", 264.080, 110.160],
+  ["M9", 264.080, 112.160],
+  ["M9", 264.080, 114.160],
+  ["M9", 264.080, 116.160],
+  ["M9", 270.080, 102.160],
+  ["M9", 270.080, 104.160],
+  ["M9", 270.080, 106.160],
+  ["M9", 270.080, 108.160],
+  ["M9", 270.080, 110.160],
+  ["M9", 270.080, 112.160],
+  ["M9", 270.080, 114.160],
+  ["M9", 270.080, 116.160],
+  ["M9", 276.080, 102.160],
+  ["M9", 276.080, 104.160],
+  ["M9", 276.080, 106.160],
+  ["M9", 276.080, 108.160],
+  ["M9", 276.080, 110.160],
+  ["M9", 276.080, 112.160],
+  ["M9", 276.080, 114.160],
+  ["M9", 276.080, 116.160],
+  ["M9", 264.080, 152.160],
+  ["M9", 264.080, 154.160],
+  ["M9", 264.080, 156.160],
+  ["M9", 264.080, 158.160],
+  ["M9", 264.080, 160.160],
+  ["M9", 264.080, 162.160],
+  ["M9", 264.080, 164.160],
+  ["M9", 264.080, 166.160],
+  ["M9", 270.080, 152.160],
+  ["M9", 270.080, 154.160],
+  ["M9", 270.080, 156.160],
+  ["M9", 270.080, 158.160],
+  ["M9", 270.080, 160.160],
+  ["M9", 270.080, 162.160],
+  ["M9", 270.080, 164.160],
+  ["M9", 270.080, 166.160],
+  ["M9", 276.080, 152.160],
+  ["M9", 276.080, 154.160],
+  ["M9", 276.080, 156.160],
+  ["M9", 276.080, 158.160],
+  ["M9", 276.080, 160.160],
+  ["M9", 276.080, 162.160],
+  ["M9", 276.080, 164.160],
+  ["M9", 276.080, 166.160]
 ]
 sources.VSS = [
-  ["M9", 46.280, 28.160],
-  ["M9", 46.280, 34.160],
-  ["M9", 46.280, 40.160],
-  ["M9", 46.280, 78.160],
-  ["M9", 46.280, 84.160],
-  ["M9", 46.280, 90.160],
-  ["M9", 46.280, 128.160],
-  ["M9", 46.280, 134.160],
-  ["M9", 46.280, 140.160],
-  ["M9", 46.280, 178.160],
-  ["M9", 46.280, 184.160],
-  ["M9", 46.280, 190.160],
-  ["M9", 89.480, 28.160],
-  ["M9", 89.480, 34.160],
-  ["M9", 89.480, 40.160],
-  ["M9", 100.280, 28.160],
-  ["M9", 100.280, 34.160],
-  ["M9", 100.280, 40.160],
-  ["M9", 89.480, 78.160],
-  ["M9", 89.480, 84.160],
-  ["M9", 89.480, 90.160],
-  ["M9", 100.280, 78.160],
-  ["M9", 100.280, 84.160],
-  ["M9", 100.280, 90.160],
-  ["M9", 89.480, 128.160],
-  ["M9", 89.480, 134.160],
-  ["M9", 89.480, 140.160],
-  ["M9", 100.280, 128.160],
-  ["M9", 100.280, 134.160],
-  ["M9", 100.280, 140.160],
-  ["M9", 89.480, 178.160],
-  ["M9", 89.480, 184.160],
-  ["M9", 89.480, 190.160],
-  ["M9", 100.280, 178.160],
-  ["M9", 100.280, 184.160],
-  ["M9", 100.280, 190.160],
-  ["M9", 143.480, 28.160],
-  ["M9", 143.480, 34.160],
-  ["M9", 143.480, 40.160],
-  ["M9", 143.480, 78.160],
-  ["M9", 143.480, 84.160],
-  ["M9", 143.480, 90.160],
-  ["M9", 143.480, 128.160],
-  ["M9", 143.480, 134.160],
-  ["M9", 143.480, 140.160],
-  ["M9", 143.480, 178.160],
-  ["M9", 143.480, 184.160],
-  ["M9", 143.480, 190.160],
-  ["M9", 197.480, 28.160],
-  ["M9", 197.480, 34.160],
-  ["M9", 197.480, 40.160],
-  ["M9", 197.480, 78.160],
-  ["M9", 197.480, 84.160],
-  ["M9", 197.480, 90.160],
-  ["M9", 197.480, 128.160],
-  ["M9", 197.480, 134.160],
-  ["M9", 197.480, 140.160],
-  ["M9", 197.480, 178.160],
-  ["M9", 197.480, 184.160],
-  ["M9", 197.480, 190.160],
-  ["M9", 240.680, 28.160],
-  ["M9", 240.680, 34.160],
-  ["M9", 240.680, 40.160],
-  ["M9", 251.480, 28.160],
-  ["M9", 251.480, 34.160],
-  ["M9", 251.480, 40.160],
-  ["M9", 240.680, 78.160],
-  ["M9", 240.680, 84.160],
-  ["M9", 240.680, 90.160],
-  ["M9", 251.480, 78.160],
-  ["M9", 251.480, 84.160],
-  ["M9", 251.480, 90.160],
-  ["M9", 240.680, 128.160],
-  ["M9", 240.680, 134.160],
-  ["M9", 240.680, 140.160],
-  ["M9", 251.480, 128.160],
-  ["M9", 251.480, 134.160],
-  ["M9", 251.480, 140.160],
-  ["M9", 240.680, 178.160],
-  ["M9", 240.680, 184.160],
-  ["M9", 240.680, 190.160],
-  ["M9", 251.480, 178.160],
-  ["M9", 251.480, 184.160],
-  ["M9", 251.480, 190.160]
+  ["M9", 39.080, 27.160],
+  ["M9", 39.080, 29.160],
+  ["M9", 39.080, 31.160],
+  ["M9", 39.080, 33.160],
+  ["M9", 39.080, 35.160],
+  ["M9", 39.080, 37.160],
+  ["M9", 39.080, 39.160],
+  ["M9", 39.080, 41.160],
+  ["M9", 45.080, 27.160],
+  ["M9", 45.080, 29.160],
+  ["M9", 45.080, 31.160],
+  ["M9", 45.080, 33.160],
+  ["M9", 45.080, 35.160],
+  ["M9", 45.080, 37.160],
+  ["M9", 45.080, 39.160],
+  ["M9", 45.080, 41.160],
+  ["M9", 51.080, 27.160],
+  ["M9", 51.080, 29.160],
+  ["M9", 51.080, 31.160],
+  ["M9", 51.080, 33.160],
+  ["M9", 51.080, 35.160],
+  ["M9", 51.080, 37.160],
+  ["M9", 51.080, 39.160],
+  ["M9", 51.080, 41.160],
+  ["M9", 39.080, 77.160],
+  ["M9", 39.080, 79.160],
+  ["M9", 39.080, 81.160],
+  ["M9", 39.080, 83.160],
+  ["M9", 39.080, 85.160],
+  ["M9", 39.080, 87.160],
+  ["M9", 39.080, 89.160],
+  ["M9", 39.080, 91.160],
+  ["M9", 45.080, 77.160],
+  ["M9", 45.080, 79.160],
+  ["M9", 45.080, 81.160],
+  ["M9", 45.080, 83.160],
+  ["M9", 45.080, 85.160],
+  ["M9", 45.080, 87.160],
+  ["M9", 45.080, 89.160],
+  ["M9", 45.080, 91.160],
+  ["M9", 51.080, 77.160],
+  ["M9", 51.080, 79.160],
+  ["M9", 51.080, 81.160],
+  ["M9", 51.080, 83.160],
+  ["M9", 51.080, 85.160],
+  ["M9", 51.080, 87.160],
+  ["M9", 51.080, 89.160],
+  ["M9", 51.080, 91.160],
+  ["M9", 39.080, 127.160],
+  ["M9", 39.080, 129.160],
+  ["M9", 39.080, 131.160],
+  ["M9", 39.080, 133.160],
+  ["M9", 39.080, 135.160],
+  ["M9", 39.080, 137.160],
+  ["M9", 39.080, 139.160],
+  ["M9", 39.080, 141.160],
+  ["M9", 45.080, 127.160],
+  ["M9", 45.080, 129.160],
+  ["M9", 45.080, 131.160],
+  ["M9", 45.080, 133.160],
+  ["M9", 45.080, 135.160],
+  ["M9", 45.080, 137.160],
+  ["M9", 45.080, 139.160],
+  ["M9", 45.080, 141.160],
+  ["M9", 51.080, 127.160],
+  ["M9", 51.080, 129.160],
+  ["M9", 51.080, 131.160],
+  ["M9", 51.080, 133.160],
+  ["M9", 51.080, 135.160],
+  ["M9", 51.080, 137.160],
+  ["M9", 51.080, 139.160],
+  ["M9", 51.080, 141.160],
+  ["M9", 39.080, 177.160],
+  ["M9", 39.080, 179.160],
+  ["M9", 39.080, 181.160],
+  ["M9", 39.080, 183.160],
+  ["M9", 39.080, 185.160],
+  ["M9", 39.080, 187.160],
+  ["M9", 39.080, 189.160],
+  ["M9", 39.080, 191.160],
+  ["M9", 45.080, 177.160],
+  ["M9", 45.080, 179.160],
+  ["M9", 45.080, 181.160],
+  ["M9", 45.080, 183.160],
+  ["M9", 45.080, 185.160],
+  ["M9", 45.080, 187.160],
+  ["M9", 45.080, 189.160],
+  ["M9", 45.080, 191.160],
+  ["M9", 51.080, 177.160],
+  ["M9", 51.080, 179.160],
+  ["M9", 51.080, 181.160],
+  ["M9", 51.080, 183.160],
+  ["M9", 51.080, 185.160],
+  ["M9", 51.080, 187.160],
+  ["M9", 51.080, 189.160],
+  ["M9", 51.080, 191.160],
+  ["M9", 87.080, 27.160],
+  ["M9", 87.080, 29.160],
+  ["M9", 87.080, 31.160],
+  ["M9", 87.080, 33.160],
+  ["M9", 87.080, 35.160],
+  ["M9", 87.080, 37.160],
+  ["M9", 87.080, 39.160],
+  ["M9", 87.080, 41.160],
+  ["M9", 93.080, 27.160],
+  ["M9", 93.080, 29.160],
+  ["M9", 93.080, 31.160],
+  ["M9", 93.080, 33.160],
+  ["M9", 93.080, 35.160],
+  ["M9", 93.080, 37.160],
+  ["M9", 93.080, 39.160],
+  ["M9", 93.080, 41.160],
+  ["M9", 99.080, 27.160],
+  ["M9", 99.080, 29.160],
+  ["M9", 99.080, 31.160],
+  ["M9", 99.080, 33.160],
+  ["M9", 99.080, 35.160],
+  ["M9", 99.080, 37.160],
+  ["M9", 99.080, 39.160],
+  ["M9", 99.080, 41.160],
+  ["M9", 87.080, 77.160],
+  ["M9", 87.080, 79.160],
+  ["M9", 87.080, 81.160],
+  ["M9", 87.080, 83.160],
+  ["M9", 87.080, 85.160],
+  ["M9", 87.080, 87.160],
+  ["M9", 87.080, 89.160],
+  ["M9", 87.080, 91.160],
+  ["M9", 93.080, 77.160],
+  ["M9", 93.080, 79.160],
+  ["M9", 93.080, 81.160],
+  ["M9", 93.080, 83.160],
+  ["M9", 93.080, 85.160],
+  ["M9", 93.080, 87.160],
+  ["M9", 93.080, 89.160],
+  ["M9", 93.080, 91.160],
+  ["M9", 99.080, 77.160],
+  ["M9", 99.080, 79.160],
+  ["M9", 99.080, 81.160],
+  ["M9", 99.080, 83.160],
+  ["M9", 99.080, 85.160],
+  ["M9", 99.080, 87.160],
+  ["M9", 99.080, 89.160],
+  ["M9", 99.080, 91.160],
+  ["M9", 87.080, 127.160],
+  ["M9", 87.080, 129.160],
+  ["M9", 87.080, 131.160],
+  ["M9", 87.080, 133.160],
+  ["M9", 87.080, 135.160],
+  ["M9", 87.080, 137.160],
+  ["M9", 87.080, 139.160],
+  ["M9", 87.080, 141.160],
+  ["M9", 93.080, 127.160],
+  ["M9", 93.080, 129.160],
+  ["M9", 93.080, 131.160],
+  ["M9", 93.080, 133.160],
+  ["M9", 93.080, 135.160],
+  ["M9", 93.080, 137.160],
+  ["M9", 93.080, 139.160],
+  ["M9", 93.080, 141.160],
+  ["M9", 99.080, 127.160],
+  ["M9", 99.080, 129.160],
+  ["M9", 99.080, 131.160],
+  ["M9", 99.080, 133.160],
+  ["M9", 99.080, 135.160],
+  ["M9", 99.080, 137.160],
+  ["M9", 99.080, 139.160],
+  ["M9", 99.080, 141.160],
+  ["M9", 87.080, 177.160],
+  ["M9", 87.080, 179.160],
+  ["M9", 87.080, 181.160],
+  ["M9", 87.080, 183.160],
+  ["M9", 87.080, 185.160],
+  ["M9", 87.080, 187.160],
+  ["M9", 87.080, 189.160],
+  ["M9", 87.080, 191.160],
+  ["M9", 93.080, 177.160],
+  ["M9", 93.080, 179.160],
+  ["M9", 93.080, 181.160],
+  ["M9", 93.080, 183.160],
+  ["M9", 93.080, 185.160],
+  ["M9", 93.080, 187.160],
+  ["M9", 93.080, 189.160],
+  ["M9", 93.080, 191.160],
+  ["M9", 99.080, 177.160],
+  ["M9", 99.080, 179.160],
+  ["M9", 99.080, 181.160],
+  ["M9", 99.080, 183.160],
+  ["M9", 99.080, 185.160],
+  ["M9", 99.080, 187.160],
+  ["M9", 99.080, 189.160],
+  ["M9", 99.080, 191.160],
+  ["M9", 141.080, 27.160],
+  ["M9", 141.080, 29.160],
+  ["M9", 141.080, 31.160],
+  ["M9", 141.080, 33.160],
+  ["M9", 141.080, 35.160],
+  ["M9", 141.080, 37.160],
+  ["M9", 141.080, 39.160],
+  ["M9", 141.080, 41.160],
+  ["M9", 147.080, 27.160],
+  ["M9", 147.080, 29.160],
+  ["M9", 147.080, 31.160],
+  ["M9", 147.080, 33.160],
+  ["M9", 147.080, 35.160],
+  ["M9", 147.080, 37.160],
+  ["M9", 147.080, 39.160],
+  ["M9", 147.080, 41.160],
+  ["M9", 141.080, 77.160],
+  ["M9", 141.080, 79.160],
+  ["M9", 141.080, 81.160],
+  ["M9", 141.080, 83.160],
+  ["M9", 141.080, 85.160],
+  ["M9", 141.080, 87.160],
+  ["M9", 141.080, 89.160],
+  ["M9", 141.080, 91.160],
+  ["M9", 147.080, 77.160],
+  ["M9", 147.080, 79.160],
+  ["M9", 147.080, 81.160],
+  ["M9", 147.080, 83.160],
+  ["M9", 147.080, 85.160],
+  ["M9", 147.080, 87.160],
+  ["M9", 147.080, 89.160],
+  ["M9", 147.080, 91.160],
+  ["M9", 141.080, 127.160],
+  ["M9", 141.080, 129.160],
+  ["M9", 141.080, 131.160],
+  ["M9", 141.080, 133.160],
+  ["M9", 141.080, 135.160],
+  ["M9", 141.080, 137.160],
+  ["M9", 141.080, 139.160],
+  ["M9", 141.080, 141.160],
+  ["M9", 147.080, 127.160],
+  ["M9", 147.080, 129.160],
+  ["M9", 147.080, 131.160],
+  ["M9", 147.080, 133.160],
+  ["M9", 147.080, 135.160],
+  ["M9", 147.080, 137.160],
+  ["M9", 147.080, 139.160],
+  ["M9", 147.080, 141.160],
+  ["M9", 141.080, 177.160],
+  ["M9", 141.080, 179.160],
+  ["M9", 141.080, 181.160],
+  ["M9", 141.080, 183.160],
+  ["M9", 141.080, 185.160],
+  ["M9", 141.080, 187.160],
+  ["M9", 141.080, 189.160],
+  ["M9", 141.080, 191.160],
+  ["M9", 147.080, 177.160],
+  ["M9", 147.080, 179.160],
+  ["M9", 147.080, 181.160],
+  ["M9", 147.080, 183.160],
+  ["M9", 147.080, 185.160],
+  ["M9", 147.080, 187.160],
+  ["M9", 147.080, 189.160],
+  ["M9", 147.080, 191.160],
+  ["M9", 189.080, 27.160],
+  ["M9", 189.080, 29.160],
+  ["M9", 189.080, 31.160],
+  ["M9", 189.080, 33.160],
+  ["M9", 189.080, 35.160],
+  ["M9", 189.080, 37.160],
+  ["M9", 189.080, 39.160],
+  ["M9", 189.080, 41.160],
+  ["M9", 195.080, 27.160],
+  ["M9", 195.080, 29.160],
+  ["M9", 195.080, 31.160],
+  ["M9", 195.080, 33.160],
+  ["M9", 195.080, 35.160],
+  ["M9", 195.080, 37.160],
+  ["M9", 195.080, 39.160],
+  ["M9", 195.080, 41.160],
+  ["M9", 201.080, 27.160],
+  ["M9", 201.080, 29.160],
+  ["M9", 201.080, 31.160],
+  ["M9", 201.080, 33.160],
+  ["M9", 201.080, 35.160],
+  ["M9", 201.080, 37.160],
+  ["M9", 201.080, 39.160],
+  ["M9", 201.080, 41.160],
+  ["M9", 189.080, 77.160],
+  ["M9", 189.080, 79.160],
+  ["M9", 189.080, 81.160],
+  ["M9", 189.080, 83.160],
+  ["M9", 189.080, 85.160],
+  ["M9", 189.080, 87.160],
+  ["M9", 189.080, 89.160],
+  ["M9", 189.080, 91.160],
+  ["M9", 195.080, 77.160],
+  ["M9", 195.080, 79.160],
+  ["M9", 195.080, 81.160],
+  ["M9", 195.080, 83.160],
+  ["M9", 195.080, 85.160],
+  ["M9", 195.080, 87.160],
+  ["M9", 195.080, 89.160],
+  ["M9", 195.080, 91.160],
+  ["M9", 201.080, 77.160],
+  ["M9", 201.080, 79.160],
+  ["M9", 201.080, 81.160],
+  ["M9", 201.080, 83.160],
+  ["M9", 201.080, 85.160],
+  ["M9", 201.080, 87.160],
+  ["M9", 201.080, 89.160],
+  ["M9", 201.080, 91.160],
+  ["M9", 189.080, 127.160],
+  ["M9", 189.080, 129.160],
+  ["M9", 189.080, 131.160],
+  ["M9", 189.080, 133.160],
+  ["M9", 189.080, 135.160],
+  ["M9", 189.080, 137.160],
+  ["M9", 189.080, 139.160],
+  ["M9", 189.080, 141.160],
+  ["M9", 195.080, 127.160],
+  ["M9", 195.080, 129.160],
+  ["M9", 195.080, 131.160],
+  ["M9", 195.080, 133.160],
+  ["M9", 195.080, 135.160],
+  ["M9", 195.080, 137.160],
+  ["M9", 195.080, 139.160],
+  ["M9", 195.080, 141.160],
+  ["M9", 201.080, 127.160],
+  ["M9", 201.080, 129.160],
+  ["M9", 201.080, 131.160],
+  ["M9", 201.080, 133.160],
+  ["M9", 201.080, 135.160],
+  ["M9", 201.080, 137.160],
+  ["M9", 201.080, 139.160],
+  ["M9", 201.080, 141.160],
+  ["M9", 189.080, 177.160],
+  ["M9", 189.080, 179.160],
+  ["M9", 189.080, 181.160],
+  ["M9", 189.080, 183.160],
+  ["M9", 189.080, 185.160],
+  ["M9", 189.080, 187.160],
+  ["M9", 189.080, 189.160],
+  ["M9", 189.080, 191.160],
+  ["M9", 195.080, 177.160],
+  ["M9", 195.080, 179.160],
+  ["M9", 195.080, 181.160],
+  ["M9", 195.080, 183.160],
+  ["M9", 195.080, 185.160],
+  ["M9", 195.080, 187.160],
+  ["M9", 195.080, 189.160],
+  ["M9", 195.080, 191.160],
+  ["M9", 201.080, 177.160],
+  ["M9", 201.080, 179.160],
+  ["M9", 201.080, 181.160],
+  ["M9", 201.080, 183.160],
+  ["M9", 201.080, 185.160],
+  ["M9", 201.080, 187.160],
+  ["M9", 201.080, 189.160],
+  ["M9", 201.080, 191.160],
+  ["M9", 237.080, 27.160],
+  ["M9", 237.080, 29.160],
+  ["M9", 237.080, 31.160],
+  ["M9", 237.080, 33.160],
+  ["M9", 237.080, 35.160],
+  ["M9", 237.080, 37.160],
+  ["M9", 237.080, 39.160],
+  ["M9", 237.080, 41.160],
+  ["M9", 243.080, 27.160],
+  ["M9", 243.080, 29.160],
+  ["M9", 243.080, 31.160],
+  ["M9", 243.080, 33.160],
+  ["M9", 243.080, 35.160],
+  ["M9", 243.080, 37.160],
+  ["M9", 243.080, 39.160],
+  ["M9", 243.080, 41.160],
+  ["M9", 249.080, 27.160],
+  ["M9", 249.080, 29.160],
+  ["M9", 249.080, 31.160],
+  ["M9", 249.080, 33.160],
+  ["M9", 249.080, 35.160],
+  ["M9", 249.080, 37.160],
+  ["M9", 249.080, 39.160],
+  ["M9", 249.080, 41.160],
+  ["M9", 237.080, 77.160],
+  ["M9", 237.080, 79.160],
+  ["M9", 237.080, 81.160],
+  ["M9", 237.080, 83.160],
+  ["M9", 237.080, 85.160],
+  ["M9", 237.080, 87.160],
+  ["M9", 237.080, 89.160],
+  ["M9", 237.080, 91.160],
+  ["M9", 243.080, 77.160],
+  ["M9", 243.080, 79.160],
+  ["M9", 243.080, 81.160],
+  ["M9", 243.080, 83.160],
+  ["M9", 243.080, 85.160],
+  ["M9", 243.080, 87.160],
+  ["M9", 243.080, 89.160],
+  ["M9", 243.080, 91.160],
+  ["M9", 249.080, 77.160],
+  ["M9", 249.080, 79.160],
+  ["M9", 249.080, 81.160],
+  ["M9", 249.080, 83.160],
+  ["M9", 249.080, 85.160],
+  ["M9", 249.080, 87.160],
+  ["M9", 249.080, 89.160],
+  ["M9", 249.080, 91.160],
+  ["M9", 237.080, 127.160],
+  ["M9", 237.080, 129.160],
+  ["M9", 237.080, 131.160],
+  ["M9", 237.080, 133.160],
+  ["M9", 237.080, 135.160],
+  ["M9", 237.080, 137.160],
+  ["M9", 237.080, 139.160],
+  ["M9", 237.080, 141.160],
+  ["M9", 243.080, 127.160],
+  ["M9", 243.080, 129.160],
+  ["M9", 243.080, 131.160],
+  ["M9", 243.080, 133.160],
+  ["M9", 243.080, 135.160],
+  ["M9", 243.080, 137.160],
+  ["M9", 243.080, 139.160],
+  ["M9", 243.080, 141.160],
+  ["M9", 249.080, 127.160],
+  ["M9", 249.080, 129.160],
+  ["M9", 249.080, 131.160],
+  ["M9", 249.080, 133.160],
+  ["M9", 249.080, 135.160],
+  ["M9", 249.080, 137.160],
+  ["M9", 249.080, 139.160],
+  ["M9", 249.080, 141.160],
+  ["M9", 237.080, 177.160],
+  ["M9", 237.080, 179.160],
+  ["M9", 237.080, 181.160],
+  ["M9", 237.080, 183.160],
+  ["M9", 237.080, 185.160],
+  ["M9", 237.080, 187.160],
+  ["M9", 237.080, 189.160],
+  ["M9", 237.080, 191.160],
+  ["M9", 243.080, 177.160],
+  ["M9", 243.080, 179.160],
+  ["M9", 243.080, 181.160],
+  ["M9", 243.080, 183.160],
+  ["M9", 243.080, 185.160],
+  ["M9", 243.080, 187.160],
+  ["M9", 243.080, 189.160],
+  ["M9", 243.080, 191.160],
+  ["M9", 249.080, 177.160],
+  ["M9", 249.080, 179.160],
+  ["M9", 249.080, 181.160],
+  ["M9", 249.080, 183.160],
+  ["M9", 249.080, 185.160],
+  ["M9", 249.080, 187.160],
+  ["M9", 249.080, 189.160],
+  ["M9", 249.080, 191.160]
 ]
 
 # ----------------------------------------------------------------------------

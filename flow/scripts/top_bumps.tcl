@@ -5,7 +5,8 @@
 
 # VDD and VSS bumps each lie on a 50 um grid over the whole outline, the VSS
 # grid offset by half a pitch in both directions. A bump is modelled by its
-# 16 um pad: every M9 strap of its net under the pad is fed at three points.
+# 16 um pad: every M9 strap of its net under the pad is fed at eight points,
+# 2 um apart over the pad's height, as the pad's cuts onto the strap would.
 set bump_pitch 50.0
 set pad_size   16.0
 set volts      [dict create VDD 0.63 VSS 0.0]
@@ -60,7 +61,7 @@ dict for {name sites} $bumps {
     puts $vsrc [format "%.3f, %.3f, %.1f, %.2f" $bump_x $bump_y $pad_size [dict get $volts $name]]
     foreach strap_x $straps {
       if {abs($strap_x - $bump_x) > $pad_size / 2} continue
-      foreach offset {-6.0 0.0 6.0} {
+      foreach offset {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
         lappend points [format "\[\"M9\", %.3f, %.3f\]" $strap_x [expr {$bump_y + $offset}]]
       }
     }

@@ -27,8 +27,17 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.96 -pitch 2.16  -offset 0.54
-add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 3.8  -pitch 10.8  -offset 2.0 -extend_to_boundary
-add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 3.8  -pitch 10.8  -offset 2.0 -extend_to_boundary
+# M8 and M9 form the mesh that spreads each bump's current: both are thin
+# (about 0.4 ohm a square), so their straps are as wide and as close as the
+# rules allow. 1.8 um stays under M8's widest wire (2.0 um) and under the
+# width from which a via onto M8 needs two cuts; 1.2 um of space clears the
+# 1.0 um that wide straps need. Each supply then has a strap every 6 um on
+# both layers, which covers 30% of each layer per supply where 1.6 um straps
+# 10.8 um apart covered 15%: the mesh's resistance a square falls from about
+# 2.7 to 1.2 ohm, and the banks, which draw about 4.6 W/mm2, get an M5-to-M8
+# stack every 6 um along each M5 strap.
+add_pdn_stripe  -grid core -layer M8 -width 1.8   -spacing 1.2  -pitch 6.0   -offset 2.0 -extend_to_boundary
+add_pdn_stripe  -grid core -layer M9 -width 1.8   -spacing 1.2  -pitch 6.0   -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
