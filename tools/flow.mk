@@ -114,15 +114,20 @@ $(LAYOUT_MK): $(LAYOUT_ENV) $(CTS_ENV) $(ROUTE_ENV) $(FINAL_ENV)
 
 -include $(LAYOUT_MK)
 
-# A changed hook restarts the flow at the stage that runs it.
-FLOORPLAN_HOOKS := $(foreach name,$(FLOORPLAN_VARS),$(LAYOUT_$(name)))
-PLACE_HOOKS     := $(foreach name,$(PLACE_VARS),$(LAYOUT_$(name))) \
-                   flow/scripts/stage_views.tcl flow/scripts/picture.tcl
-CTS_HOOKS       := $(foreach name,$(CTS_HOOK_VARS),$(LAYOUT_$(name))) \
-                   flow/scripts/clocked_views.tcl
-ROUTE_HOOKS     := $(foreach name,$(ROUTE_HOOK_VARS),$(LAYOUT_$(name)))
-FINAL_HOOKS     := $(foreach name,$(FINAL_HOOK_VARS),$(LAYOUT_$(name))) \
-                   flow/scripts/clocked_views.tcl flow/scripts/picture.tcl
+# A changed hook restarts the flow at the stage that runs it, and so does a
+# changed script that a hook sources from its own folder, two levels deep.
+sourced_by = $(sort $(addprefix flow/scripts/,$(shell sed -n \
+  's/^[[:space:]]*source .*info script.*[[:space:]]\([A-Za-z0-9_]*\.tcl\)\][[:space:]]*$$/\1/p' \
+  $(foreach file,$(1),$(if $(findstring /flow/scripts/,/$(file)),$(file))) /dev/null)))
+with_sourced = $(sort $(1) $(call sourced_by,$(1)) $(call sourced_by,$(call sourced_by,$(1))))
+FLOORPLAN_HOOKS := $(call with_sourced,$(foreach name,$(FLOORPLAN_VARS),$(LAYOUT_$(name))))
+PLACE_HOOKS     := $(call with_sourced,$(foreach name,$(PLACE_VARS),$(LAYOUT_$(name))) \
+                   flow/scripts/stage_views.tcl flow/scripts/picture.tcl)
+CTS_HOOKS       := $(call with_sourced,$(foreach name,$(CTS_HOOK_VARS),$(LAYOUT_$(name))) \
+                   flow/scripts/clocked_views.tcl)
+ROUTE_HOOKS     := $(call with_sourced,$(foreach name,$(ROUTE_HOOK_VARS),$(LAYOUT_$(name))))
+FINAL_HOOKS     := $(call with_sourced,$(foreach name,$(FINAL_HOOK_VARS),$(LAYOUT_$(name))) \
+                   flow/scripts/clocked_views.tcl flow/scripts/picture.tcl)
 
 # ----------------------------------------------------------------------------
 # Hardened blocks
