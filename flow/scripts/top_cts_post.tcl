@@ -95,6 +95,8 @@ global_connect
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] top_scan_reorder.tcl]
+set ::port_buffers_after_reorder 1
+source [file join [file dirname [info script]] top_port_buffers.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree

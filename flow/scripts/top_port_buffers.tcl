@@ -9,7 +9,10 @@
 # straight from the pin. Here each signal port gets a buffer of its own where
 # it has none, and every port buffer is held by set_dont_touch, so that later
 # repair sizes the nets behind it but keeps the buffer. Clock ports keep to
-# the tree builder.
+# the tree builder. The scan_out buffers that the chain stitch makes are
+# rewired when the chains are ordered by clock leaf after the tree, so the
+# clock tree hook sources this script again once that is done, with
+# ::port_buffers_after_reorder set, and holds them then.
 
 set block      [ord::get_db_block]
 set master     [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -62,6 +65,10 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     lappend inserted $name
+  }
+  if {$buffer ne "" && [string match scan_out_buffer_* [$buffer getName]]
+      && ![info exists ::port_buffers_after_reorder]} {
+    continue
   }
   if {$buffer eq "" || $buffer eq "NULL"} {
     if {$io eq "INPUT"} {
