@@ -64,31 +64,6 @@ if {[$block findRegion ring] eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
-# Intake
-# ----------------------------------------------------------------------------
-
-# The intake's cells keep to the north band, above the bank row, under the
-# store port pins. The soft blockages alone left a few of its bank-steering
-# registers in the channels, close to the banks' store bus pins; a region
-# holds every cell of u_intake in the band through legalization. Buffers that
-# repair adds later join no group and may stand anywhere.
-if {[$block findRegion intake] eq "NULL"} {
-  set core   [$block getCoreArea]
-  set row_uy [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMax}]]
-  set region [odb::dbRegion_create $block intake]
-  odb::dbBox_create $region [$core xMin] $row_uy [$core xMax] [$core yMax]
-  set group [odb::dbGroup_create $region intake]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match u_intake* [$inst getName]] && [[$inst getMaster] isCore]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  puts "top_place: $count intake cells held in the north band from y [expr {$row_uy / double($dbu)}] um"
-}
-
-# ----------------------------------------------------------------------------
 # Bus layers
 # ----------------------------------------------------------------------------
 

@@ -4,5 +4,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] top_ring_place.tcl]
+source [file join [file dirname [info script]] top_intake_band.tcl]
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] top_port_buffers.tcl]
