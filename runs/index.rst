@@ -14,12 +14,13 @@ bank_place_01  placement      +86.0    0        +19.6    1          --        3,
 top_place_01   placement      +59.8    0        +17.3    --         --        --
 bank_route_01  sign-off       -138.3   -1,098   +7.4     1          0         3,366
 bank_route_02  sign-off       +79.8    0        +8.9     6          0         3,362
+bank_route_03  sign-off       +79.8    0        +8.9     6          0         3,362
 top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
 top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
-bank_route_02 are sign-off's, on extracted wires; the others are the flow's
+bank_route_02 and bank_route_03 are sign-off's, on extracted wires; the others are the flow's
 own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 records the project's own checks and the flat

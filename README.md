@@ -14,12 +14,13 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 ![Routed top level with its four banks](runs/stq_top_final.png)
 
 **Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
-hold met at both corners, flat and at each level. The bank's last whole
-sign-off run passed 27 checks and failed only the stale pending row of its run
-table, which that run filled (bank_route_02). The top still misses its share
-of the static IR drop (VDD 4.10%, VSS 6.73% against 1.6%) and an input buffer
-on `st_inv_ready`, and its last whole sign-off run did not finish. Every open
-item stands in `signoff/pending` with its figure and cause.
+hold met at both corners, flat and at each level. The bank is signed off: its
+whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
+The top's last whole sign-off run (top_route_02) missed its share of the
+static IR drop (VDD 4.10%, VSS 6.73% against 1.6%) and an input buffer on
+`st_inv_ready`, and did not finish; its supply mesh and port buffers have been
+reworked since. Every open item stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
