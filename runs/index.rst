@@ -17,10 +17,11 @@ bank_route_02  sign-off       +79.8    0        +8.9     6          0         3,
 bank_route_03  sign-off       +79.8    0        +8.9     6          0         3,362
 top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
 top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
+top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
-bank_route_02 and bank_route_03 are sign-off's, on extracted wires; the others are the flow's
+bank_route_02, bank_route_03 and top_route_03 are sign-off's, on extracted wires; the others are the flow's
 own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 records the project's own checks and the flat

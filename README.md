@@ -16,10 +16,10 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 **Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
 hold met at both corners, flat and at each level. The bank is signed off: its
 whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
-The top's last whole sign-off run (top_route_02) missed its share of the
-static IR drop (VDD 4.10%, VSS 6.73% against 1.6%) and an input buffer on
-`st_inv_ready`, and did not finish; its supply mesh and port buffers have been
-reworked since. Every open item stands in `signoff/pending` with its figure
+The top's whole run (top_route_03) passes every check but the static IR drop,
+which stands open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.6%, and
+three checks that failed only on pending rows and a run table that the layout
+had made stale. Every open item stands in `signoff/pending` with its figure
 and cause.
 
 ## Targets and results
@@ -29,21 +29,21 @@ at the slow corner for setup and the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +79.8 ps, hold +8.9 ps (sign-off) | bank_route_02 |
-| | | top setup +42.2 ps, hold +8.4 ps (extracted); sign-off slack met in all 96 mode and corner items | top_route_02 |
-| | | flat: setup +65.5 ps, hold +1.4 ps, every mode | checks_01 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 51.9 ps flat | checks_01 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +79.8 ps, hold +8.9 ps (sign-off) | bank_route_03 |
+| | | top setup +39.5 ps, hold +7.0 ps (sign-off); slack met in all 96 mode and corner items | top_route_03 |
+| | | flat: setup +51.6 ps, hold +2.7 ps, every mode | top_route_03 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 57.4 ps flat | top_route_03 |
 | stores accepted | at least 0.995 a cycle | 1.000 | bench_01 |
 | lines sent | at least 0.2488 a cycle | 0.250 | bench_01 |
 | release to younger request | at most 8 cycles | 7 | bench_01 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, checks_01 |
-| hold buffers | under 10% of cell area | bank 7.4%, top 4.9% | checks_01 |
-| SLVT cells | at most 35% | bank 0.7%, top 0.0% | checks_01 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_02 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, top_route_03 |
+| hold buffers | under 10% of cell area | bank 7.4%, top 5.2% | top_route_03 |
+| SLVT cells | at most 35% | bank 0.7%, top 0.0% | top_route_03 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_03 |
 | start utilization | 54% | bank 55.0% | bank_place_01 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_02 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | checks_01 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.8% (bank) and 1.6% (top) at the workload | bank 0.34%; top VDD 4.10%, VSS 6.73% (open) | bank_route_02, top_route_02 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.8% (bank) and 1.6% (top) at the workload | bank 0.34%; top VDD 3.28%, VSS 3.45% (open) | bank_route_03, top_route_03 |
 | cells | about 23,000 a bank, 16,000 own at the top | bank 16,482 synthesized, top about 23,800 | bank_place_01, top_place_01 |
 
 The register files have typical timing views only, so every figure that rests
