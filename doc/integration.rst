@@ -75,6 +75,9 @@ east    ``ring_westbound_in``, ``ring_eastbound_out``
 Signals route on M2 to M7 inside the outline. M8 and M9 carry only VDD and
 VSS, which the block takes from bumps on a 50 um grid each over its whole
 outline.
+The straps on both layers are 1.8 um wide, one of each supply every 6 um
+(VDD and VSS 3 um apart), over the whole die; a bump pad of 16 um lands on
+two or three straps of its supply on M9.
 
 6. Test
 =======

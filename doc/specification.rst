@@ -538,8 +538,9 @@ a bank's height at the 64 nm pitch.
 9. Power
 ========
 
-VDD and VSS bumps lie on a 50 um grid each over the whole outline (about 5 x 4
-of each), and sign-off is given them as power sources. The IR drops of a bank
+VDD and VSS bumps lie on a 50 um grid each over the whole outline (6 x 4 VDD
+and 5 x 4 VSS bumps on this outline, the two grids half a pitch apart in both
+directions), and sign-off is given them as power sources. The IR drops of a bank
 and of the top add, so the static IR drop limit is shared between the levels
 as listed below.
 
