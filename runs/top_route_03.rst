@@ -72,25 +72,28 @@ thirds (VSS) to four fifths (VDD) of the bank's figure lies between that
 line and the M8 straps: along 0.8 to 3.8 um of each 0.12 um M5 strap to the
 nearest stacks, and through their two rows of cuts.
 
-Four variants were measured on this routed layout by sign-off's ir check
+Five variants were measured on this routed layout by sign-off's ir check
 alone, each with its own configuration and output folder outside the
 repository; none is in the layout:
 
-=========================================================== ========== ==========
-Variant                                                     VDD        VSS
-=========================================================== ========== ==========
-as built (control; equals the whole run)                    3.28%      3.45%
-via stacks from M5 to M8 with every row over the banks      1.80%      1.88%
-bump nets swapped between the two bump lattices             3.80%      2.95%
-VSS bumps in the VDD bumps' columns, 24 bumps each          3.28%      3.49%
-=========================================================== ========== ==========
+========================================================== ====== ======
+Variant                                                    VDD    VSS
+========================================================== ====== ======
+as built (control; equals the whole run)                   3.28%  3.45%
+via stacks from M5 to M8 with every row over the banks     1.80%  1.88%
+every row only on the three straps nearest the centre line 1.81%  1.94%
+bump nets swapped between the two bump lattices            3.80%  2.95%
+VSS bumps in the VDD bumps' columns, 24 bumps each         3.28%  3.49%
+========================================================== ====== ======
 
 Stacks with every row over the banks would block M6 under 60% of the bank
 area, where the ring link and the store bus cross, so they are not a layout
-as they stand. The next step is stacks of every row on the straps nearest
-the banks' centre line only, with the ring pins kept off those heights and
-the straps phased so that both supplies' straps flank that line; by the
-table, bump placement alone moves the figure by about half a point.
+as they stand. Every row on the three straps nearest the centre line alone
+(y 101.2 to 109.0 um) keeps nearly all of the gain and blocks M6 over the
+banks in that band only; it needs the ring pins kept off those heights. The
+rest is the VDD strap's distance from the centre line (1.3 um of M5) and the
+mesh beside the bank centres (4.8 mV VDD, 7.9 mV VSS); by the table, bump
+placement moves the figure by about half a point either way.
 
 The power and IR figures rest on register files with a typical view only and
 are estimates.
