@@ -64,7 +64,7 @@ netlist, the early sign-off of both levels and the floorplan check.
 |---|---|
 | `make LEVEL=stq_bank gds` | synthesis, floorplan, placement, scan, clock tree, routing and GDS of a level (`stq_top` likewise, after its bank) |
 | `make LEVEL=stq_bank handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then the own checks (not yet run end to end as one command; its steps were, from an empty build folder, for bank_route_03 and top_route_03) |
 | `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists |
 | `scripts/flat_timing.sh` | flat setup, hold and skew across the hierarchy in every mode |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
