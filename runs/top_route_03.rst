@@ -42,7 +42,7 @@ shift through all 52 chains (567 to 568 flops in the top's 20).
 Sign-off
 ========
 
-The whole run took 85 minutes and ended in SIGNOFF FAIL: 26 checks passed,
+The first whole run took 85 minutes and ended in SIGNOFF FAIL: 26 checks passed,
 drc (3 of 3), mutants, lvs, routing, slack (96 of 96), gatesim (24 of 24),
 clocks, sdc, constrained, exceptions, corners, macros and goals among them,
 and ir is open. The three checks that failed did so only on the run table
@@ -55,8 +55,11 @@ and on pending rows that this layout had made stale:
 * record: runs/signoff.csv has no row for the top yet.
 
 Those rows were removed, and a whole run with --record followed on the same
-layout (below). The lines of the first run's report that give the verdict
-are in top_route_03_signoff.txt.
+layout, in 108 minutes. It ends in **SIGNOFF OPEN**: 28 checks passed, ir is
+the one open check, on the pending list, and record wrote the top's 17
+figures to runs/signoff.csv. The lines of each run's report that give the
+verdict are in top_route_03_signoff.txt (first run) and
+top_route_03_record.txt (run with --record).
 
 Static IR drop
 ==============
@@ -94,6 +97,15 @@ banks in that band only; it needs the ring pins kept off those heights. The
 rest is the VDD strap's distance from the centre line (1.3 um of M5) and the
 mesh beside the bank centres (4.8 mV VDD, 7.9 mV VSS); by the table, bump
 placement moves the figure by about half a point either way.
+
+A routing trial of that step was made in a scratch build of the same
+commit, outside the repository: the ring pins were kept off y 100.8 to
+109.3 um (the bits above moved up, so the link ends at 131.8 um), and the
+M6 and M7 shapes of the 312 centre-line stacks stood as routing
+obstructions before global routing, in place of the stacks themselves.
+Global routing ended with 618 tracks of overflow (531 here), and detailed
+routing with 0 violations; the trial was not timed after routing or signed
+off.
 
 The power and IR figures rest on register files with a typical view only and
 are estimates.

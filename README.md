@@ -16,11 +16,10 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 **Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
 hold met at both corners, flat and at each level. The bank is signed off: its
 whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
-The top's whole run (top_route_03) passes every check but the static IR drop,
-which stands open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.6%, and
-three checks that failed only on pending rows and a run table that the layout
-had made stale. Every open item stands in `signoff/pending` with its figure
-and cause.
+The top's whole run ends in SIGNOFF OPEN (top_route_03): 28 checks pass, drc,
+lvs, timing and the bank's level among them, and the static IR drop stands
+open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.6%. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
