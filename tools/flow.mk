@@ -129,6 +129,17 @@ ROUTE_HOOKS     := $(call with_sourced,$(foreach name,$(ROUTE_HOOK_VARS),$(LAYOU
 FINAL_HOOKS     := $(call with_sourced,$(foreach name,$(FINAL_HOOK_VARS),$(LAYOUT_$(name))) \
                    flow/scripts/clocked_views.tcl flow/scripts/picture.tcl)
 
+# Sources of the repository count by their content: each has a stamp under
+# build/<level>/stamps that takes a new date only when the file's checksum
+# changes, so that a new checkout of the same files leaves a build current.
+STAMPS := $(BUILD)/stamps
+stamps  = $(foreach file,$(patsubst $(CURDIR)/%,%,$(1)),$(if $(filter /%,$(file)),$(file),$(STAMPS)/$(file).sha256))
+
+$(STAMPS)/%.sha256: %
+	mkdir -p $(dir $@)
+	sha256sum $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ----------------------------------------------------------------------------
 # Hardened blocks
 # ----------------------------------------------------------------------------
@@ -160,7 +171,7 @@ $(shell mkdir -p $(BUILD))
 $(file >$(RTL_LIST),$(LEVEL_RTL))
 endif
 
-$(NETLIST): $(LEVEL_RTL) $(RTL_LIST) $(LEVEL_SDC) tools/synth.tcl $(SYNTH_ENV) $(BLOCK_VIEWS)
+$(NETLIST): $(call stamps,$(LEVEL_RTL) $(LEVEL_SDC) tools/synth.tcl) $(RTL_LIST) $(SYNTH_ENV) $(BLOCK_VIEWS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	. $(LAYOUT_ENV) && \
@@ -179,7 +190,7 @@ FLOORPLAN_DEF := $(BUILD)/floorplan.def
 PLACE_DEF     := $(BUILD)/place.def
 
 
-$(FLOORPLAN_DEF): $(NETLIST) $(LEVEL_SDC) $(FLOORPLAN_HOOKS) $(BLOCK_VIEWS) $(LAYOUT_ENV)
+$(FLOORPLAN_DEF): $(NETLIST) $(call stamps,$(LEVEL_SDC) $(FLOORPLAN_HOOKS)) $(BLOCK_VIEWS) $(LAYOUT_ENV)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -191,7 +202,7 @@ $(FLOORPLAN_DEF): $(NETLIST) $(LEVEL_SDC) $(FLOORPLAN_HOOKS) $(BLOCK_VIEWS) $(LA
 # Placement and timing repair
 # ----------------------------------------------------------------------------
 
-$(PLACE_DEF): $(FLOORPLAN_DEF) $(PLACE_HOOKS)
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(call stamps,$(PLACE_HOOKS))
 	rm -f $(RESULTS)/3_*
 	$(ORFS) place place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place_final.odb
@@ -224,7 +235,7 @@ endef
 
 CTS_DEF := $(BUILD)/cts.def
 
-$(CTS_DEF): $(PLACE_DEF) $(CTS_ENV) $(CTS_HOOKS)
+$(CTS_DEF): $(PLACE_DEF) $(CTS_ENV) $(call stamps,$(CTS_HOOKS))
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) cts
 	$(call clocked_views,4_cts,cts,placement)
@@ -247,7 +258,7 @@ ROUTE_ODB := $(RESULTS)/5_route.odb
 
 # Overflow and timing of the global route, and the router's last count of
 # violations, from the flow's log and metrics.
-$(ROUTE_ODB): $(CTS_DEF) $(ROUTE_ENV) $(ROUTE_HOOKS)
+$(ROUTE_ODB): $(CTS_DEF) $(ROUTE_ENV) $(call stamps,$(ROUTE_HOOKS))
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) route
 	grep GRT-9038 $(BUILD)/logs/5_1_grt.log | tail -1
@@ -269,7 +280,7 @@ FINAL_V    := $(RESULTS)/6_final.v
 FINAL_GDS  := $(RESULTS)/6_final.gds
 FINAL_SPEF := $(RESULTS)/6_final.spef
 
-$(FINAL_DEF): $(ROUTE_ODB) $(FINAL_ENV) $(FINAL_HOOKS)
+$(FINAL_DEF): $(ROUTE_ODB) $(FINAL_ENV) $(call stamps,$(FINAL_HOOKS))
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
 	if [ -n "$(LAYOUT_ECO_TCL)" ]; then \
 	  . $(LAYOUT_ENV) && \
@@ -311,7 +322,7 @@ ABSTRACT_INPUT := $(FINAL_DEF)
 ABSTRACT_ENV   := ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(FINAL_SPEF)
 endif
 
-$(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_INPUT) constraints/$(LEVEL)/abstract.sdc flow/scripts/abstract.tcl
+$(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_INPUT) $(call stamps,constraints/$(LEVEL)/abstract.sdc flow/scripts/abstract.tcl)
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
 	. $(LAYOUT_ENV) && export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES | sed 's/_SS_/_TT_/g')" && \
@@ -357,7 +368,7 @@ EQCHECK_NAME    ?= eqcheck
 EQCHECK_DIR     := $(BUILD)/$(EQCHECK_NAME)
 EQCHECK_PASS    := $(EQCHECK_DIR)/eqcheck.pass
 
-$(EQCHECK_PASS): $(EQCHECK_NETLIST) $(LEVEL_RTL) $(SYNTH_ENV)
+$(EQCHECK_PASS): $(EQCHECK_NETLIST) $(call stamps,$(LEVEL_RTL)) $(SYNTH_ENV)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	. $(LAYOUT_ENV) && $(GATESYN) ref --top $(LEVEL) --remove-port scan_out \
@@ -411,4 +422,4 @@ clean-level:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects \
 	       $(ABSTRACT_DIR) $(HANDOFF_DIR) $(BUILD)/eqcheck* $(STAGE_ENVS) $(LAYOUT_MK) \
 	       $(BUILD)/settings.all $(RTL_LIST) $(BUILD)/floorplan* $(BUILD)/place* \
-	       $(BUILD)/cts* $(BUILD)/final*
+	       $(BUILD)/cts* $(BUILD)/final* $(STAMPS)
