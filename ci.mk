@@ -27,7 +27,7 @@ CI_STEPS := bench-bank bench-top \
 # level reads them.
 GLOBAL_PLACE_DEF := $(BUILD)/global_place.def
 
-$(GLOBAL_PLACE_DEF): $(FLOORPLAN_DEF) $(PLACE_HOOKS)
+$(GLOBAL_PLACE_DEF): $(FLOORPLAN_DEF) $(call stamps,$(PLACE_HOOKS))
 	rm -f $(RESULTS)/3_1_* $(RESULTS)/3_2_* $(RESULTS)/3_3_*
 	$(ORFS) 3_3_place_gp
 	$(call stage_views,3_3_place_gp,global_place,placement)
