@@ -7,8 +7,9 @@ kit  = "asap7"
 cells = 32000
 
 [limits]
-# the top's share of the 3% budget, which holds at 1.25 times the workload's power
-ir_drop_pct = 1.6
+# the top's share of the 3% budget, which holds at 1.25 times the workload's power:
+# 1.8% here and 0.6% in each bank add to 2.4% at the workload
+ir_drop_pct = 1.8
 
 [routing]
 top_layer        = "M7"
@@ -132,3 +133,11 @@ max    = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 20000
+
+# outline at RTL freeze: four banks at 54% start utilization in a row, the
+# channels between them, the north and south bands, 1.5 times as wide as tall
+# (289.98 x 193.32 um)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 56100
