@@ -45,21 +45,29 @@ clean:     clean-level
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# The bank is signed off first, since the top's run needs its pass on the
-# same GDS and RTL. Each run empties its own folder.
-SIGNOFF_JOBS ?= 4
+# The bank's whole sign-off run goes side by side with the top's layout, and
+# the top's run follows the bank's, since it needs the bank's pass on the
+# same GDS and RTL. Each run empties its own folder. make -j2 signoff lets
+# the two go together, and SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-bank signoff-top
+.PHONY: signoff signoff-bank signoff-top bank-views top-gds
 
-signoff: signoff-top checks
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks
 
-signoff-bank:
+bank-views:
 	$(MAKE) --no-print-directory LEVEL=stq_bank gds abstract
-	signoff run signoff/stq_bank.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-bank
+signoff-bank: bank-views
+	signoff run signoff/stq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+top-gds: bank-views
 	$(MAKE) --no-print-directory LEVEL=stq_top gds
-	signoff run signoff/stq_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-bank top-gds
+	signoff run signoff/stq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Pictures of the run records
