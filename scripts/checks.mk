@@ -18,7 +18,8 @@ TOP_FINAL_NETLIST  := build/stq_top/results/6_final.v
 
 MBIST_MAX_CYCLES := 20000
 
-.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad
+.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
+        check-flat-timing check-floorplan
 
 # run_cases COUNT,COMMANDS runs all cases of a target before it fails, and
 # keeps their lines in build/checks/<target>.txt. A case that ends without a
@@ -32,11 +33,13 @@ endef
 
 checks:
 	@status=0; \
-	for target in check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift; do \
+	for target in check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift \
+	              check-flat-timing check-floorplan; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
-	grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS_DIR)/,check-vt-hold.txt sim-reset-x.txt \
-	  sim-mbist-netlist.txt sim-scan-shift.txt) > $(CHECKS_DIR)/summary.txt; \
+	grep -h -E '^(PASS|FAIL|SKIP) ' $(addprefix $(CHECKS_DIR)/,check-vt-hold.txt sim-reset-x.txt \
+	  sim-mbist-netlist.txt sim-scan-shift.txt check-flat-timing.txt check-floorplan.txt) \
+	  > $(CHECKS_DIR)/summary.txt; \
 	echo "==== own checks"; cat $(CHECKS_DIR)/summary.txt; \
 	exit $$status
 
@@ -63,6 +66,24 @@ sim-scan-shift:
 	$(call run_cases,2, \
 	  scripts/sim_scan_shift.sh stq_bank $(BANK_FINAL_NETLIST) final; \
 	  scripts/sim_scan_shift.sh stq_top $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+
+# run_scripts COUNT,COMMANDS runs scripts that judge by their exit status,
+# and passes when all COUNT of them end with 0.
+define run_scripts
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); } 2>&1 | tee $(CHECKS_DIR)/$@.txt; \
+	passed=$$(grep -c -x 'exit 0' $(CHECKS_DIR)/$@.txt); \
+	if [ $$passed -ne $(1) ]; then echo "$@: $$passed of $(1) scripts passed"; exit 1; fi
+endef
+
+check-flat-timing:
+	$(call run_scripts,1, \
+	  scripts/flat_timing.sh; echo "exit $$?")
+
+check-floorplan:
+	$(call run_scripts,2, \
+	  scripts/check_floorplan.sh stq_bank; echo "exit $$?"; \
+	  scripts/check_floorplan.sh stq_top; echo "exit $$?")
 
 # ----------------------------------------------------------------------------
 # Each check on a faulty input
