@@ -65,11 +65,27 @@ signoff-top: signoff-bank
 # Pictures of the run records
 # ----------------------------------------------------------------------------
 
-# runs/LEVEL_STAGE.png from build/LEVEL/STAGE.def, PICTURE_PIXELS wide
+# runs/LEVEL_STAGE.png from build/LEVEL/STAGE.def, PICTURE_PIXELS wide.
+# PICTURE_BUILD names another build folder to draw from.
 PICTURE_PIXELS ?= 600
+PICTURE_BUILD  ?= build
 
 runs/%.png: scripts/run_picture.tcl
-	. build/$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*))/layout.env && \
+	. $(PICTURE_BUILD)/$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*))/layout.env && \
 	QT_QPA_PLATFORM=offscreen VIEW_PIXELS=$(PICTURE_PIXELS) VIEW_IMAGE=$@ \
-	VIEW_DEF=build/$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*))/$(lastword $(subst _, ,$*)).def \
-	  $(OPENROAD) -no_init -exit scripts/run_picture.tcl > build/picture_$*.log 2>&1
+	VIEW_DEF=$(PICTURE_BUILD)/$(firstword $(subst _, ,$*))_$(word 2,$(subst _, ,$*))/$(lastword $(subst _, ,$*)).def \
+	  $(OPENROAD) -no_init -exit scripts/run_picture.tcl > $(PICTURE_BUILD)/picture_$*.log 2>&1
+
+# The routed top's floorplan for the README, and its M8 and M9 supply mesh for
+# the IR record, with the banks' register files placed from the bank's final
+# DEF.
+runs/stq_top_floorplan.png: VIEW_SUPPLY := 0
+runs/stq_top_supply.png:    VIEW_SUPPLY := 1
+
+runs/stq_top_floorplan.png runs/stq_top_supply.png: scripts/floorplan_picture.tcl
+	. $(PICTURE_BUILD)/stq_bank/layout.env && BANK_LEFS="$$ADDITIONAL_LEFS" && \
+	. $(PICTURE_BUILD)/stq_top/layout.env && \
+	QT_QPA_PLATFORM=offscreen VIEW_PIXELS=1200 VIEW_IMAGE=$@ VIEW_SUPPLY=$(VIEW_SUPPLY) \
+	VIEW_DEF=$(PICTURE_BUILD)/stq_top/final.def \
+	VIEW_BLOCK_DEF=$(PICTURE_BUILD)/stq_bank/final.def VIEW_BLOCK_LEFS="$$BANK_LEFS" \
+	  $(OPENROAD) -no_init -exit scripts/floorplan_picture.tcl > $(PICTURE_BUILD)/picture_$(notdir $(basename $@)).log 2>&1

@@ -11,7 +11,11 @@ older store has been acknowledged and every invalidation snooped before it has
 reached the L1. The block runs at 900 MHz in ASAP7, with full scan, clock
 gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
-![Routed top level with its four banks](runs/stq_top_final.png)
+![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
+
+The floorplan of the routed top (top_route_03, with the register files of
+bank_route_03), drawn without wires and supply straps by
+`make runs/stq_top_floorplan.png`.
 
 **Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
 hold met at both corners, flat and at each level. The bank is signed off: its
