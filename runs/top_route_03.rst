@@ -64,6 +64,12 @@ top_route_03_record.txt (run with --record).
 Static IR drop
 ==============
 
+The supply mesh of this layout is drawn in stq_top_supply.png (made by
+``make runs/stq_top_supply.png`` from its final DEF): horizontal M8 and
+vertical M9 straps over the whole outline, VDD and VSS in turn. The older
+picture stq_top_final.png shows this layout's signal wires on M6 and M7 with
+the supply left out, so it does not show the mesh.
+
 The drop fell from 4.10% (VDD) and 6.73% (VSS) to 3.28% and 3.45%, against
 the top's 1.6%. The sign-off run's ir/VDD.current.csv and ir/VSS.current.csv
 show where it stands: a hardened block's power enters each of its supply
