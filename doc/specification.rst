@@ -9,8 +9,10 @@ whole or partial lines to the fabric. The L1 is write-through and the memory
 model is weakly ordered, so the queue may reorder stores to different lines
 except where a barrier orders them. The block is built
 in ASAP7 at 900 MHz as four identical hardened bank partitions (``stq_bank``,
-instances ``u_bank0`` to ``u_bank3``) and a top (``stq_top``), about 108,000
-cells and 20 SRAMs in all.
+instances ``u_bank0`` to ``u_bank3``) and a top (``stq_top``) with 20 SRAMs in
+all. Its planned size is about 108,000 cells: four banks of about 23,000 cells
+with ``ENTRIES`` at 16, its largest accepted value, and 16,000 cells of the
+top's own (4 x 23,000 + 16,000).
 
 What is seen at the ports and registers, and the outcome wherever requests
 meet, is specified in the Niccolite-STQ Interface. Figures marked as
@@ -608,7 +610,9 @@ intake credit loop           5 cycles from a FIFO pop to that credit's store lea
 release to request           7 cycles planned, 8 allowed
 hold buffers                 under 10% of cell area
 Vt mix                       SLVT at most 35% of cells, LVT free
-cells (estimate)             23,000 a bank, about 22,000 of the top's own
+cells (estimate)             23,000 a bank with ``ENTRIES`` at 16 and 16,000 of the top's
+                             own, about 108,000 in all; the top's flops suggested nearer
+                             22,000 of its own (R11)
 ============================ ===============================================================
 
 12. Figures

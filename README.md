@@ -47,10 +47,28 @@ at the slow corner for setup and the fast corner for hold.
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
 | static IR drop | 3% at 1.25 times the workload, shared as 0.8% (bank) and 1.6% (top) at the workload | bank 0.34%; top VDD 3.28%, VSS 3.45% (open) | bank_route_03, top_route_03 |
-| cells | about 23,000 a bank, 16,000 own at the top | bank 16,482 synthesized, top about 23,800 | bank_place_01, top_place_01 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,749 synthesized, 129,531 final (sizes below) | bank_route_03, top_route_03 |
 
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
+
+The sizes below are read from the synthesis cell report and the final cell
+type report of each level (`build/LEVEL/synth/cells.txt` and
+`build/LEVEL/final.cells.txt`). Cells are standard cells; the 20 register
+files are not counted. The final count holds the timing repair, clock tree
+and hold buffers. Fill, decap and tap cells stand only in the final DEF and
+are counted in the last column alone.
+
+| Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
+|---|---|---|---|---|---|
+| bank, each | about 23,000 | 16,482 | 21,541 | 45,315 | bank_route_03 |
+| top's own cells | 16,000 | 23,821 | 43,367 | 130,602 | top_route_03 |
+| whole block, top's own and 4 banks | about 108,000 | 89,749 | 129,531 | 311,862 | bank_route_03, top_route_03 |
+
+The whole block came out of synthesis at 83% of the planned size and ends at
+120% of it after layout. The physical-only cells are 23,774 in each bank
+(12,376 decap, 10,202 fill, 1,196 tap) and 87,235 at the top (56,320 decap,
+25,580 fill, 5,335 tap).
 
 ## Using the repository
 
