@@ -549,11 +549,18 @@ as listed below.
 ================ ================ =====================================
 Level            Limit per rail   Basis
 ================ ================ =====================================
-``stq_bank``     0.8%             share of 3%
-``stq_top``      1.6%             share of 3%
+``stq_bank``     0.6%             share of 2.4%
+``stq_top``      1.8%             share of 2.4%
 sum              2.4%             at the sustained workload's power
 sum x 1.25       3.0%             at 1.25 times that power
 ================ ================ =====================================
+
+The first split gave 0.8% to a bank and 1.6% to the top. The routed bank
+measured 0.34% (run ``bank_route_03``), and the top's analysis carries each
+bank's current along the bank's own M5 straps to the top's via stacks, a
+stretch that the bank's analysis does not count because it feeds the bank at
+those straps. So 0.2% moved from the bank's share to the top's, and the sum is
+unchanged.
 
 For the analysis each 64x64 SRAM counts 1.2 mW and each 128x64 counts 1.6 mW,
 25.6 mW for the 20 macros. The logic's power comes from the activity of the

@@ -22,7 +22,7 @@ hold met at both corners, flat and at each level. The bank is signed off: its
 whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
 The top's whole run ends in SIGNOFF OPEN (top_route_03): 28 checks pass, drc,
 lvs, timing and the bank's level among them, and the static IR drop stands
-open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.6%. Every open item
+open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.8%. Every open item
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -46,7 +46,8 @@ at the slow corner for setup and the fast corner for hold.
 | start utilization | 54% | bank 55.0% | bank_place_01 |
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.8% (bank) and 1.6% (top) at the workload | bank 0.34%; top VDD 3.28%, VSS 3.45% (open) | bank_route_03, top_route_03 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.34% against 0.6% | bank_route_03 |
+| | | top VDD 3.28%, VSS 3.45% against 1.8% (open) | top_route_03 |
 | cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,749 synthesized, 129,531 final (sizes below) | bank_route_03, top_route_03 |
 
 The register files have typical timing views only, so every figure that rests
