@@ -517,6 +517,17 @@ credit return (339 pins in 57.5 um), and the south edge takes the dispatch bus,
 the barrier reports and releases, configuration, BIST and scan (about 405
 pins).
 
+The outline of both levels is frozen as given above. Each level's die area is
+held to the goal listed below, and the measured area is taken from the die
+area of its final DEF (runs ``bank_route_03`` and ``top_route_03``).
+
+============ ================= ================= ===================
+Level        Outline (um)      Die area (um2)    Goal (um2)
+============ ================= ================= ===================
+``stq_bank`` 57.456 x 129.6    7,446.3           at most 7,450
+``stq_top``  289.98 x 193.32   56,058.9          at most 56,100
+============ ================= ================= ===================
+
 8.3 Pins and layers
 -------------------
 

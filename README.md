@@ -43,6 +43,8 @@ at the slow corner for setup and the fast corner for hold.
 | hold buffers | under 10% of cell area | bank 7.4%, top 5.2% | top_route_03 |
 | SLVT cells | at most 35% | bank 0.7%, top 0.0% | top_route_03 |
 | outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_03 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_03 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_03 |
 | start utilization | 54% | bank 55.0% | bank_place_01 |
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
