@@ -26,3 +26,9 @@ own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 records the project's own checks and the flat
 timing on the final layouts of both levels.
+
+Three pictures of top_route_03 are drawn by make from its final DEF.
+stq_top_final.png shows the cells and signal wires
+(``make runs/stq_top_final.png``), stq_top_floorplan.png the floorplan with
+the register files of bank_route_03 (``make runs/stq_top_floorplan.png``), and
+stq_top_supply.png the M8 and M9 supply mesh (``make runs/stq_top_supply.png``).
