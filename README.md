@@ -52,15 +52,12 @@ at the slow corner for setup and the fast corner for hold.
 | | | top VDD 3.28%, VSS 3.45% against 1.8% (open) | top_route_03 |
 | cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,749 synthesized, 129,531 final (sizes below) | bank_route_03, top_route_03 |
 
-The register files have typical timing views only, so every figure that rests
-on them is an estimate with a 10% derate.
-
 The sizes below are read from the synthesis cell report and the final cell
 type report of each level (`build/LEVEL/synth/cells.txt` and
-`build/LEVEL/final.cells.txt`). Cells are standard cells; the 20 register
+`build/LEVEL/final.cells.txt`). Cells are standard cells, and the 20 register
 files are not counted. The final count holds the timing repair, clock tree
-and hold buffers. Fill, decap and tap cells stand only in the final DEF and
-are counted in the last column alone.
+and hold buffers. Fill, decap and tap cells are in the final DEF but not in
+the netlists, and are counted in the last column alone.
 
 | Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
 |---|---|---|---|---|---|
@@ -72,6 +69,9 @@ The whole block came out of synthesis at 83% of the planned size and ends at
 120% of it after layout. The physical-only cells are 23,774 in each bank
 (12,376 decap, 10,202 fill, 1,196 tap) and 87,235 at the top (56,320 decap,
 25,580 fill, 5,335 tap).
+
+The register files have typical timing views only, so every figure that rests
+on them is an estimate with a 10% derate.
 
 ## Using the repository
 
