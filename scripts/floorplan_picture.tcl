@@ -26,9 +26,11 @@ set db    [ord::get_db]
 # placed here from the bank's own final DEF, for the picture only, since this
 # session saves nothing.
 set block_def [open $::env(VIEW_BLOCK_DEF)]
+set block_design ""
 set block_dbu 0
 set block_macros {}
 while {[gets $block_def line] >= 0} {
+  regexp {^DESIGN (\S+) ;} $line -> block_design
   if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
     set block_dbu $units
   }
@@ -41,8 +43,8 @@ while {[gets $block_def line] >= 0} {
   if {[string match "END COMPONENTS*" $line]} break
 }
 close $block_def
-if {$block_dbu == 0 || [llength $block_macros] == 0} {
-  utl::error FLW 991 "no register files found in $::env(VIEW_BLOCK_DEF)"
+if {$block_design ne "stq_bank" || $block_dbu == 0 || [llength $block_macros] == 0} {
+  utl::error FLW 1000 "no register files of stq_bank found in $::env(VIEW_BLOCK_DEF)"
 }
 
 set dbu   [$block getDbUnitsPerMicron]
@@ -54,13 +56,13 @@ foreach inst [$block getInsts] {
 
   # The floorplan gives every bank the same orientation, R0.
   if {[$inst getOrient] ne "R0"} {
-    utl::error FLW 992 "[$inst getName] stands in [$inst getOrient], the picture takes R0 only"
+    utl::error FLW 1001 "[$inst getName] stands in [$inst getOrient], the picture takes R0 only"
   }
   lassign [$inst getLocation] bank_x bank_y
   foreach macro $block_macros {
     lassign $macro name master x y orient
     if {$orient ni {N R0}} {
-      utl::error FLW 993 "$name stands in $orient, the picture takes N only"
+      utl::error FLW 1002 "$name stands in $orient, the picture takes N only"
     }
     set copy [odb::dbInst_create $block $master "[$inst getName].$name"]
     $copy setOrient R0
@@ -69,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $banks] != 4} {
-  utl::error FLW 994 "expected four banks, found [llength $banks]"
+  utl::error FLW 1003 "expected four banks, found [llength $banks]"
 }
 
 # ----------------------------------------------------------------------------
