@@ -11,14 +11,18 @@ older store has been acknowledged and every invalidation snooped before it has
 reached the L1. The block runs at 900 MHz in ASAP7, with full scan, clock
 gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
-![Routed top level with its four banks](runs/stq_top_final.png)
+![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
+
+The floorplan of the routed top (top_route_03, with the register files of
+bank_route_03), drawn without wires and supply straps by
+`make runs/stq_top_floorplan.png`.
 
 **Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
 hold met at both corners, flat and at each level. The bank is signed off: its
 whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
 The top's whole run ends in SIGNOFF OPEN (top_route_03): 28 checks pass, drc,
 lvs, timing and the bank's level among them, and the static IR drop stands
-open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.6%. Every open item
+open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.8%. Every open item
 stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -39,11 +43,32 @@ at the slow corner for setup and the fast corner for hold.
 | hold buffers | under 10% of cell area | bank 7.4%, top 5.2% | top_route_03 |
 | SLVT cells | at most 35% | bank 0.7%, top 0.0% | top_route_03 |
 | outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_03 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_03 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_03 |
 | start utilization | 54% | bank 55.0% | bank_place_01 |
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.8% (bank) and 1.6% (top) at the workload | bank 0.34%; top VDD 3.28%, VSS 3.45% (open) | bank_route_03, top_route_03 |
-| cells | about 23,000 a bank, 16,000 own at the top | bank 16,482 synthesized, top about 23,800 | bank_place_01, top_place_01 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.34% against 0.6% | bank_route_03 |
+| | | top VDD 3.28%, VSS 3.45% against 1.8% (open) | top_route_03 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,749 synthesized, 129,531 final (sizes below) | bank_route_03, top_route_03 |
+
+The sizes below are read from the synthesis cell report and the final cell
+type report of each level (`build/LEVEL/synth/cells.txt` and
+`build/LEVEL/final.cells.txt`). Cells are standard cells, and the 20 register
+files are not counted. The final count holds the timing repair, clock tree
+and hold buffers. Fill, decap and tap cells are in the final DEF but not in
+the netlists, and are counted in the last column alone.
+
+| Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
+|---|---|---|---|---|---|
+| bank, each | about 23,000 | 16,482 | 21,541 | 45,315 | bank_route_03 |
+| top's own cells | 16,000 | 23,821 | 43,367 | 130,602 | top_route_03 |
+| whole block, top's own and 4 banks | about 108,000 | 89,749 | 129,531 | 311,862 | bank_route_03, top_route_03 |
+
+The whole block came out of synthesis at 83% of the planned size and ends at
+120% of it after layout. The physical-only cells are 23,774 in each bank
+(12,376 decap, 10,202 fill, 1,196 tap) and 87,235 at the top (56,320 decap,
+25,580 fill, 5,335 tap).
 
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
