@@ -30,7 +30,11 @@ set tap_in        16000
 set tap_out       16000
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views get no driving cell, because the chip times the driver
+# that stands in front of each port itself.
+if {$mode ne "abstract"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # register arrivals
