@@ -13,6 +13,7 @@
 #   EQCHECK_CONSTANTS  inputs held during the proof, as {port: 0}
 #   EQCHECK_WALL_S     time budget of the proof in seconds (1800)
 #   ABSTRACT_FROM      stage whose database gives the views: final or place
+#   HANDOFF_MODES      modes whose constraints are handed off
 #
 # Each level reads flow/<level>/config.mk and constraints/<level>/flow.sdc,
 # and writes to build/<level>/.
@@ -28,7 +29,7 @@ BUILD       := build/$(LEVEL)
 FLOW_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
 FLOW_SDC    := constraints/$(LEVEL)/flow.sdc
 LEVEL_RTL   := $(RTL_$(LEVEL))
-LEVEL_SDC   := $(wildcard constraints/$(LEVEL)/*.sdc)
+LEVEL_SDC   := $(filter-out %/abstract.sdc,$(wildcard constraints/$(LEVEL)/*.sdc))
 
 GATESYN  ?= gatesyn
 LAYPNR   ?= $(shell command -v laypnr)
@@ -314,7 +315,8 @@ endif
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_INPUT) constraints/$(LEVEL)/abstract.sdc flow/scripts/abstract.tcl
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
-	. $(LAYOUT_ENV) && export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES | sed 's/_SS_/_TT_/g')" && \
+	. $(LAYOUT_ENV) && \
+	export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES | sed 's/_SS_/_TT_/g; s/_slow\.lib/_typical.lib/g')" && \
 	for corner in slow typical fast; do \
 	  $(ABSTRACT_ENV) ABSTRACT_SDC=constraints/$(LEVEL)/abstract.sdc \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=$(LEVEL) \
@@ -328,19 +330,73 @@ $(ABSTRACT_DIR)/$(LEVEL)_slow.lib $(ABSTRACT_DIR)/$(LEVEL)_typical.lib $(ABSTRAC
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract, timing views, netlist, extracted wires and the constraints
-# of every mode, in one folder.
-HANDOFF_DIR := $(BUILD)/handoff
+# Every view of a level for chip integration, in build/handoff/<level>/: the
+# merged GDS, DEF and extracted wires of the final database, its netlist
+# with and without the physical-only cells, the abstract and its timing
+# views, the scan chain order, and each mode's constraints written out flat
+# in a laypnr session on the final database. The kit has one set of
+# extraction rules, so one SPEF serves every corner.
+HANDOFF_MODES ?= func shift capture mbist
+HANDOFF_DIR   := build/handoff/$(LEVEL)
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(LEVEL).gds $(LEVEL).def $(LEVEL).spef \
+                   $(LEVEL).v $(LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv) \
+                 $(HANDOFF_SDCS)
+LEVEL_CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*)
 
-$(HANDOFF_DIR)/$(LEVEL).gds: $(ABSTRACT_VIEWS) $(FINAL_DEF) $(LEVEL_SDC)
-	rm -rf $(HANDOFF_DIR)
+.PHONY: handoff-level
+handoff-level: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/$(LEVEL).gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL).def: $(FINAL_DEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.def $@
+
+$(HANDOFF_DIR)/$(LEVEL).spef: $(FINAL_SPEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/scan_chains.tsv: $(FINAL_DEF)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/reports/scan_chains.tsv $@
+
+$(addprefix $(HANDOFF_DIR)/,$(notdir $(ABSTRACT_VIEWS))): $(HANDOFF_DIR)/%: $(ABSTRACT_DIR)/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_physical.v &: $(FINAL_DEF) flow/scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_DIR)
+	. $(LAYOUT_ENV) && \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_NAME=$(LEVEL) HANDOFF_OUT=$(HANDOFF_DIR) \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_netlist.tcl \
+	  > $(BUILD)/logs/handoff_netlist.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_netlist.log; exit 1; }
+	tail -1 $(HANDOFF_DIR)/$(LEVEL)_netlist.txt
+
+# One session a mode, with both corners and the extracted wires, so that the
+# reference register of the port budgets is chosen as in sign-off.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: $(FINAL_DEF) $(LEVEL_CONSTRAINTS) flow/scripts/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)/constraints
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(LEVEL).gds
-	cp $(FINAL_V) $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(LEVEL).spef
-	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(LEVEL).def
-	cp $(ABSTRACT_VIEWS) $(HANDOFF_DIR)/
-	cp $(LEVEL_SDC) $(HANDOFF_DIR)/constraints/
+	. $(LAYOUT_ENV) && \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$* \
+	HANDOFF_SDC=constraints/$(LEVEL)/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/constraints \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl \
+	  > $(BUILD)/logs/handoff_$*.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }
+	cat $(HANDOFF_DIR)/constraints/$*.summary.txt
+
+# Each file with its size and checksum, and the commit that built it.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
+	{ echo "level  $(LEVEL)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ', work tree changed')"; \
+	  cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST*' | sed 's|^\./||' | sort \
+	    | while read -r file; do \
+	        echo "$$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") $$file"; \
+	      done; \
+	} > $@.new
+	mv $@.new $@
+	cat $@
 
 # ----------------------------------------------------------------------------
 # Equivalence of a netlist with the RTL
