@@ -38,8 +38,21 @@ route:     $(ROUTE_ODB)
 final:     $(FINAL_DEF)
 gds:       $(FINAL_GDS)
 abstract:  $(ABSTRACT_VIEWS)
-handoff:   $(HANDOFF_DIR)/$(LEVEL).gds
 clean:     clean-level
+
+# ----------------------------------------------------------------------------
+# Hand-off of both levels
+# ----------------------------------------------------------------------------
+
+# Views of every level in build/handoff/, then the check of their pins. The
+# bank comes first, since the top's check loads the bank's LEF.
+HANDOFF_LEVELS := stq_bank stq_top
+
+handoff:
+	for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-handoff
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

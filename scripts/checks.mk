@@ -18,7 +18,8 @@ TOP_FINAL_NETLIST  := build/stq_top/results/6_final.v
 
 MBIST_MAX_CYCLES := 20000
 
-.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad
+.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
+        check-handoff check-handoff-bad
 
 # run_cases COUNT,COMMANDS runs all cases of a target before it fails, and
 # keeps their lines in build/checks/<target>.txt. A case that ends without a
@@ -63,6 +64,12 @@ sim-scan-shift:
 	$(call run_cases,2, \
 	  scripts/sim_scan_shift.sh stq_bank $(BANK_FINAL_NETLIST) final; \
 	  scripts/sim_scan_shift.sh stq_top $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+
+# Pins of the hand-off views, after make handoff has written them.
+check-handoff:
+	$(call run_cases,2, \
+	  scripts/check_handoff.sh stq_bank; \
+	  scripts/check_handoff.sh stq_top)
 
 # ----------------------------------------------------------------------------
 # Each check on a faulty input
@@ -116,3 +123,17 @@ checks-bad: $(BAD_INPUTS)
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_top $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/checks-bad.txt
+
+# The hand-off check on the top's LEF with one pin renamed. It stands apart
+# from checks-bad because it needs the hand-off views.
+HANDOFF_LEF := build/handoff/stq_top/stq_top.lef
+
+$(BAD_DIR)/stq_top_pin_renamed.lef: $(HANDOFF_LEF)
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py pin_renamed $< $@
+
+check-handoff-bad: $(BAD_DIR)/stq_top_pin_renamed.lef
+	@{ \
+	$(call expect_failure,scripts/check_handoff.sh stq_top $(BAD_DIR)/stq_top_pin_renamed.lef,renamed LEF pin) \
+	} | tee $(CHECKS_DIR)/check-handoff-bad.txt; \
+	! grep -q '^NOT SEEN' $(CHECKS_DIR)/check-handoff-bad.txt

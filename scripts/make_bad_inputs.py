@@ -37,7 +37,7 @@ def scan_flop(text, index):
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
-                                          "scan_no_lockup"])
+                                          "scan_no_lockup", "pin_renamed"])
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
@@ -88,6 +88,12 @@ def main():
         output = re.search(r"\.Q\(([^)]*)\)", latch.group(0)).group(1)
         cell = f"BUFx2_ASAP7_75t_R {latch.group(1)} (.A({data}), .Y({output}));"
         text = text[:latch.start()] + cell + text[latch.end():]
+
+    # one signal pin of a LEF renamed: fab_req_ready becomes fab_req_rdy
+    elif arguments.fault == "pin_renamed":
+        text, count = re.subn(r"^(\s*(?:PIN|END)\s+)fab_req_ready\b", r"\1fab_req_rdy", text, flags=re.M)
+        if count != 2:
+            sys.exit(f"fab_req_ready stands in {count} PIN and END lines, not 2")
 
     write(arguments.target, text)
     return 0
