@@ -300,6 +300,10 @@ $(FINAL_V) $(FINAL_GDS) $(FINAL_SPEF): $(FINAL_DEF)
 # timed on its tree and extracted wires. ABSTRACT_FROM=place gives early
 # views from the placed database instead.
 ABSTRACT_FROM  ?= final
+
+# The typical corner's libraries, each block's typical view among them.
+TYPICAL_LIBS = export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES \
+                 | sed 's/_SS_/_TT_/g; s/_slow\.lib/_typical.lib/g')"
 ABSTRACT_DIR   := $(BUILD)/abstract
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/$(LEVEL).lef $(ABSTRACT_DIR)/$(LEVEL)_slow.lib \
                   $(ABSTRACT_DIR)/$(LEVEL)_typical.lib $(ABSTRACT_DIR)/$(LEVEL)_fast.lib
@@ -315,8 +319,7 @@ endif
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_INPUT) constraints/$(LEVEL)/abstract.sdc flow/scripts/abstract.tcl
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
-	. $(LAYOUT_ENV) && \
-	export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES | sed 's/_SS_/_TT_/g; s/_slow\.lib/_typical.lib/g')" && \
+	. $(LAYOUT_ENV) && $(TYPICAL_LIBS) && \
 	for corner in slow typical fast; do \
 	  $(ABSTRACT_ENV) ABSTRACT_SDC=constraints/$(LEVEL)/abstract.sdc \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=$(LEVEL) \
@@ -336,12 +339,15 @@ $(ABSTRACT_DIR)/$(LEVEL)_slow.lib $(ABSTRACT_DIR)/$(LEVEL)_typical.lib $(ABSTRAC
 # views, the scan chain order, and each mode's constraints written out flat
 # in a laypnr session on the final database. The kit has one set of
 # extraction rules, so one SPEF serves every corner.
-HANDOFF_MODES ?= func shift capture mbist
-HANDOFF_DIR   := build/handoff/$(LEVEL)
-HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(LEVEL).gds $(LEVEL).def $(LEVEL).spef \
-                   $(LEVEL).v $(LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv) \
-                 $(HANDOFF_SDCS)
+HANDOFF_MODES   ?= func shift capture mbist
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_DIR     := build/handoff/$(LEVEL)
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
+HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                     $(HANDOFF_DIR)/timing/$(mode)_$(corner).txt))
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,$(LEVEL).gds $(LEVEL).def $(LEVEL).spef \
+                     $(LEVEL).v $(LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv) \
+                   $(HANDOFF_SDCS) $(HANDOFF_TIMING)
 LEVEL_CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*)
 
 .PHONY: handoff-level
@@ -385,6 +391,18 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: $(FINAL_DEF) $(LEVEL_CONSTRAI
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl \
 	  > $(BUILD)/logs/handoff_$*.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }
 	cat $(HANDOFF_DIR)/constraints/$*.summary.txt
+
+# Clock latency and port slack by interface, in one session for each mode
+# and corner on the final database, with the source constraints of the mode.
+$(HANDOFF_TIMING): $(HANDOFF_DIR)/timing/%.txt: $(FINAL_DEF) $(LEVEL_CONSTRAINTS) flow/scripts/handoff_timing.tcl
+	mkdir -p $(HANDOFF_DIR)/timing
+	. $(LAYOUT_ENV) && $(TYPICAL_LIBS) && \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_BLOCKS="$(BLOCKS_$(LEVEL))" \
+	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
+	HANDOFF_SDC=constraints/$(LEVEL)/$(firstword $(subst _, ,$*)).sdc HANDOFF_OUT=$@.part \
+	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_timing.tcl \
+	  > $(BUILD)/logs/handoff_timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_timing_$*.log; exit 1; }
+	mv $@.part $@
 
 # Each file with its size and checksum, and the commit that built it.
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS)
