@@ -2,30 +2,103 @@
 Niccolite-STQ Integration Notes
 ===================================
 
-Niccolite-STQ is delivered as one hard macro ``stq_top`` that contains its four
-bank partitions. These notes give what chip integration must provide around
-it. The ports, registers and protocols are specified in the Niccolite-STQ
-Interface, and the design in the Niccolite-STQ Specification.
+Niccolite-STQ is delivered as one hard macro ``stq_top`` of 289.98 x 193.32 um
+that contains its four bank partitions ``stq_bank``. These notes give what
+chip integration must provide around it and what the hand-off views contain.
+The ports, registers and protocols are specified in the Niccolite-STQ
+Interface, and the design in the Niccolite-STQ Specification. Every figure
+names the run that made it: bank_route_03 for the bank and top_route_03 for
+the top, both final routed layouts. The block is not signed off, because the
+top's static IR drop stands open (section 7.4).
 
 1. Clocks
 =========
 
-The block takes three clocks. ``clk`` is the fabric clock at 900 MHz, a
-quarter of the DDR5-7200 memory clock, and clocks the store port, the fabric
-channels and the ring link. ``apb_pclk`` (100 MHz) and ``tap_tck`` (25 MHz)
-are asynchronous to it and to each other, and every crossing is inside the
-block. The clock pin is at the middle of the south edge. In scan shift,
-``clk`` and ``apb_pclk`` run at 10 ns and must be driven together from the
-tester.
+1.1 Entry points
+----------------
+
+The block takes three clocks, each at one pin on the south edge. They are
+listed below with their places in the layout of top_route_03.
+
+============ ====== ===== ============ ======================= ==============================
+Clock        Edge   Layer x (um)       Period                  Relation
+============ ====== ===== ============ ======================= ==============================
+``clk``      south  M5    145.02       1.111 ns, 10 ns in      fabric clock, a quarter of the
+                                       shift                   DDR5-7200 memory clock
+``apb_pclk`` south  M5    115.31       10 ns                   asynchronous to ``clk``
+``tap_tck``  south  M5    144.11       40 ns                   asynchronous to both
+============ ====== ===== ============ ======================= ==============================
+
+The ``clk`` pin stands at the middle of the south edge. The top's tree feeds
+the south band, the clock pin of each bank on the bank's south edge, and the
+centre channel and north band through the centre channel. Every crossing
+between the clocks is inside the block. In scan shift ``clk`` and
+``apb_pclk`` run at 10 ns and must be driven in phase from one tester
+source, because chain 38 passes from ``clk`` flops to ``apb_pclk`` flops
+(section 8) and the shift constraints time the two clocks as one.
+
+1.2 Insertion delay
+-------------------
+
+The table below gives the latency from each clock pin to the clock pins of
+the registers, midway between early and late arrival, as least, mean and
+greatest value in ps. It comes from the timing reports of the hand-off
+(section 10) on the final database of top_route_03, one session a corner.
+The bank's registers are counted from the bank's own clock pin on the final
+database of bank_route_03. Register files and clock gates are no registers
+here.
+
+=================================== ======== ======================= ======================= =======================
+Sinks                               Count    Slow                    Typical                 Fast
+=================================== ======== ======================= ======================= =======================
+``clk``, top registers              11,254   347.5 / 359.0 / 376.0   254.8 / 264.2 / 279.2   200.6 / 211.2 / 226.3
+``clk``, bank clock pins            4        129.1 to 136.3          95.3 to 102.1           76.4 to 82.8
+``clk``, bank registers from the    4,798    192.9 / 200.0 / 211.5   142.8 / 148.2 / 158.1   114.2 / 118.8 / 128.2
+bank's clock pin                    a bank
+``apb_pclk``, registers             90       58.2 / 58.6 / 59.0      42.8 / 43.2 / 43.6      34.0 / 34.4 / 34.9
+``tap_tck``, registers              47       70.6 / 71.1 / 71.9      51.2 / 51.7 / 52.5      40.2 / 40.7 / 41.5
+=================================== ======== ======================= ======================= =======================
+
+The corners are those of the kit's libraries: slow (SS, 0.63 V, 100 C),
+typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C). The timing views of
+section 10 hold these latencies in their arcs and carry no source latency of
+their own.
+
+1.3 Skew
+--------
+
+Across both levels the fabric clock reaches its registers between 318.6 and
+376.1 ps at the slow corner and between 188.7 and 226.3 ps at the fast
+corner, a skew of 57.4 ps and 37.6 ps against the specification's 100 ps
+(flat timing of top_route_03). No flat analysis was run at the typical
+corner. There the sum of the bank pin latency and the bank's own latency
+puts the bank registers between 238.1 and 260.2 ps, so the spread over the
+whole block is about 41 ps (estimate).
+
+The port budgets of section 6 count from the mean arrival at the top's
+registers, which is 359.0 ps (slow), 264.2 ps (typical) and 211.2 ps (fast)
+after the ``clk`` pin (top_route_03). The chip's tree must clock its own
+registers at each port of the block at that time, and any skew between them
+and that mean comes out of the outside part of the port's budget.
+``apb_pclk`` and ``tap_tck`` are asynchronous, and their ports need only
+meet their own budgets.
 
 2. Resets
 =========
 
-Each clock has its own active-low reset (``rst_n``, ``apb_presetn``,
-``tap_trst_n``), asynchronous at the pin and synchronized inside. ``rst_n``
-and ``apb_presetn`` must be held low for at least 8 cycles of their clocks.
-Each may be asserted alone, with the results given in the Niccolite-STQ
-Interface, section 10.
+Each clock has its own active-low reset, asynchronous at the pin and
+synchronized by two flops in its own domain. The resets are listed below.
+
+=============== ============ ====================== =====================================================
+Reset           Clock        Held low for at least  Effect
+=============== ============ ====================== =====================================================
+``rst_n``       ``clk``      8 ``clk`` cycles       queue: intake, bank entries, machines, barriers,
+                                                    snoop FIFO, a running or requested BIST
+``apb_presetn`` ``apb_pclk`` 8 ``apb_pclk`` cycles  ``CTRL`` and ``ERR_STATUS``, and the timeout in use
+                                                    returns to 64
+``tap_trst_n``  ``tap_tck``  no minimum             TAP to Test-Logic-Reset with ``IDCODE``, BIST start
+                                                    level cleared, a running BIST aborted
+=============== ============ ====================== =====================================================
 
 Because the store port has no ready and the fabric reuses machine tags,
 ``rst_n`` may be asserted only together with the following:
@@ -33,80 +106,378 @@ Because the store port has no ready and the fabric reuses machine tags,
 * a reset of the core's store port credit count to zero;
 * the cancellation of every fabric transaction of this slice, so that no
   grant or acknowledgment arrives for a tag issued before the reset;
-* the L1 giving up invalidations that the block had taken but not delivered,
-  for example by being invalidated as a whole.
+* the L1 giving up invalidations that the block had taken but not
+  delivered, for example by being invalidated as a whole.
 
-``rst_n`` is also required after every BIST run before functional use. The
-ring link is not reset by any of the block's resets and keeps moving data
-through them.
+The ring link is not reset by any of the three resets. Its retiming flops
+have no reset and no clock gate, so the link keeps moving data through every
+reset and through BIST.
+
+At power-up the three resets are asserted while their clocks run, because
+the synchronizers need clock edges to pass the assertion. What each reset
+does alone is given in the Niccolite-STQ Interface, section 10, so they may
+be released in any order. After ``rst_n`` ends, the block returns its six
+store port credits one a cycle, the first in the third cycle after the
+first edge that samples ``rst_n`` high at the latest. ``rst_n`` is also
+required after every BIST run before functional use. In ``test_mode`` the
+synchronizers are bypassed, so the reset pins act on the logic directly.
 
 3. Store port credits
 =====================
 
 The core may send a store or barrier only while it holds a credit. It starts
-with none, and the block returns six credits one a cycle after ``rst_n``
-ends, the first in the third cycle after the first edge that samples
-``rst_n`` high at the latest. The credit loop is 5 cycles, so the core must
-turn a credit into a store within one cycle to keep one store a cycle.
+with none and receives the six credits of section 2 after each ``rst_n``.
+The credit loop is 5 cycles, so the core must turn a credit into a store
+within one cycle to keep one store a cycle.
 
 4. Ring link
 ============
 
 The ring link enters and leaves at the same height on the west and east
-edges, with one retiming flop stage each way inside the block and one cycle
-of latency. The budget is 555 ps outside at each edge. The neighbours must
-place their link ends to meet it, and route the link straight across on M6.
+edges, on M6 between y = 49.55 and 123.15 um (top_route_03), with one
+retiming flop stage each way inside the block and one cycle of latency. Bit
+*i* of ``ring_eastbound_in`` and of ``ring_eastbound_out`` stand at the same
+height, and so do those of the westbound pair. The budget is 555 ps outside
+at each edge. The neighbours must place their link ends to meet it, and
+route the link straight across on M6.
 
-5. Pins by edge
-===============
+5. Pins by edge and layer
+=========================
 
-The pins are placed by edge as listed below.
+The pins of ``stq_top`` lie on its edges as listed below (top_route_03).
+Their exact shapes are in the hand-off LEF and DEF, and the pin check of
+section 10.2 writes every pin's edge, layer and place to a table.
 
-======= ==============================================================================
-Edge    Pins
-======= ==============================================================================
-north   store port and L1 invalidation (``st_``)
-south   fabric (``fab_``), APB (``apb_``), TAP (``tap_``), scan (``scan_``,
-        ``test_mode``), ``clk``, ``rst_n``
-west    ``ring_eastbound_in``, ``ring_westbound_out``
-east    ``ring_westbound_in``, ``ring_eastbound_out``
-======= ==============================================================================
+======= ===== ====================================================== ====== =========================
+Edge    Layer Pins                                                   Count  Extent along the edge (um)
+======= ===== ====================================================== ====== =========================
+north   M5    ``st_`` (store port, credit, L1 invalidation)          390    x 0.78 to 289.16
+south   M5    ``fab_``, ``apb_``, ``tap_``, ``scan_``,                618    x 0.78 to 289.16
+              ``test_mode``, ``clk``, ``rst_n``
+west    M6    ``ring_eastbound_in``, ``ring_westbound_out``          576    y 49.55 to 123.15
+east    M6    ``ring_westbound_in``, ``ring_eastbound_out``          576    y 49.55 to 123.15
+======= ===== ====================================================== ====== =========================
 
 Signals route on M2 to M7 inside the outline. M8 and M9 carry only VDD and
-VSS, which the block takes from bumps on a 50 um grid each over its whole
-outline.
-The straps on both layers are 1.8 um wide, one of each supply every 6 um
-(VDD and VSS 3 um apart), over the whole die; a bump pad of 16 um lands on
-two or three straps of its supply on M9.
+VSS. The LEF obstructs every layer from M1 to M9 over the whole outline, so
+the chip routes nothing across the block and connects to it only at the
+edge pins and, for the supply, at the bumps of section 7.
 
-6. Test
+The views of ``stq_bank`` are handed off for analysis of the top with its
+banks, such as flat timing, not for placement by the chip.
+The bank's pins are on M5, the store bus on its north edge and the rest on
+its south edge.
+
+6. Port timing
+==============
+
+The table below gives, for each interface, the delay budget outside the
+block and the slack that remains inside it. Setup is at the slow corner and
+hold at the fast corner, in ps, from the timing reports of the hand-off on
+the final database of top_route_03, each a session of the layout tool with
+the mode's own constraints and the flow's extracted wires. Hold is checked
+with 0 ps outside.
+
+================================== ====== ===================== ========== ========= ==========
+Interface                          Ports  Budget outside        Setup      Hold      Setup
+                                                                (func)     (func)    (shift)
+================================== ====== ===================== ========== ========= ==========
+store port and L1 invalidation, in 345    500 ps                +81.5      +34.3     +4,970.5
+store port and L1 invalidation,    45     500 ps                +77.1      +47.5     +4,966.1
+out
+fabric, in                         59     445 ps                +76.4      +16.9     +5,410.4
+fabric, out                        363    555 ps                +161.0     +26.1     +4,605.0
+ring link, in                      576    555 ps                +31.9      +25.2     +4,475.9
+ring link, out                     576    555 ps                +62.8      +77.3     +4,506.8
+``rst_n``                          1      half a period         +195.9     +53.5     +4,495.3
+``scan_in``, ``scan_en``           53     half a period, 4 ns   +190.1     +11.8     +3,452.0
+                                          in shift
+``scan_out``                       52     not timed at speed,   not timed  +20.8     +712.5
+                                          4 ns in shift
+APB, in (with ``apb_presetn``)     48     4 ns                  +5,510.5   +10.9     +5,487.3
+APB, out                           34     4 ns                  +5,798.8   +47.4     +5,798.8
+TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,940.0   +6.5      +3,940.0
+``trst_n``)
+TAP, out (``tdo``)                 1      16 ns                 +3,829.0   +20,038.9 +3,829.0
+================================== ====== ===================== ========== ========= ==========
+
+In shift the fabric clock runs at 10 ns and the budgets of the ``clk``
+ports are shares of it: 45% for the store port, 40% for fabric inputs and
+50% for fabric outputs, the ring link and ``rst_n``. The ``mbist`` mode
+gives the same figures as ``func``. The ``capture`` mode does too, except
+for ``rst_n`` (+50.8 ps setup), which in ``test_mode`` bypasses its
+synchronizer. ``test_mode`` is held constant in every mode and is not timed.
+``tap_tdo`` changes on the falling edge of ``tap_tck``, hence its hold
+figure.
+
+Sign-off's own analysis passed every mode at both corners (96 of 96 slack
+items), with a worst setup slack of +39.5 ps and hold slack of +7.0 ps for
+the block (top_route_03). The sessions here read the flow's extracted wires
+in the layout tool, and their worst setup figure, +31.9 ps at a ring input,
+is 7.6 ps lower.
+
+7. Supply grid and bumps
+========================
+
+7.1 Grid
+--------
+
+The supply grid of top_route_03 is listed below by layer. Positions are
+strap centres in um from the die's lower left corner, for *k* = 0, 1, 2
+and so on.
+
+========== ============ ======== ========= =========================== ===========================
+Layer      Direction    Width    Pitch a   VDD                         VSS
+                        (um)     supply
+========== ============ ======== ========= =========================== ===========================
+M1, M2     rails        0.018    0.54      alternate row edges         alternate row edges
+M5, top    vertical     0.12     2.16      alternating with VSS,       alternating with VDD
+                                           1.08 um apart
+M5, bank   vertical     0.12     2.16      x = 1.572 + 2.16 *k* in the x = 1.380 + 2.16 *k* in the
+                                           bank (its supply pins)      bank (its supply pins)
+M8         horizontal   1.8      6.0       y = 6.08 + 6 *k*, 32 straps y = 3.08 + 6 *k*, 32 straps
+M9         vertical     1.8      6.0       x = 6.08 + 6 *k*, 48 straps x = 3.08 + 6 *k*, 48 straps
+========== ============ ======== ========= =========================== ===========================
+
+Each M5 strap reaches the M8 straps of its supply through via stacks with
+two rows of cuts at a cut pitch of 78 nm, over the banks as elsewhere. M8
+and M9 meet with cuts at a 114 nm pitch. The bank's M5 straps run the full
+height of the bank and are its supply pins. The M8 and M9 straps run across
+the whole die, and their ends on the die edge are the supply pins of the
+top's LEF and DEF.
+
+7.2 Bumps
+---------
+
+VDD and VSS bumps each lie on a 50 um grid over the whole outline, with
+16 um pads. In top_route_03 the two grids are offset by half a pitch in both
+directions, as listed below.
+
+======= ====================== ====================== =======
+Rail    x (um)                 y (um)                 Bumps
+======= ====================== ====================== =======
+VDD     19.99 + 50 *i*, i 0-5  9.16 + 50 *j*, j 0-3   24
+VSS     44.99 + 50 *i*, i 0-4  34.16 + 50 *j*, j 0-3  20
+======= ====================== ====================== =======
+
+A pad lands on the two or three M9 straps of its rail under it. Sign-off
+takes each pad as eight source points on each of those straps, 2 um apart
+over the pad's height (512 points for VDD and 448 for VSS).
+
+7.3 Grid of the next layout
+---------------------------
+
+The next layout of the top changes the grid in three ways, and the tables
+of sections 7.1 and 7.2 are replaced by its figures once it is routed:
+
+* The M8 straps are placed so that the banks' centre line, y = 105.84 um,
+  lies midway between a VDD and a VSS M8 strap.
+* The M8 straps nearest that line get M5-to-M8 stacks with every row of
+  cuts.
+* VSS bumps lie in the same rows as VDD bumps. Each rail stays on its own
+  50 um grid, and the VSS grid is offset by 25 um in x only.
+
+No figure of that grid is given here before its run.
+
+7.4 Static IR drop
+------------------
+
+The static IR drop limit is 3% per rail at 1.25 times the sustained store
+workload's power, so 2.4% at the workload's power. The drops of a bank and of
+the top add, and the limit is shared between the levels as listed below.
+
+============ =================== ======================================== ==============
+Level        Share per rail      Measured                                 Run
+============ =================== ======================================== ==============
+``stq_bank`` 0.6%                0.34%                                    bank_route_03
+``stq_top``  1.8%                3.28% (VDD), 3.45% (VSS), open           top_route_03
+sum          2.4%
+============ =================== ======================================== ==============
+
+The first split was 0.8% for a bank and 1.6% for the top. It was moved
+because the routed bank measured 0.34%, and because the top's analysis
+carries each bank's current along the bank's own M5 straps to the top's
+stacks, a stretch that the bank's own analysis, fed at those straps, does
+not count. The top's drop of top_route_03 is open against its share. The
+analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
+128x64, and the power of the workload is 34.3 mW a bank (bank_route_03) and
+187.0 mW for ``stq_top`` (top_route_03). These rest on register files with a
+typical view only and are estimates.
+
+8. Scan
 =======
 
-Functional use needs ``test_mode`` and ``scan_en`` at 0. The 52 scan chains
-are ``scan_in[51:0]`` to ``scan_out[51:0]``, at most 600 flops each. Chains 0
-to 31 belong to the banks (bank *b* chain *c* at 8 *b* + *c*) and 32 to 51 to
-the top. The chain map is delivered with the views. Memory BIST is started
-and read through the TAP, whose instructions and sequence are in the
-Niccolite-STQ Interface, section 11. The TAP has no boundary register and can
-sit on the chip's TAP chain as an embedded core TAP.
+Scan is full except for the TAP, whose flops are clocked by ``tap_tck`` and
+stay off the chains. The register files and clock gates are on no chain.
+The 52 chains run from ``scan_in[51:0]`` to ``scan_out[51:0]`` on the south
+edge (M5, x 7.26 to 282.92 um). They are listed below.
 
-7. Hand-off views
-=================
+============ ======= ============= ============== =============================================
+Chains       Level   Flops         Output         Lockup latch
+============ ======= ============= ============== =============================================
+0 to 31      bank    599 or 600    true, except   at the end of every chain (bank *b* chain *c*
+                                   chains 8b + 6  is top chain 8 *b* + *c*), before its
+                                   and 8b + 7,    ``scan_out``
+                                   inverted
+32 to 35     top     568           true           none
+36 to 51     top     567           inverted       chain 38 only, before its last 90 flops,
+                                                  which are clocked by ``apb_pclk``
+============ ======= ============= ============== =============================================
 
-The views below are delivered for ``stq_top`` and for ``stq_bank``.
+The bank chains hold 4,798 flops a bank (bank_route_03) and the top's own
+chains 11,344 (top_route_03). Every chain is at most 600 flops long, and the
+chains of each level are balanced within 0.18%. The scan flop has only an
+inverted output, so a bit reaches ``scan_out`` inverted when its chain holds
+an odd number of flops. Each lockup latch (``DLLx1``) is open while ``clk``
+is low, so ``scan_out`` of a bank chain changes half a cycle after the edge
+that shifted it.
 
-================= =========================================================
-View              Contents
-================= =========================================================
-GDS               layout, with the bank partitions merged into the top
-LEF               abstract with pins, blockages and the M8/M9 supply grid
-Liberty           timing views at the slow and fast corners
-netlist           final Verilog netlist with the scan chains stitched
-SPEF              extracted parasitics at each corner
-SDC               constraints for ``func``, ``shift``, ``capture``, ``mbist``
-chain map         order and length of every scan chain, with lockup latches
-TAP and BIST      instructions, data registers and the BIST sequence
-================= =========================================================
+Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` and
+``apb_pclk`` at 10 ns in phase, and 4 ns outside on ``scan_in`` and
+``scan_out``. Capture runs with ``scan_en`` = 0 and ``clk`` at 1.111 ns.
+A shift simulation through all 52 chains on the final netlists passed
+(top_route_03). The bank's chain order and latches are given in the Bank
+Scan Chain Map, and the order of every chain of both levels is in the
+hand-off (section 10).
 
-The timing views rest on SRAM models with typical timing only, so their
-figures for paths to and from the macros are estimates.
+9. TAP and BIST
+===============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary register, so it can sit on the chip's TAP chain as an embedded core
+TAP. Capture-IR loads 0101, data registers shift from ``tap_tdi`` to
+``tap_tdo`` with bit 0 first, and ``tap_tdo`` changes on the falling edge of
+``tap_tck``. The instructions are listed below.
+
+====== =============== ====== ===========================================================
+Code   Instruction     Length Data register
+====== =============== ====== ===========================================================
+0001   ``IDCODE``      32     captures 0x0001_5A11, selected after a TAP reset
+1000   ``BIST_CTRL``   1      BIST start level, set by Update-DR
+1001   ``BIST_STATUS`` 21     bit 0 done, bits 1 to 20 one fail bit for each register file
+1111   ``BYPASS``      1      captures 0, also selected by every other code
+====== =============== ====== ===========================================================
+
+In ``BIST_STATUS`` the fail bit of bank *b*, register file *k* is bit
+1 + 4 *b* + *k* (bits 1 to 16), and that of line buffer register file *k* is
+bit 17 + *k* (bits 17 to 20). A BIST runs March C- on both ports of all 20
+register files in this sequence:
+
+1. Reset the TAP, load ``BIST_CTRL`` and shift 1. The start level crosses
+   into ``clk``, and BIST starts only if that level was low since ``rst_n``
+   last ended.
+2. The intake stops taking transfers and returning credits, and waits until
+   every entry and machine is free. The engines then run.
+3. Load ``BIST_STATUS`` and capture until bit 0 reads 1. A pass has every
+   fail bit at 0.
+4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears the result.
+5. Assert ``rst_n`` before functional use, because BIST destroys the
+   register files' contents.
+
+From the end of the TAP reset to the read of a pass took 2,862 fabric
+cycles in a simulation of the final netlists (top_route_03), against a limit
+of 20,000. A TAP reset aborts a running BIST. The Niccolite-STQ Interface,
+section 11, gives the full protocol.
+
+10. Hand-off files
+==================
+
+10.1 Files
+----------
+
+``make handoff`` writes the views of both levels from their final databases
+(bank_route_03 and top_route_03) into ``build/handoff/stq_bank/`` and
+``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
+The files of each level are listed below, with ``LEVEL`` for the level's
+name.
+
+=============================== ====== ================ ================================================
+File                            Level  Corner or mode   Use
+=============================== ====== ================ ================================================
+``LEVEL.gds``                   both   all              layout merged with the standard cells, the
+                                                        banks' layout within the top's
+``LEVEL.def``                   both   all              placed and routed layout with pins and supply
+                                                        grid
+``LEVEL.v``                     both   all              netlist without fill, tap and decap cells (tie
+                                                        cells kept), for timing and simulation
+``LEVEL_physical.v``            both   all              netlist with every cell and its VDD and VSS
+                                                        pins, for layout versus schematic
+``LEVEL_netlist.txt``           both   all              count of each physical-only cell left out of
+                                                        ``LEVEL.v``
+``LEVEL.spef``                  both   slow, typical,   extracted wires of the final layout
+                                       fast (one file)
+``LEVEL.lef``                   both   all              abstract with pins, supply pins and
+                                                        obstructions
+``LEVEL_slow.lib``              both   slow             timing view, SS 0.63 V 100 C
+``LEVEL_typical.lib``           both   typical          timing view, TT 0.70 V 25 C
+``LEVEL_fast.lib``              both   fast             timing view, FF 0.77 V 0 C
+``constraints/func.sdc``        both   ``func``         constraints written out flat from the final
+                                                        layout, with no sourced file or procedure
+``constraints/shift.sdc``       both   ``shift``        as above
+``constraints/capture.sdc``     both   ``capture``      as above
+``constraints/mbist.sdc``       both   ``mbist``        as above
+``constraints/*.summary.txt``   both   each mode        clocks, reference register and command counts
+``timing/MODE_CORNER.txt``      both   each mode and    clock latency and port slack by interface
+                                       corner           (sections 1.2 and 6)
+``scan_chains.tsv``             both   all              order of every scan chain, one line a flop
+``MANIFEST``                    both   all              size and checksum of every file, and the
+                                                        commit
+=============================== ====== ================ ================================================
+
+The GDS is the flow's merged layout, on which sign-off's drc and lvs checks
+passed (bank_route_03, top_route_03). The register files
+``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
+because the kit ships no layout for them, and the chip must place their
+layout under those cell names. A physical-only cell is one whose master has
+no signal pin: 23,774 fill, tap and decap cells in the bank and 87,235 in the
+top are left out of ``LEVEL.v``.
+
+The timing views of each corner were written in a session of their own from
+the final database with its extracted wires, from constraints without a
+driving cell, with ``test_mode`` and ``scan_en`` free. The top's views read
+the bank's view of the same corner as a macro. The flat constraints give
+each port delay against the clock pin of one register (``-reference_pin``),
+the one whose arrival lies nearest the mean of the registers at both
+corners, so they are read together with ``LEVEL.v``. They keep the block's
+own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
+replaces with its own. All four flat constraint files of the top were read
+back with its netlist, the bank's slow view and the SPEF in a fresh timing
+session without error (run record handoff_01).
+
+10.2 Pin check
+--------------
+
+``make check-handoff``, the last step of ``make handoff``, loads each level's
+hand-off LEF and its Liberty at all three corners in a fresh session with
+the kit's views, together with the final DEF. It holds every pin to the RTL
+ports of the level (names, directions and widths) and every LEF pin to the
+DEF (direction, layer and shape), and checks the supply pins and the size.
+On the views of this section it passed for both levels, with 746 bank pins
+and 2,160 top pins (run record handoff_01). ``make check-handoff-bad`` runs
+it on the top's LEF with one pin renamed, where it fails.
+
+11. Known limits
+================
+
+The hand-off has the limits listed below.
+
+* The register files have a typical timing view only, which every corner
+  of both levels uses with a 10% derate in the block's constraints. Every
+  figure that rests on them (paths into and out of them, the timing views,
+  power and IR drop) is therefore an estimate.
+* The kit has one set of extraction rules, so one SPEF serves all three
+  corners, and the wires do not change with the corner.
+* The top's static IR drop is open against its share of 1.8% (3.28% VDD and
+  3.45% VSS in top_route_03), and it stands as two pending rows of
+  sign-off. The block is not signed off until it passes.
+* The supply grid is changing (section 7.3). Bump places and IR figures
+  follow from the next layout, and the chip's bump map must follow them.
+* The supply pins of the top's LEF are the ends of the M8 and M9 straps on
+  the die edge, as in the DEF. The bumps connect to the M9 straps, whose
+  places are given in section 7.1.
+* The top's timing views leave out the false path on setup to
+  ``scan_out`` at speed, since the model writer leaves out exceptions with
+  ``-to``. Their arcs to ``scan_out`` therefore hold a setup check at the
+  functional period, which the block's own constraints do not time.
+* No flat timing analysis was run at the typical corner, so the typical
+  skew of section 1.3 is an estimate.
