@@ -45,8 +45,7 @@ the registers, midway between early and late arrival, as least, mean and
 greatest value in ps. It comes from the timing reports of the hand-off
 (section 10) on the final database of top_route_03, one session a corner.
 The bank's registers are counted from the bank's own clock pin on the final
-database of bank_route_03. Register files and clock gates are no registers
-here.
+database of bank_route_03. Register files and clock gates are not counted.
 
 =================================== ======== ======================= ======================= =======================
 Sinks                               Count    Slow                    Typical                 Fast
@@ -146,7 +145,8 @@ route the link straight across on M6.
 
 The pins of ``stq_top`` lie on its edges as listed below (top_route_03).
 Their exact shapes are in the hand-off LEF and DEF, and the pin check of
-section 10.2 writes every pin's edge, layer and place to a table.
+section 10.2 writes every pin's edge, layer and place to
+``build/checks/handoff/<level>/pin_map.tsv``.
 
 ======= ===== ====================================================== ====== =========================
 Edge    Layer Pins                                                   Count  Extent along the edge (um)
@@ -427,7 +427,7 @@ File                            Level  Corner or mode   Use
 The GDS is the flow's merged layout, on which sign-off's drc and lvs checks
 passed (bank_route_03, top_route_03). The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
-because the kit ships no layout for them, and the chip must place their
+because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
 no signal pin: 23,774 fill, tap and decap cells in the bank and 87,235 in the
 top are left out of ``LEVEL.v``.
@@ -440,9 +440,9 @@ each port delay against the clock pin of one register (``-reference_pin``),
 the one whose arrival lies nearest the mean of the registers at both
 corners, so they are read together with ``LEVEL.v``. They keep the block's
 own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
-replaces with its own. All four flat constraint files of the top were read
-back with its netlist, the bank's slow view and the SPEF in a fresh timing
-session without error (run record handoff_01).
+replaces with its own. The four flat constraint files of each level were
+read back with its netlist and SPEF in a fresh timing session without error
+(run record handoff_01).
 
 10.2 Pin check
 --------------
