@@ -67,6 +67,12 @@ puts $file "hold_tns_ps [format %.1f [total_negative_slack -min]]"
 
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/${mode}_${corner}_hold.rpt
+# Worst hold endpoints with both clock paths in full, and a longer list of
+# start, end and slack, for telling bank, boundary and top paths apart.
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_hold_ends.rpt
+report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack \
+  -format summary -digits 1 > $out/${mode}_${corner}_hold_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${mode}_${corner}_limits.rpt
 
 # ----------------------------------------------------------------------------
