@@ -18,6 +18,7 @@ bank_route_03  sign-off       +79.8    0        +8.9     6          0         3,
 top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
 top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
 top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
+flat_hold_01   flat timing    +51.6    0        +2.7     --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
@@ -25,4 +26,5 @@ bank_route_02, bank_route_03 and top_route_03 are sign-off's, on extracted wires
 own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 records the project's own checks and the flat
-timing on the final layouts of both levels.
+timing on the final layouts of both levels. flat_hold_01 times both final
+layouts of top_route_03 flat and the top with the banks' views side by side.
