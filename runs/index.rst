@@ -18,6 +18,7 @@ bank_route_03  sign-off       +79.8    0        +8.9     6          0         3,
 top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
 top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
 top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
+top_grt_01     routing        +37.7    0        +7.6     120        0         7,579
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
@@ -26,3 +27,6 @@ own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 records the project's own checks and the flat
 timing on the final layouts of both levels.
+
+The slack of top_grt_01 is the global route's own, on its estimated wires,
+and its area is that of the global route.

@@ -12,11 +12,18 @@ source [file join [file dirname [info script]] top_place.tcl]
 # SRAM. M6 and M7 hold no supply straps of their own, only the short via
 # stacks to M8, so they keep less back. The lower layers keep a margin for pin
 # access.
-set_global_routing_layer_adjustment M2 0.20
+#
+# The line-buffer SRAMs close M2 to M4 over 33.6 um of the band's 40 um, so
+# the nets that cross the band at an SRAM pass over it on M6 or through the
+# 5 um strip above it. At the third SRAM about 1,000 nets cross, against some
+# 750 at the first two, and 0.15 left 531 tracks of overflow in its column.
+# At 0.10 a gcell of 0.57 um keeps all eight of its M6 tracks (seven at
+# 0.15), and M2 and M4 give the strip a little more.
+set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
 
 # The repairs would buffer every net into or over the banks against
