@@ -19,6 +19,7 @@ top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
 top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
 top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
 flat_hold_01   flat timing    +51.6    0        +2.7     --         --        --
+top_grt_01     routing        +37.7    0        +7.6     120        0         7,579
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
@@ -34,3 +35,6 @@ stq_top_final.png shows the cells and signal wires
 (``make runs/stq_top_final.png``), stq_top_floorplan.png the floorplan with
 the register files of bank_route_03 (``make runs/stq_top_floorplan.png``), and
 stq_top_supply.png the M8 and M9 supply mesh (``make runs/stq_top_supply.png``).
+
+The slack of top_grt_01 is the global route's own, on its estimated wires,
+and its area is that of the global route.
