@@ -3,10 +3,10 @@
 # Supply bumps of stq_top as source points
 # ============================================================================
 
-# VDD and VSS bumps each lie on a 50 um grid over the whole outline, the VSS
-# grid offset by half a pitch in both directions. A bump is modelled by its
-# 16 um pad: every M9 strap of its net under the pad is fed at eight points,
-# 2 um apart over the pad's height, as the pad's cuts onto the strap would.
+# VDD and VSS bumps each lie on a 50 um grid over the whole outline. A bump
+# is modelled by its 16 um pad: every M9 strap of its net under the pad is fed
+# at eight points, 2 um apart over the pad's height, as the pad's cuts onto
+# the strap would.
 set bump_pitch 50.0
 set pad_size   16.0
 set volts      [dict create VDD 0.63 VSS 0.0]
@@ -21,20 +21,43 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # Bump lattice
 # ----------------------------------------------------------------------------
 
-# Both grids together form a lattice of half the pitch, centred on the die,
-# with every pad inside the outline.
+# Both grids share their rows, and a VSS bump stands half a pitch east of each
+# VDD bump. The columns are centred on the die. The rows, as many as the
+# outline holds with every pad inside it, are shifted as close to the banks'
+# centre line as the outline allows, because sign-off feeds each bank's
+# current on that line.
 set half [expr {$bump_pitch / 2}]
 set free_x [expr {$die_width - $pad_size}]
-set free_y [expr {$die_height - $pad_size}]
 set first_x [expr {$pad_size / 2 + ($free_x - $half * floor($free_x / $half)) / 2}]
-set first_y [expr {$pad_size / 2 + ($free_y - $half * floor($free_y / $half)) / 2}]
+
+set centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stq_bank"} continue
+  set box [$inst getBBox]
+  lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set centre_line [lindex [lsort -unique -real $centres] 0]
+set rows     [expr {int(floor(($die_height - $pad_size) / $bump_pitch)) + 1}]
+set lowest   [expr {$pad_size / 2}]
+set highest  [expr {$die_height - $pad_size / 2 - ($rows - 1) * $bump_pitch}]
+set first_y  $lowest
+set best     1e9
+for {set row 0} {$row < $rows} {incr row} {
+  set candidate [expr {min($highest, max($lowest, $centre_line - $row * $bump_pitch))}]
+  set distance  [expr {abs($candidate + $row * $bump_pitch - $centre_line)}]
+  if {$distance < $best} {
+    set best    $distance
+    set first_y $candidate
+  }
+}
+puts [format "top_bumps: %d rows from %.2f um, the nearest %.2f um from the centre line at %.2f um" \
+  $rows $first_y $best $centre_line]
 
 set bumps [dict create VDD {} VSS {}]
 for {set i 0} {$first_x + $i * $half <= $die_width - $pad_size / 2} {incr i} {
-  for {set j 0} {$first_y + $j * $half <= $die_height - $pad_size / 2} {incr j} {
-    if {($i + $j) % 2} continue
+  for {set j 0} {$j < $rows} {incr j} {
     set net [expr {$i % 2 ? "VSS" : "VDD"}]
-    dict lappend bumps $net [list [expr {$first_x + $i * $half}] [expr {$first_y + $j * $half}]]
+    dict lappend bumps $net [list [expr {$first_x + $i * $half}] [expr {$first_y + $j * $bump_pitch}]]
   }
 }
 

@@ -36,7 +36,25 @@ add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.96 -pitch 2.16  -of
 # 10.8 um apart covered 15%: the mesh's resistance a square falls from about
 # 2.7 to 1.2 ohm, and the banks, which draw about 4.6 W/mm2, get an M5-to-M8
 # stack every 6 um along each M5 strap.
-add_pdn_stripe  -grid core -layer M8 -width 1.8   -spacing 1.2  -pitch 6.0   -offset 2.0 -extend_to_boundary
+#
+# The M8 straps are offset so that the banks' centre line, where sign-off
+# feeds each bank's current into its M5 straps, lies midway between a VDD and
+# a VSS strap. The offset gives the centre of a VSS strap from the core's
+# edge, and VDD's straps stand 3 um from VSS's.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set bank_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "stq_bank"} continue
+  set box [$inst getBBox]
+  lappend bank_centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+if {[llength [lsort -unique -real $bank_centres]] != 1} {
+  error "top_pdn: the banks do not share one centre line ($bank_centres)"
+}
+set core_ly   [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set m8_offset [expr {fmod([lindex $bank_centres 0] + 1.5 - $core_ly, 6.0)}]
+add_pdn_stripe  -grid core -layer M8 -width 1.8   -spacing 1.2  -pitch 6.0   -offset $m8_offset -extend_to_boundary
 add_pdn_stripe  -grid core -layer M9 -width 1.8   -spacing 1.2  -pitch 6.0   -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -45,8 +63,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 # default V6 arrays stand 34 nm apart and the rules want 45. They hold two
 # rows of cuts only: a stack as tall as the M8 strap put 1.6 um pads on M6
 # and M7 every 1.08 um under each strap, which closed a third of the signal
-# tracks there and stopped the detailed router. The default cut arrays
-# between M8 and M9 break the V8 spacing rule.
+# tracks there and stopped the detailed router. Only the straps nearest the
+# banks' centre line get full stacks, after the grid is built. The default
+# cut arrays between M8 and M9 break the V8 spacing rule.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -35,8 +35,32 @@ set ring_span  [expr {2 * $ring_bits * $ring_pitch}]
 set ring_start [expr {$row_ly + 0.35 * ($row_uy - $row_ly) - $ring_span / 2}]
 set ring_start [expr {$track_start + ceil(($ring_start - $track_start) / $track_pitch) * $track_pitch}]
 
+# The full supply stacks along the banks' centre line close M6 over the banks
+# in a band, so the link steps over it.
+set band_ly 1e9
+set band_uy -1e9
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      foreach box [$wire getViaBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6" || [$box getDY] < 10 * [$box getDX]} continue
+        set band_ly [expr {min($band_ly, double([$box yMin]) / $dbu)}]
+        set band_uy [expr {max($band_uy, double([$box yMax]) / $dbu)}]
+      }
+    }
+  }
+}
+set band_clearance 0.2
+puts [format "top_pins: ring link kept off y %.3f to %.3f um" $band_ly $band_uy]
+
+set east_y [expr {$ring_start - 2 * $ring_pitch}]
 for {set bit 0} {$bit < $ring_bits} {incr bit} {
-  set east_y [expr {$ring_start + 2 * $bit * $ring_pitch}]
+  set east_y [expr {$east_y + 2 * $ring_pitch}]
+  if {$east_y + $ring_pitch > $band_ly - $band_clearance && $east_y < $band_uy + $band_clearance} {
+    set east_y [expr {$band_uy + $band_clearance}]
+    set east_y [expr {$track_start + ceil(($east_y - $track_start) / $track_pitch) * $track_pitch}]
+  }
   set west_y [expr {$east_y + $ring_pitch}]
   place_pin -pin_name ring_eastbound_in\[$bit\]  -layer M6 -location [list $die_lx $east_y] -pin_size {0.256 0.032} -force_to_die_boundary
   place_pin -pin_name ring_eastbound_out\[$bit\] -layer M6 -location [list $die_ux $east_y] -pin_size {0.256 0.032} -force_to_die_boundary

@@ -64,7 +64,7 @@ export MACRO_PLACE_HALO                  = 1.08 1.08
 export MACRO_ROWS_HALO_X                 = 1.08
 export MACRO_ROWS_HALO_Y                 = 1.08
 export PDN_TCL                           = $(CURDIR)/flow/scripts/top_pdn.tcl
-export POST_PDN_TCL                      = $(CURDIR)/flow/scripts/top_bumps.tcl
+export POST_PDN_TCL                      = $(CURDIR)/flow/scripts/top_pdn_post.tcl
 
 # ----------------------------------------------------------------------------
 # Pins
