@@ -32,4 +32,11 @@ write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+  # Mean register clock arrival, at the 40 ps slew with which the top's tree
+  # drives the clock pin. A top leads the block's clock pin by it.
+  set_input_transition 40 [get_ports clk]
+  set file [open $out/${name}_clock.txt w]
+  puts $file [format "mean_register_latency_ps %.1f" [mean_clock_arrival clk]]
+  close $file
 }

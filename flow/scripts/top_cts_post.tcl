@@ -113,11 +113,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The banks' registers should see the clock with the top's, so each bank pin
-# leads the top's mean register arrival by the bank's mean insertion delay,
-# midway between the shortest and longest clock tree path of its view. The
-# tree builder balances the longest path alone, which brings the bank's
-# registers in early on average. Buffers in front of the bank pins take up
-# the difference, checked at the slow corner.
+# leads the top's mean register arrival by the bank's own mean register
+# arrival, which its views' folder gives. The tree builder balances the
+# bank's longest clock path (its register files' read clock) alone, which
+# brings the bank's registers in early on average. Buffers in front of the
+# bank pins take up the difference, checked at the slow corner.
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head "(clk ^) r "
@@ -128,45 +128,16 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-# Rising-edge clock tree paths of the view, read at the 40 ps slew with
-# which the tree drives the bank pins.
-proc quoted_after {text marker from} {
-  set at [string first $marker $text $from]
-  if {$at < 0} { return "" }
-  set first [expr {[string first "\"" $text $at] + 1}]
-  string range $text $first [expr {[string first "\"" $text $first] - 1}]
-}
-
-proc view_insertion {library} {
-  set file [open $library]
-  set text [read $file]
-  close $file
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind;" $text]
-    if {$at < 0} {
-      utl::error FLW 975 "$library has no $kind"
-    }
-    set rise     [string first "cell_rise(" $text $at]
-    set template [string range $text [expr {$rise + 10}] [expr {[string first ")" $text $rise] - 1}]]
-    set values   [split [quoted_after $text "values(" $rise] ,]
-    set index    [split [quoted_after $text "index_1(" [string first "lu_table_template($template)" $text]] ,]
-    set value    [lindex $values 0]
-    for {set i 1} {$i < [llength $index] && $i < [llength $values]} {incr i} {
-      set low  [lindex $index [expr {$i - 1}]]
-      set high [lindex $index $i]
-      if {$high < 40.0} continue
-      set share [expr {(40.0 - $low) / ($high - $low)}]
-      set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-      break
-    }
-    lappend paths $value
-  }
-  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
-}
-
 set bank_library [lsearch -inline $::env(SLOW_LIB_FILES) *stq_bank_slow.lib]
-set insertion    [view_insertion $bank_library]
+set latency_file [file join [file dirname $bank_library] stq_bank_clock.txt]
+if {![file exists $latency_file]} {
+  utl::error FLW 975 "$latency_file is missing: write the bank's views again"
+}
+set file [open $latency_file]
+if {[scan [read $file] "mean_register_latency_ps %f" insertion] != 1} {
+  utl::error FLW 976 "$latency_file holds no mean_register_latency_ps"
+}
+close $file
 set banks [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "stq_bank" ? [$inst getName] : [continue]}}]]
 
@@ -185,7 +156,7 @@ foreach bank $banks {
   foreach corner {slow fast} {
     set top_mean [mean_clock_arrival clk $corner]
     set arrival  [clock_arrival $pin $corner]
-    utl::info FLW 974 [format "%s %s: %d delay buffers, pin %.1f ps, top registers %.1f ps, lead %.1f ps (view %.1f ps at slow)" \
+    utl::info FLW 974 [format "%s %s: %d delay buffers, pin %.1f ps, top registers %.1f ps, lead %.1f ps (bank registers %.1f ps at slow)" \
       $corner $bank $added $arrival $top_mean [expr {$top_mean - $arrival}] $insertion]
   }
 }
