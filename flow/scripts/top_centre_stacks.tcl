@@ -1,66 +1,85 @@
 # ============================================================================
 # top_centre_stacks.tcl
-# Full-row supply stacks along the banks' centre line
+# Taller supply stacks along the banks' centre line
 # ============================================================================
 
 # Sign-off feeds each bank's current into the bank's M5 straps on the line
 # through its centre. The grid's stacks hold two rows of cuts only, so the M8
-# strap of each supply nearest that line gets stacks with every row that fits
-# it, over the bank's width. Elsewhere two rows stay, since full stacks close
-# M6 under the strap to signals.
+# strap of each supply nearest that line gets, over the bank's width, two
+# taller stacks in place of each one, at the strap's two edges. An M6 shape
+# may not be taller than 0.64 um, which sets the rows of each, and the M6
+# shapes of a stack's two lower vias are drawn alike, since M6 may not bend.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set m6_max_height 640
 
 # ----------------------------------------------------------------------------
-# Full-row vias
+# Taller vias
 # ----------------------------------------------------------------------------
 
-# A copy of a two-row via with as many rows as fit the strap's height. Metal
-# keeps its enclosure of the outer cuts, and a plate that already spans the
-# strap keeps its size.
-proc full_row_via {block via strap_height} {
-  set name "[$via getName]_full"
+# A copy of a two-row via with as many rows as the M6 limit allows. Every
+# plate keeps its width, the widest of the stack on its layer, and encloses
+# the outer cuts as the grid's vias do.
+proc tall_via {block via rows pitch enclosure plate_widths} {
+  set name "[$via getName]_tall"
   set found [$block findVia $name]
   if {$found ne "NULL"} {
     return $found
   }
 
-  set cuts {}
-  set plates {}
+  set columns {}
   foreach box [$via getBoxes] {
     if {[[$box getTechLayer] getType] eq "CUT"} {
-      lappend cuts $box
-    } else {
-      lappend plates $box
+      set cut $box
+      lappend columns [list [$box xMin] [$box xMax]]
     }
   }
-  set cut_ys [lsort -integer -unique [lmap box $cuts {expr {([$box yMin] + [$box yMax]) / 2}}]]
-  if {[llength $cut_ys] != 2} {
-    error "top_centre_stacks: [$via getName] has [llength $cut_ys] rows of cuts, expected 2"
-  }
-  set pitch    [expr {[lindex $cut_ys 1] - [lindex $cut_ys 0]}]
-  set cut_half [expr {[[lindex $cuts 0] getDY] / 2}]
-  set old_half [expr {$pitch / 2 + $cut_half}]
+  set columns  [lsort -unique $columns]
+  set cut_half [expr {[$cut getDY] / 2}]
+  set half     [expr {($rows - 1) * $pitch / 2 + $cut_half + $enclosure}]
 
-  set enclosure 0
-  foreach plate $plates {
-    if {[$plate yMax] >= $strap_height / 2} continue
-    set enclosure [expr {max($enclosure, [$plate yMax] - $old_half)}]
+  set tall [odb::dbVia_create $block $name]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "CUT"} continue
+    set width [dict get $plate_widths [$layer getName]]
+    odb::dbBox_create $tall $layer [expr {-$width}] [expr {-$half}] $width $half
   }
-  set rows [expr {($strap_height - 2 * $enclosure - 2 * $cut_half) / $pitch + 1}]
-  set rows_half [expr {($rows - 1) * $pitch / 2 + $cut_half}]
-
-  set full [odb::dbVia_create $block $name]
-  foreach plate $plates {
-    set half [expr {[$plate yMax] >= $strap_height / 2 ? [$plate yMax] : $rows_half + [$plate yMax] - $old_half}]
-    odb::dbBox_create $full [$plate getTechLayer] [$plate xMin] [expr {-$half}] [$plate xMax] $half
-  }
-  set cut [lindex $cuts 0]
   for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$row * $pitch - ($rows - 1) * $pitch / 2}]
-    odb::dbBox_create $full [$cut getTechLayer] [$cut xMin] [expr {$y - $cut_half}] [$cut xMax] [expr {$y + $cut_half}]
+    foreach column $columns {
+      lassign $column x_min x_max
+      odb::dbBox_create $tall [$cut getTechLayer] $x_min [expr {$y - $cut_half}] $x_max [expr {$y + $cut_half}]
+    }
   }
-  return $full
+  return $tall
+}
+
+# Cut pitch and cut height of the grid's stack vias, and the widest plate on
+# each metal layer.
+proc stack_geometry {vias} {
+  set widths [dict create]
+  foreach via $vias {
+    set cut_ys {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "CUT"} {
+        lappend cut_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        set cut_half [expr {[$box getDY] / 2}]
+        continue
+      }
+      set name [$layer getName]
+      if {![dict exists $widths $name] || [$box xMax] > [dict get $widths $name]} {
+        dict set widths $name [$box xMax]
+      }
+    }
+    set cut_ys [lsort -integer -unique $cut_ys]
+    if {[llength $cut_ys] != 2} {
+      error "top_centre_stacks: [$via getName] has [llength $cut_ys] rows of cuts, expected 2"
+    }
+    set pitch [expr {[lindex $cut_ys 1] - [lindex $cut_ys 0]}]
+  }
+  list $pitch $cut_half $widths
 }
 
 # ----------------------------------------------------------------------------
@@ -68,6 +87,7 @@ proc full_row_via {block via strap_height} {
 # ----------------------------------------------------------------------------
 
 set stack_layers {M5 M6 M7}
+set stack_enclosure 11
 set swapped 0
 foreach bank [$block getInsts] {
   if {[[$bank getMaster] getName] ne "stq_bank"} continue
@@ -87,8 +107,9 @@ foreach bank [$block getInsts] {
       }
     }
     lassign $nearest distance strap_ly strap_uy
+    set strap_half [expr {($strap_uy - $strap_ly) / 2}]
 
-    set count 0
+    set stacks {}
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
         if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
@@ -96,19 +117,28 @@ foreach bank [$block getInsts] {
         if {[lsearch $stack_layers [[$via getBottomLayer] getName]] < 0} continue
         lassign [$wire getViaXY] x y
         if {$y <= $strap_ly || $y >= $strap_uy || $x <= [$box xMin] || $x >= [$box xMax]} continue
-        set full [full_row_via $block $via [expr {$strap_uy - $strap_ly}]]
-        odb::dbSBox_destroy $wire
-        odb::dbSBox_create $swire $full $x $y STRIPE
-        incr count
+        lappend stacks [list $wire $swire $via $x $y]
       }
     }
-    if {!$count} {
+    if {![llength $stacks]} {
       error "top_centre_stacks: no stack of $name under the strap nearest the centre of [$bank getName]"
     }
-    incr swapped $count
-    puts [format "top_centre_stacks: %s %s strap %.2f-%.2f um, %.2f um from the centre line, %d vias" \
+
+    lassign [stack_geometry [lsort -unique [lmap stack $stacks {lindex $stack 2}]]] stack_pitch cut_half widths
+    set rows [expr {($m6_max_height - 2 * $stack_enclosure - 2 * $cut_half) / $stack_pitch + 1}]
+    set half [expr {($rows - 1) * $stack_pitch / 2 + $cut_half + $stack_enclosure}]
+    foreach stack $stacks {
+      lassign $stack wire swire via x y
+      set tall [tall_via $block $via $rows $stack_pitch $stack_enclosure $widths]
+      odb::dbSBox_destroy $wire
+      foreach side {-1 1} {
+        odb::dbSBox_create $swire $tall $x [expr {$y + $side * ($strap_half - $half)}] STRIPE
+      }
+    }
+    incr swapped [llength $stacks]
+    puts [format "top_centre_stacks: %s %s strap %.2f-%.2f um, %.2f um from the centre line, %d vias as two of %d rows" \
       [$bank getName] $name [expr {double($strap_ly) / $dbu}] [expr {double($strap_uy) / $dbu}] \
-      [expr {double($distance) / $dbu}] $count]
+      [expr {double($distance) / $dbu}] [llength $stacks] $rows]
   }
 }
-puts "top_centre_stacks: $swapped vias with every row"
+puts "top_centre_stacks: $swapped vias replaced"
