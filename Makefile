@@ -68,16 +68,18 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-bank signoff-top bank-views top-gds
 
 signoff: signoff-top
-	$(MAKE) --no-print-directory checks
+	$(MAKE) -j1 --no-print-directory checks
 
+# Each level's build runs one step at a time: the stage scripts' own make
+# loses its prerequisites when it runs steps side by side.
 bank-views:
-	$(MAKE) --no-print-directory LEVEL=stq_bank gds abstract
+	$(MAKE) -j1 --no-print-directory LEVEL=stq_bank gds abstract
 
 signoff-bank: bank-views
 	signoff run signoff/stq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 top-gds: bank-views
-	$(MAKE) --no-print-directory LEVEL=stq_top gds
+	$(MAKE) -j1 --no-print-directory LEVEL=stq_top gds
 
 signoff-top: signoff-bank top-gds
 	signoff run signoff/stq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
