@@ -20,8 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 straps are the bank's supply pins; the top joins them from M6. The top
 # feeds the bank's whole current along them to its stacks beside the bank's
 # centre line, so they are 0.216 um wide, the next width that the grid allows
-# after 0.12. That took the top's drop at the bank from 1.75% to 1.50% (VDD),
-# for 11% of the M5 tracks.
+# after 0.12, for 11% of the M5 tracks.
 define_pdn_grid -name bank -voltage_domains CORE -pins M5
 add_pdn_stripe  -grid bank -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid bank -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -87,9 +87,11 @@ netlist, the early sign-off of both levels and the floorplan check.
 | Command | What it does |
 |---|---|
 | `make LEVEL=stq_bank gds` | synthesis, floorplan, placement, scan, clock tree, routing and GDS of a level (`stq_top` likewise, after its bank) |
-| `make LEVEL=stq_bank handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of a level |
-| `make signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each, then the own checks (not yet run end to end as one command; its steps were, from an empty build folder, for bank_route_03 and top_route_03) |
-| `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists |
+| `make handoff` | the hand-off views of both levels (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF and reports) in `build/handoff/`, then the pin check of the views |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each (the bank's beside the top's layout), then the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists, flat timing in every mode and the floorplan and scan targets |
+| `make check-handoff`, `make check-handoff-bad` | the pin check of the hand-off views, and the same check on a LEF with one pin renamed, where it must fail |
+| `make checks-bad` | each own check on a faulty input, where it must fail |
 | `scripts/flat_timing.sh` | flat setup, hold and skew across the hierarchy in every mode |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
 
