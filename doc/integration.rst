@@ -222,62 +222,55 @@ is 7.6 ps lower.
 7.1 Grid
 --------
 
-The supply grid of top_route_03 is listed below by layer. Positions are
-strap centres in um from the die's lower left corner, for *k* = 0, 1, 2
-and so on.
+The supply grid of the top is listed below by layer. Positions are strap
+centres in um from the die's lower left corner, for *k* = 0, 1, 2 and so on.
 
-========== ============ ======== ========= =========================== ===========================
-Layer      Direction    Width    Pitch a   VDD                         VSS
+========== ============ ======== ========= ============================ ============================
+Layer      Direction    Width    Pitch a   VDD                          VSS
                         (um)     supply
-========== ============ ======== ========= =========================== ===========================
-M1, M2     rails        0.018    0.54      alternate row edges         alternate row edges
-M5, top    vertical     0.12     2.16      alternating with VSS,       alternating with VDD
+========== ============ ======== ========= ============================ ============================
+M1, M2     rails        0.018    0.54      alternate row edges          alternate row edges
+M5, top    vertical     0.12     2.16      alternating with VSS,        alternating with VDD
                                            1.08 um apart
-M5, bank   vertical     0.12     2.16      x = 1.572 + 2.16 *k* in the x = 1.380 + 2.16 *k* in the
-                                           bank (its supply pins)      bank (its supply pins)
-M8         horizontal   1.8      6.0       y = 6.08 + 6 *k*, 32 straps y = 3.08 + 6 *k*, 32 straps
-M9         vertical     1.8      6.0       x = 6.08 + 6 *k*, 48 straps x = 3.08 + 6 *k*, 48 straps
-========== ============ ======== ========= =========================== ===========================
+M5, bank   vertical     0.216    2.16      x = 1.668 + 2.16 *k* in the  x = 1.380 + 2.16 *k* in the
+                                           bank (its supply pins)       bank (its supply pins)
+M8         horizontal   1.8      6.0       y = 2.34 + 6 *k*, 32 straps  y = 5.34 + 6 *k*, 32 straps
+M9         vertical     1.8      6.0       x = 6.08 + 6 *k*, 48 straps  x = 3.08 + 6 *k*, 48 straps
+========== ============ ======== ========= ============================ ============================
 
-Each M5 strap reaches the M8 straps of its supply through via stacks with
-two rows of cuts at a cut pitch of 78 nm, over the banks as elsewhere. M8
-and M9 meet with cuts at a 114 nm pitch. The bank's M5 straps run the full
-height of the bank and are its supply pins. The M8 and M9 straps run across
-the whole die, and their ends on the die edge are the supply pins of the
-top's LEF and DEF.
+The M8 straps are placed so that the banks' centre line (y = 105.84 um), on
+which sign-off feeds each bank's current into the bank's M5 straps, lies
+midway between a VDD strap (centre 104.34 um) and a VSS strap (centre
+107.34 um). Each M5 strap reaches the M8 straps of its supply through via
+stacks with two rows of cuts at a cut pitch of 78 nm. Over the banks, the
+two M8 straps beside the centre line take instead two stacks of eight rows
+each, at the strap's two edges. A taller stack is not allowed, because an
+M6 shape may not be taller than 0.64 um. M8 and M9 meet with cuts at a
+114 nm pitch. The bank's M5 straps run the full height of the bank and are
+its supply pins. The M8 and M9 straps run across the whole die, and their
+ends on the die edge are the supply pins of the top's LEF and DEF.
+
+The stacks beside the centre line close M6 over the banks from y = 103.4 to
+108.3 um. The ring link's pins are kept off that band.
 
 7.2 Bumps
 ---------
 
 VDD and VSS bumps each lie on a 50 um grid over the whole outline, with
-16 um pads. In top_route_03 the two grids are offset by half a pitch in both
-directions, as listed below.
+16 um pads. Both grids share their rows, and each VSS bump stands half a
+pitch east of a VDD bump. The rows are placed as near the banks' centre line
+as the outline allows (the third row is 2.16 um above it), as listed below.
 
 ======= ====================== ====================== =======
 Rail    x (um)                 y (um)                 Bumps
 ======= ====================== ====================== =======
-VDD     19.99 + 50 *i*, i 0-5  9.16 + 50 *j*, j 0-3   24
-VSS     44.99 + 50 *i*, i 0-4  34.16 + 50 *j*, j 0-3  20
+VDD     19.99 + 50 *i*, i 0-5  8.00 + 50 *j*, j 0-3   24
+VSS     44.99 + 50 *i*, i 0-4  8.00 + 50 *j*, j 0-3   20
 ======= ====================== ====================== =======
 
 A pad lands on the two or three M9 straps of its rail under it. Sign-off
 takes each pad as eight source points on each of those straps, 2 um apart
 over the pad's height (512 points for VDD and 448 for VSS).
-
-7.3 Grid of the next layout
----------------------------
-
-The next layout of the top changes the grid in three ways, and the tables
-of sections 7.1 and 7.2 are replaced by its figures once it is routed:
-
-* The M8 straps are placed so that the banks' centre line, y = 105.84 um,
-  lies midway between a VDD and a VSS M8 strap.
-* The M8 straps nearest that line get M5-to-M8 stacks with every row of
-  cuts.
-* VSS bumps lie in the same rows as VDD bumps. Each rail stays on its own
-  50 um grid, and the VSS grid is offset by 25 um in x only.
-
-No figure of that grid is given here before its run.
 
 7.4 Static IR drop
 ------------------

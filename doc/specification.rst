@@ -552,8 +552,9 @@ a bank's height at the 64 nm pitch.
 ========
 
 VDD and VSS bumps lie on a 50 um grid each over the whole outline (6 x 4 VDD
-and 5 x 4 VSS bumps on this outline, the two grids half a pitch apart in both
-directions), and sign-off is given them as power sources. The IR drops of a bank
+and 5 x 4 VSS bumps on this outline). The two grids share their rows, which
+lie as near the banks' centre line as the outline allows, and the VSS grid is
+offset by half a pitch in x. Sign-off is given the bumps as power sources. The IR drops of a bank
 and of the top add, so the static IR drop limit is shared between the levels
 as listed below.
 

@@ -20,6 +20,8 @@ top_route_02   sign-off       +42.2    0        +8.4     365        0         7,
 top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
 flat_hold_01   flat timing    +51.6    0        +2.7     --         --        --
 top_grt_01     routing        +37.7    0        +7.6     120        0         7,579
+top_route_04   sign-off ir    +45.9    0        +8.2     568        0         7,296
+top_route_05   routing        +45.5    0        +5.1     196        0         7,390
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of
