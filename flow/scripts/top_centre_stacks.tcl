@@ -135,10 +135,25 @@ foreach bank [$block getInsts] {
         odb::dbSBox_create $swire $tall $x [expr {$y + $side * ($strap_half - $half)}] STRIPE
       }
     }
+
+    # The grid fills the notches between the plates of its own stacks with
+    # patches, which the taller stacks, whose plates are alike, leave alone.
+    set patches 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getWireShapeType] ne "DRCFILL"} continue
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {$y <= $strap_ly || $y >= $strap_uy || $x <= [$box xMin] || $x >= [$box xMax]} continue
+        odb::dbSBox_destroy $wire
+        incr patches
+      }
+    }
+
     incr swapped [llength $stacks]
-    puts [format "top_centre_stacks: %s %s strap %.2f-%.2f um, %.2f um from the centre line, %d vias as two of %d rows" \
+    puts [format "top_centre_stacks: %s %s strap %.2f-%.2f um, %.2f um from the centre line, %d vias as two of %d rows, %d patches removed" \
       [$bank getName] $name [expr {double($strap_ly) / $dbu}] [expr {double($strap_uy) / $dbu}] \
-      [expr {double($distance) / $dbu}] [llength $stacks] $rows]
+      [expr {double($distance) / $dbu}] [llength $stacks] $rows $patches]
   }
 }
 puts "top_centre_stacks: $swapped vias replaced"
