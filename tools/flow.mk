@@ -284,7 +284,7 @@ FINAL_SPEF := $(RESULTS)/6_final.spef
 $(FINAL_DEF): $(ROUTE_ODB) $(FINAL_ENV) $(call stamps,$(FINAL_HOOKS))
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
 	if [ -n "$(LAYOUT_ECO_TCL)" ]; then \
-	  . $(LAYOUT_ENV) && \
+	  . $(LAYOUT_ENV) && . $(CTS_ENV) && . $(ROUTE_ENV) && \
 	  ECO_ODB=$(ROUTE_ODB) ECO_SDC=$(FLOW_SDC) ECO_OUT=$(RESULTS)/5_4_eco.odb \
 	  ECO_REPORTS=$(BUILD)/reports \
 	    $(LAYPNR) -no_init -threads $(THREADS) -exit $(LAYOUT_ECO_TCL) \
