@@ -132,7 +132,11 @@ export PRE_GLOBAL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_route_pre.
 export SKIP_INCREMENTAL_REPAIR           = 0
 
 # ----------------------------------------------------------------------------
-# Final reports and GDS
+# ECO, final reports and GDS
 # ----------------------------------------------------------------------------
+
+# Setup and hold repair on the routed database, for the few paths that the
+# extracted wires show short after routing.
+export ECO_TCL                           = $(CURDIR)/flow/scripts/top_eco.tcl
 
 export PRE_FINAL_REPORT_TCL              = $(CURDIR)/flow/scripts/top_final_report_pre.tcl

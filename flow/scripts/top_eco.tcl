@@ -1,0 +1,93 @@
+# ============================================================================
+# top_eco.tcl
+# Setup and hold repair on the routed top
+# ============================================================================
+
+# The last few paths that miss after routing are repaired on the routed
+# database: the repair sees global-route wires, only the nets whose cells it
+# touched are routed again, and the fill is put back. Global-route wires read
+# the ring outputs up to 28 ps and the intake's port inputs up to 6 ps better
+# than the extracted ones, so the margins here are wider than the flow's.
+set setup_margin 10
+set hold_margin  15
+
+# ----------------------------------------------------------------------------
+# Design at both corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(SET_RC_TCL)
+source [file join [file dirname [info script]] dont_use.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# ----------------------------------------------------------------------------
+# Repair on global-route wires
+# ----------------------------------------------------------------------------
+
+proc placement_of {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+remove_fillers
+source [file join [file dirname [info script]] top_route_pre.tcl]
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set before [placement_of $block]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set after [placement_of $block]
+
+# Nets of new, resized or moved cells lose their wires.
+set touched [dict create]
+dict for {name place} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "top_eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+detailed_route -droute_end_iter 64 -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(ECO_OUT)
