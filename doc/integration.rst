@@ -7,7 +7,7 @@ that contains its four bank partitions ``stq_bank``. These notes give what
 chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. Every figure
-names the run that made it: bank_route_03 for the bank and top_route_03 for
+names the run that made it: bank_route_04 for the bank and top_route_06 for
 the top, both final routed layouts. The block is not signed off, because the
 top's static IR drop stands open (section 7.4).
 
@@ -18,15 +18,15 @@ top's static IR drop stands open (section 7.4).
 ----------------
 
 The block takes three clocks, each at one pin on the south edge. They are
-listed below with their places in the layout of top_route_03.
+listed below with their places in the layout of top_route_06.
 
 ============ ====== ===== ============ ======================= ==============================
 Clock        Edge   Layer x (um)       Period                  Relation
 ============ ====== ===== ============ ======================= ==============================
 ``clk``      south  M5    145.02       1.111 ns, 10 ns in      fabric clock, a quarter of the
                                        shift                   DDR5-7200 memory clock
-``apb_pclk`` south  M5    115.31       10 ns                   asynchronous to ``clk``
-``tap_tck``  south  M5    144.11       40 ns                   asynchronous to both
+``apb_pclk`` south  M5    115.50       10 ns                   asynchronous to ``clk``
+``tap_tck``  south  M5    140.46       40 ns                   asynchronous to both
 ============ ====== ===== ============ ======================= ==============================
 
 The ``clk`` pin stands at the middle of the south edge. The top's tree feeds
@@ -43,19 +43,19 @@ source, because chain 38 passes from ``clk`` flops to ``apb_pclk`` flops
 The table below gives the latency from each clock pin to the clock pins of
 the registers, midway between early and late arrival, as least, mean and
 greatest value in ps. It comes from the timing reports of the hand-off
-(section 10) on the final database of top_route_03, one session a corner.
+(section 10) on the final database of top_route_06, one session a corner.
 The bank's registers are counted from the bank's own clock pin on the final
-database of bank_route_03. Register files and clock gates are not counted.
+database of bank_route_04. Register files and clock gates are not counted.
 
 =================================== ======== ======================= ======================= =======================
 Sinks                               Count    Slow                    Typical                 Fast
 =================================== ======== ======================= ======================= =======================
-``clk``, top registers              11,254   347.5 / 359.0 / 376.0   254.8 / 264.2 / 279.2   200.6 / 211.2 / 226.3
-``clk``, bank clock pins            4        129.1 to 136.3          95.3 to 102.1           76.4 to 82.8
-``clk``, bank registers from the    4,798    192.9 / 200.0 / 211.5   142.8 / 148.2 / 158.1   114.2 / 118.8 / 128.2
+``clk``, top registers              11,254   310.7 / 323.7 / 342.5   227.7 / 238.4 / 252.1   179.4 / 189.8 / 204.1
+``clk``, bank clock pins            4        112.9 to 120.3          83.1 to 90.4            66.1 to 73.3
+``clk``, bank registers from the    4,798    188.7 / 194.9 / 203.3   139.3 / 144.5 / 151.0   110.4 / 116.2 / 122.6
 bank's clock pin                    a bank
-``apb_pclk``, registers             90       58.2 / 58.6 / 59.0      42.8 / 43.2 / 43.6      34.0 / 34.4 / 34.9
-``tap_tck``, registers              47       70.6 / 71.1 / 71.9      51.2 / 51.7 / 52.5      40.2 / 40.7 / 41.5
+``apb_pclk``, registers             90       60.1 / 60.5 / 61.3      44.3 / 44.6 / 45.3      35.2 / 35.5 / 36.3
+``tap_tck``, registers              47       78.5 / 79.2 / 80.1      56.8 / 57.7 / 58.6      44.4 / 45.3 / 46.2
 =================================== ======== ======================= ======================= =======================
 
 The corners are those of the kit's libraries: slow (SS, 0.63 V, 100 C),
@@ -66,17 +66,19 @@ their own.
 1.3 Skew
 --------
 
-Across both levels the fabric clock reaches its registers between 318.6 and
-376.1 ps at the slow corner and between 188.7 and 226.3 ps at the fast
-corner, a skew of 57.4 ps and 37.6 ps against the specification's 100 ps
-(flat timing of top_route_03). No flat analysis was run at the typical
+Across both levels the fabric clock reaches its registers between 298.3 and
+342.5 ps at the slow corner and between 174.6 and 204.2 ps at the fast
+corner, a skew of 44.1 ps and 29.6 ps against the specification's 100 ps
+(flat timing of top_route_06). No flat analysis was run at the typical
 corner. There the sum of the bank pin latency and the bank's own latency
-puts the bank registers between 238.1 and 260.2 ps, so the spread over the
-whole block is about 41 ps (estimate).
+puts the bank registers between 222.4 and 241.4 ps, and the top's registers
+lie between 227.7 and 252.1 ps, so the spread over the whole block is about
+30 ps (estimate). The same sum gives a spread of 40.9 ps at the slow corner
+and 27.6 ps at the fast corner, 2 to 3 ps below the flat skew.
 
 The port budgets of section 6 count from the mean arrival at the top's
-registers, which is 359.0 ps (slow), 264.2 ps (typical) and 211.2 ps (fast)
-after the ``clk`` pin (top_route_03). The chip's tree must clock its own
+registers, which is 323.7 ps (slow), 238.4 ps (typical) and 189.8 ps (fast)
+after the ``clk`` pin (top_route_06). The chip's tree must clock its own
 registers at each port of the block at that time, and any skew between them
 and that mean comes out of the outside part of the port's budget.
 ``apb_pclk`` and ``tap_tck`` are asynchronous, and their ports need only
@@ -133,17 +135,28 @@ within one cycle to keep one store a cycle.
 ============
 
 The ring link enters and leaves at the same height on the west and east
-edges, on M6 between y = 49.55 and 123.15 um (top_route_03), with one
-retiming flop stage each way inside the block and one cycle of latency. Bit
-*i* of ``ring_eastbound_in`` and of ``ring_eastbound_out`` stand at the same
-height, and so do those of the westbound pair. The budget is 555 ps outside
-at each edge. The neighbours must place their link ends to meet it, and
-route the link straight across on M6.
+edges, on M6 between y = 49.55 and 123.15 um (top_route_06), with one
+retiming flop stage each way inside the block and one cycle of latency. The
+pins of an edge stand every 0.128 um over that span without a gap, the
+eastbound and westbound bits alternating. Bit *i* of ``ring_eastbound_in``
+and of ``ring_eastbound_out`` stand at the same height, and so do those of
+the westbound pair. The budget is 555 ps outside at each edge. The
+neighbours must place their link ends to meet it, and route the link
+straight across on M6.
+
+The pin placement is meant to step the link over the band from y = 103.44
+to 108.24 um, in which the supply stacks beside the banks' centre line take
+M6 over the banks (section 7.1). In top_route_06 it found no stack to
+step over, so 38 pins on each edge stand within that band
+(``ring_eastbound_*`` bits 211 to 229 and ``ring_westbound_*`` bits 210 to
+228), 20 of them at the height of a stack. The router connected these bits
+round the stacks without a violation. The band lies inside the outline
+only, so it does not limit the chip's wires to these pins.
 
 5. Pins by edge and layer
 =========================
 
-The pins of ``stq_top`` lie on its edges as listed below (top_route_03).
+The pins of ``stq_top`` lie on its edges as listed below (top_route_06).
 Their exact shapes are in the hand-off LEF and DEF, and the pin check of
 section 10.2 writes every pin's edge, layer and place to
 ``build/checks/handoff/<level>/pin_map.tsv``.
@@ -174,7 +187,7 @@ its south edge.
 The table below gives, for each interface, the delay budget outside the
 block and the slack that remains inside it. Setup is at the slow corner and
 hold at the fast corner, in ps, from the timing reports of the hand-off on
-the final database of top_route_03, each a session of the layout tool with
+the final database of top_route_06, each a session of the layout tool with
 the mode's own constraints and the flow's extracted wires. Hold is checked
 with 0 ps outside.
 
@@ -182,39 +195,43 @@ with 0 ps outside.
 Interface                          Ports  Budget outside        Setup      Hold      Setup
                                                                 (func)     (func)    (shift)
 ================================== ====== ===================== ========== ========= ==========
-store port and L1 invalidation, in 345    500 ps                +81.5      +34.3     +4,970.5
-store port and L1 invalidation,    45     500 ps                +77.1      +47.5     +4,966.1
+store port and L1 invalidation, in 345    500 ps                +77.0      +6.2      +4,966.0
+store port and L1 invalidation,    45     500 ps                +142.8     +48.5     +5,031.8
 out
-fabric, in                         59     445 ps                +76.4      +16.9     +5,410.4
-fabric, out                        363    555 ps                +161.0     +26.1     +4,605.0
-ring link, in                      576    555 ps                +31.9      +25.2     +4,475.9
-ring link, out                     576    555 ps                +62.8      +77.3     +4,506.8
-``rst_n``                          1      half a period         +195.9     +53.5     +4,495.3
-``scan_in``, ``scan_en``           53     half a period, 4 ns   +190.1     +11.8     +3,452.0
+fabric, in                         59     445 ps                +126.3     +13.8     +5,460.3
+fabric, out                        363    555 ps                +216.0     +18.9     +4,660.0
+ring link, in                      576    555 ps                +106.4     +9.6      +4,550.4
+ring link, out                     576    555 ps                +19.7      +74.7     +4,463.7
+``rst_n``                          1      half a period         +283.2     +32.7     +4,508.9
+``scan_in``, ``scan_en``           53     half a period, 4 ns   +216.1     +13.9     +4,337.0
                                           in shift
-``scan_out``                       52     not timed at speed,   not timed  +20.8     +712.5
+``scan_out``                       52     not timed at speed,   not timed  +24.6     +704.2
                                           4 ns in shift
-APB, in (with ``apb_presetn``)     48     4 ns                  +5,510.5   +10.9     +5,487.3
-APB, out                           34     4 ns                  +5,798.8   +47.4     +5,798.8
-TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,940.0   +6.5      +3,940.0
+APB, in (with ``apb_presetn``)     48     4 ns                  +5,482.6   +15.7     +5,482.6
+APB, out                           34     4 ns                  +5,808.0   +46.5     +5,808.0
+TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,942.3   +14.4     +3,942.3
 ``trst_n``)
-TAP, out (``tdo``)                 1      16 ns                 +3,829.0   +20,038.9 +3,829.0
+TAP, out (``tdo``)                 1      16 ns                 +3,823.7   +20,039.0 +3,823.7
 ================================== ====== ===================== ========== ========= ==========
 
 In shift the fabric clock runs at 10 ns and the budgets of the ``clk``
 ports are shares of it: 45% for the store port, 40% for fabric inputs and
 50% for fabric outputs, the ring link and ``rst_n``. The ``mbist`` mode
 gives the same figures as ``func``. The ``capture`` mode does too, except
-for ``rst_n`` (+50.8 ps setup), which in ``test_mode`` bypasses its
-synchronizer. ``test_mode`` is held constant in every mode and is not timed.
-``tap_tdo`` changes on the falling edge of ``tap_tck``, hence its hold
-figure.
+for ``rst_n`` (+64.4 ps setup, +18.7 ps hold), which in ``test_mode``
+bypasses its synchronizer. ``test_mode`` is held constant in every mode and
+is not timed. ``tap_tdo`` changes on the falling edge of ``tap_tck``, hence
+its hold figure.
 
-Sign-off's own analysis passed every mode at both corners (96 of 96 slack
-items), with a worst setup slack of +39.5 ps and hold slack of +7.0 ps for
-the block (top_route_03). The sessions here read the flow's extracted wires
-in the layout tool, and their worst setup figure, +31.9 ps at a ring input,
-is 7.6 ps lower.
+The flow's own analysis of the final top on the same extracted wires gave a
+worst setup slack of +17.2 ps at the slow corner and a worst hold slack of
++1.6 ps at the fast corner, the latter at the intake's port inputs
+(top_route_06). The worst figures of the sessions here, +19.7 ps setup at a
+ring output and +6.2 ps hold at a store port input, are 2.5 ps and 4.6 ps
+higher. The cause of that difference was not examined. For the bank,
+sign-off's own analysis passed every mode at the three corners (72 of 72
+slack items), with a worst setup slack of +67.4 ps and hold slack of
++11.4 ps (bank_route_04).
 
 7. Supply grid and bumps
 ========================
@@ -222,8 +239,9 @@ is 7.6 ps lower.
 7.1 Grid
 --------
 
-The supply grid of the top is listed below by layer. Positions are strap
-centres in um from the die's lower left corner, for *k* = 0, 1, 2 and so on.
+The supply grid of the top in top_route_06 is listed below by layer.
+Positions are strap centres in um from the die's lower left corner, for
+*k* = 0, 1, 2 and so on.
 
 ========== ============ ======== ========= ============================ ============================
 Layer      Direction    Width    Pitch a   VDD                          VSS
@@ -234,7 +252,7 @@ M5, top    vertical     0.12     2.16      alternating with VSS,        alternat
                                            1.08 um apart
 M5, bank   vertical     0.216    2.16      x = 1.668 + 2.16 *k* in the  x = 1.380 + 2.16 *k* in the
                                            bank (its supply pins)       bank (its supply pins)
-M8         horizontal   1.8      6.0       y = 2.34 + 6 *k*, 32 straps  y = 5.34 + 6 *k*, 32 straps
+M8         horizontal   1.8      6.0       y = 8.34 + 6 *k*, 31 straps  y = 5.34 + 6 *k*, 32 straps
 M9         vertical     1.8      6.0       x = 6.08 + 6 *k*, 48 straps  x = 3.08 + 6 *k*, 48 straps
 ========== ============ ======== ========= ============================ ============================
 
@@ -250,8 +268,10 @@ M6 shape may not be taller than 0.64 um. M8 and M9 meet with cuts at a
 its supply pins. The M8 and M9 straps run across the whole die, and their
 ends on the die edge are the supply pins of the top's LEF and DEF.
 
-The stacks beside the centre line close M6 over the banks from y = 103.4 to
-108.3 um. The ring link's pins are kept off that band.
+The stacks beside the centre line take M6 over the banks in four rows
+0.6 um tall between y = 103.44 and 108.24 um. The ring link's pins were
+meant to be kept off that band, but in top_route_06 38 of them on each edge
+stand within it (section 4).
 
 7.2 Bumps
 ---------
@@ -259,7 +279,8 @@ The stacks beside the centre line close M6 over the banks from y = 103.4 to
 VDD and VSS bumps each lie on a 50 um grid over the whole outline, with
 16 um pads. Both grids share their rows, and each VSS bump stands half a
 pitch east of a VDD bump. The rows are placed as near the banks' centre line
-as the outline allows (the third row is 2.16 um above it), as listed below.
+as the outline allows (the third row is 2.16 um above it), as listed below
+(top_route_06).
 
 ======= ====================== ====================== =======
 Rail    x (um)                 y (um)                 Bumps
@@ -282,18 +303,18 @@ the top add, and the limit is shared between the levels as listed below.
 ============ =================== ======================================== ==============
 Level        Share per rail      Measured                                 Run
 ============ =================== ======================================== ==============
-``stq_bank`` 0.6%                0.34%                                    bank_route_03
+``stq_bank`` 0.6%                0.20% (VDD), 0.21% (VSS)                 bank_route_04
 ``stq_top``  1.8%                3.28% (VDD), 3.45% (VSS), open           top_route_03
 sum          2.4%
 ============ =================== ======================================== ==============
 
 The first split was 0.8% for a bank and 1.6% for the top. It was moved
-because the routed bank measured 0.34%, and because the top's analysis
-carries each bank's current along the bank's own M5 straps to the top's
-stacks, a stretch that the bank's own analysis, fed at those straps, does
-not count. The top's drop of top_route_03 is open against its share. The
+because the routed bank measured 0.34% (bank_route_03), and because the
+top's analysis carries each bank's current along the bank's own M5 straps to
+the top's stacks, a stretch that the bank's own analysis, fed at those
+straps, does not count. The top's drop of top_route_03 is open against its share. The
 analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
-128x64, and the power of the workload is 34.3 mW a bank (bank_route_03) and
+128x64, and the power of the workload is 34.5 mW a bank (bank_route_04) and
 187.0 mW for ``stq_top`` (top_route_03). These rest on register files with a
 typical view only and are estimates.
 
@@ -317,19 +338,21 @@ Chains       Level   Flops         Output         Lockup latch
                                                   which are clocked by ``apb_pclk``
 ============ ======= ============= ============== =============================================
 
-The bank chains hold 4,798 flops a bank (bank_route_03) and the top's own
-chains 11,344 (top_route_03). Every chain is at most 600 flops long, and the
+The bank chains hold 4,798 flops a bank (bank_route_04) and the top's own
+chains 11,344 (top_route_06). Every chain is at most 600 flops long, and the
 chains of each level are balanced within 0.18%. The scan flop has only an
 inverted output, so a bit reaches ``scan_out`` inverted when its chain holds
 an odd number of flops. Each lockup latch (``DLLx1``) is open while ``clk``
 is low, so ``scan_out`` of a bank chain changes half a cycle after the edge
-that shifted it.
+that shifted it. Chain 38 ends on the ``apb_pclk`` flop
+``u_apb.timeout_hold[7]`` in top_route_06. The chains are ordered by
+placement, so another layout can end it on another ``apb_pclk`` flop.
 
 Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` and
 ``apb_pclk`` at 10 ns in phase, and 4 ns outside on ``scan_in`` and
 ``scan_out``. Capture runs with ``scan_en`` = 0 and ``clk`` at 1.111 ns.
 A shift simulation through all 52 chains on the final netlists passed
-(top_route_03). The bank's chain order and latches are given in the Bank
+(top_route_06). The bank's chain order and latches are given in the Bank
 Scan Chain Map, and the order of every chain of both levels is in the
 hand-off (section 10).
 
@@ -368,7 +391,7 @@ register files in this sequence:
    register files' contents.
 
 From the end of the TAP reset to the read of a pass took 2,862 fabric
-cycles in a simulation of the final netlists (top_route_03), against a limit
+cycles in a simulation of the final netlists (top_route_06), against a limit
 of 20,000. A TAP reset aborts a running BIST. The Niccolite-STQ Interface,
 section 11, gives the full protocol.
 
@@ -379,7 +402,7 @@ section 11, gives the full protocol.
 ----------
 
 ``make handoff`` writes the views of both levels from their final databases
-(bank_route_03 and top_route_03) into ``build/handoff/stq_bank/`` and
+(bank_route_04 and top_route_06) into ``build/handoff/stq_bank/`` and
 ``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
 The files of each level are listed below, with ``LEVEL`` for the level's
 name.
@@ -417,12 +440,13 @@ File                            Level  Corner or mode   Use
                                                         commit
 =============================== ====== ================ ================================================
 
-The GDS is the flow's merged layout, on which sign-off's drc and lvs checks
-passed (bank_route_03, top_route_03). The register files
+The GDS is the flow's merged layout. Sign-off's drc and lvs checks passed
+on the bank's GDS (bank_route_04), and the top's GDS had not yet been through
+them when these views were written. The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
 because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
-no signal pin: 23,774 fill, tap and decap cells in the bank and 87,235 in the
+no signal pin: 23,691 fill, tap and decap cells in the bank and 87,136 in the
 top are left out of ``LEVEL.v``.
 
 The timing views of each corner were written in a session of their own from
@@ -435,7 +459,7 @@ corners, so they are read together with ``LEVEL.v``. They keep the block's
 own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
 replaces with its own. The four flat constraint files of each level were
 read back with its netlist and SPEF in a fresh timing session without error
-(run record handoff_01).
+(run record handoff_02).
 
 10.2 Pin check
 --------------
@@ -446,8 +470,9 @@ the kit's views, together with the final DEF. It holds every pin to the RTL
 ports of the level (names, directions and widths) and every LEF pin to the
 DEF (direction, layer and shape), and checks the supply pins and the size.
 On the views of this section it passed for both levels, with 746 bank pins
-and 2,160 top pins (run record handoff_01). ``make check-handoff-bad`` runs
-it on the top's LEF with one pin renamed, where it fails.
+and 2,160 top pins (run record handoff_02). ``make check-handoff-bad`` runs
+it on the top's LEF with one pin renamed, where it fails (run record
+handoff_01).
 
 11. Known limits
 ================
@@ -463,8 +488,11 @@ The hand-off has the limits listed below.
 * The top's static IR drop is open against its share of 1.8% (3.28% VDD and
   3.45% VSS in top_route_03), and it stands as two pending rows of
   sign-off. The block is not signed off until it passes.
-* The supply grid is changing (section 7.3). Bump places and IR figures
-  follow from the next layout, and the chip's bump map must follow them.
+* The supply grid and bump places of section 7 are those of top_route_06,
+  and the chip's bump map must follow them.
+* 38 ring link pins on each edge stand in the band of the supply stacks
+  beside the banks' centre line (section 4), because the pin placement found
+  no stack to step over in top_route_06.
 * The supply pins of the top's LEF are the ends of the M8 and M9 straps on
   the die edge, as in the DEF. The bumps connect to the M9 straps, whose
   places are given in section 7.1.
