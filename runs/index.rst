@@ -32,6 +32,10 @@ its stopped attempts. checks_01 records the project's own checks and the flat
 timing on the final layouts of both levels. flat_hold_01 times both final
 layouts of top_route_03 flat and the top with the banks' views side by side.
 
+handoff_01 and handoff_02 record the hand-off views that ``make handoff``
+writes and their pin check, handoff_01 from bank_route_03 and top_route_03,
+handoff_02 from the final layouts of bank_route_04 and top_route_06.
+
 Three pictures of top_route_03 are drawn by make from its final DEF.
 stq_top_final.png shows the cells and signal wires
 (``make runs/stq_top_final.png``), stq_top_floorplan.png the floorplan with
