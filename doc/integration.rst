@@ -8,8 +8,8 @@ chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. Every figure
 names the run that made it: bank_route_04 for the bank and top_route_06 for
-the top, both final routed layouts. The block is not signed off, because the
-top's static IR drop stands open (section 7.4).
+the top, both final routed layouts. Sign-off passes the bank, and fails the
+top on one drc rule (section 11).
 
 1. Clocks
 =========
@@ -304,7 +304,7 @@ the top add, and the limit is shared between the levels as listed below.
 Level        Share per rail      Measured                                 Run
 ============ =================== ======================================== ==============
 ``stq_bank`` 0.6%                0.20% (VDD), 0.21% (VSS)                 bank_route_04
-``stq_top``  1.8%                3.28% (VDD), 3.45% (VSS), open           top_route_03
+``stq_top``  1.8%                1.51% (VDD), 1.62% (VSS)                 top_route_06
 sum          2.4%
 ============ =================== ======================================== ==============
 
@@ -312,10 +312,11 @@ The first split was 0.8% for a bank and 1.6% for the top. It was moved
 because the routed bank measured 0.34% (bank_route_03), and because the
 top's analysis carries each bank's current along the bank's own M5 straps to
 the top's stacks, a stretch that the bank's own analysis, fed at those
-straps, does not count. The top's drop of top_route_03 is open against its share. The
-analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
+straps, does not count. The top's worst points lie at the line buffer's
+register files in the south band, and the banks drop 7.8 mV (VDD) and 6.6 mV
+(VSS) at the top (top_route_06). The analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
 128x64, and the power of the workload is 34.5 mW a bank (bank_route_04) and
-187.0 mW for ``stq_top`` (top_route_03). These rest on register files with a
+187 mW for ``stq_top`` (top_route_06). These rest on register files with a
 typical view only and are estimates.
 
 8. Scan
@@ -441,8 +442,8 @@ File                            Level  Corner or mode   Use
 =============================== ====== ================ ================================================
 
 The GDS is the flow's merged layout. Sign-off's drc and lvs checks passed
-on the bank's GDS (bank_route_04), and the top's GDS had not yet been through
-them when these views were written. The register files
+on the bank's GDS (bank_route_04). On the top's GDS lvs passed and drc failed
+on one rule in the banks' register file columns (top_route_06, section 11). The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
 because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
@@ -485,9 +486,14 @@ The hand-off has the limits listed below.
   power and IR drop) is therefore an estimate.
 * The kit has one set of extraction rules, so one SPEF serves all three
   corners, and the wires do not change with the corner.
-* The top's static IR drop is open against its share of 1.8% (3.28% VDD and
-  3.45% VSS in top_route_03), and it stands as two pending rows of
-  sign-off. The block is not signed off until it passes.
+* The top's static IR drop (1.51% VDD, 1.62% VSS in top_route_06) leaves
+  0.18% of its 1.8% share at the line buffer's register files.
+* The top's GDS fails drc rule M4.W.3 (an M4 shape whose vertical width is
+  an even multiple of the minimum width) at 310 places in the sample of
+  windows read, all in the banks' register file columns, where the bank's
+  0.216 um M5 straps meet the register files' M4 rails through a two-row
+  via. The bank's M4-to-M5 connection must change, and both levels be built
+  again, before the block is signed off.
 * The supply grid and bump places of section 7 are those of top_route_06,
   and the chip's bump map must follow them.
 * 38 ring link pins on each edge stand in the band of the supply stacks

@@ -22,6 +22,8 @@ flat_hold_01   flat timing    +51.6    0        +2.7     --         --        --
 top_grt_01     routing        +37.7    0        +7.6     120        0         7,579
 top_route_04   sign-off ir    +45.9    0        +8.2     568        0         7,296
 top_route_05   routing        +45.5    0        +5.1     196        0         7,390
+bank_route_04  sign-off       +67.4    0        +11.4    25         0         3,339
+top_route_06   sign-off       +71.8    0        +7.9     142        0         7,398
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. Those of

@@ -13,65 +13,119 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
 ![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
 
-The floorplan of the routed top (top_route_03, with the register files of
-bank_route_03), drawn without wires and supply straps by
+The floorplan of the routed top (top_route_06, with the register files of
+bank_route_04), drawn without wires and supply straps by
 `make runs/stq_top_floorplan.png`.
 
-**Not signed off.** Both levels are routed to GDS at 900 MHz with setup and
-hold met at both corners, flat and at each level. The bank is signed off: its
-whole sign-off run on a clean rebuild ends in SIGNOFF PASS (bank_route_03).
-The top's whole run ends in SIGNOFF OPEN (top_route_03): 28 checks pass, drc,
-lvs, timing and the bank's level among them, and the static IR drop stands
-open at 3.28% (VDD) and 3.45% (VSS) against the top's 1.8%. Every open item
-stands in `signoff/pending` with its figure and cause.
+**Not signed off.** The bank ends in SIGNOFF PASS, and the top in SIGNOFF
+FAIL on one check, drc. One `make -j2 signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 56f3e50 built both levels and ran the bank's whole
+sign-off run, which passed 27 checks (bank_route_04). The top's whole run in
+that command reported crossings failing, since the scan chains are ordered by
+placement and the configuration named the previous last flop of chain 38.
+That run was stopped, the entry was corrected (commit cc54c63, the
+configuration only), and the top's whole run was repeated on the same build
+(top_route_06). It passes 27 checks, timing, IR drop, lvs, crossings and the
+bank's level among them, and fails drc on rule M4.W.3 with 310 markers, all
+in the banks' register file columns. The bank's wider M5 straps of this
+layout made the grid join the register files' M4 rails with a two-row via
+whose M4 plate is 96 nm tall, which the rule bars. The bank's own run, which
+reads a sample of its windows, found none. The item stands in `signoff/pending` with its fix,
+which needs both levels built and signed off again. The project's own checks
+pass on the final netlists.
 
 ## Targets and results
 
-Each result names the run record (under `runs/`) that measured it. Timing is
-at the slow corner for setup and the fast corner for hold.
+Each result names the run record (under `runs/`) that measured it. The
+layout figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 56f3e50 (bank_route_04 and top_route_06), with the
+top's sign-off run repeated at commit cc54c63, which changes one entry of the
+top's sign-off configuration. Timing is at the slow corner for setup and the
+fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +79.8 ps, hold +8.9 ps (sign-off) | bank_route_03 |
-| | | top setup +39.5 ps, hold +7.0 ps (sign-off); slack met in all 96 mode and corner items | top_route_03 |
-| | | flat: setup +51.6 ps, hold +2.7 ps, every mode | top_route_03 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 57.4 ps flat | top_route_03 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01 |
-| release to younger request | at most 8 cycles | 7 | bench_01 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, top_route_03 |
-| hold buffers | under 10% of cell area | bank 7.4%, top 5.2% | top_route_03 |
-| SLVT cells | at most 35% | bank 0.7%, top 0.0% | top_route_03 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_03 |
-| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_03 |
-| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_03 |
-| start utilization | 54% | bank 55.0% | bank_place_01 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_03 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_03 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.34% against 0.6% | bank_route_03 |
-| | | top VDD 3.28%, VSS 3.45% against 1.8% (open) | top_route_03 |
-| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,749 synthesized, 129,531 final (sizes below) | bank_route_03, top_route_03 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +67.4 ps, hold +11.4 ps (sign-off) | bank_route_04 |
+| | | top setup +71.8 ps, hold +7.9 ps (sign-off); slack met in all 96 mode and corner items | top_route_06 |
+| | | flat: setup +53.2 ps, hold +2.6 ps, every mode | top_route_06 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 44.1 ps flat (slow), 29.6 ps (fast) | top_route_06 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, top_route_06 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, top_route_06 |
+| release to younger request | at most 8 cycles | 7 | bench_01, top_route_06 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, top_route_06 |
+| hold buffers | under 10% of cell area | bank 6.5%, top 4.9% | top_route_06 |
+| SLVT cells | at most 35% | bank 0.6%, top 0.0% | top_route_06 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_06 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_04 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_06 |
+| start utilization | 54% | bank 55.0% | bank_route_04 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_06 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_06 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.21% against 0.6% | bank_route_04 |
+| | | top VDD 1.51%, VSS 1.62% against 1.8% | top_route_06 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,747 synthesized, 126,813 final (sizes below) | bank_route_04, top_route_06 |
 
 The sizes below are read from the synthesis cell report and the final cell
 type report of each level (`build/LEVEL/synth/cells.txt` and
 `build/LEVEL/final.cells.txt`). Cells are standard cells, and the 20 register
-files are not counted. The final count holds the timing repair, clock tree
-and hold buffers. Fill, decap and tap cells are in the final DEF but not in
-the netlists, and are counted in the last column alone.
+files are not counted. The final count holds the timing repair, clock tree,
+hold buffers and the top's ECO. Fill, decap and tap cells are in the final
+DEF but not in the netlists, and are counted in the last column alone.
 
 | Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
 |---|---|---|---|---|---|
-| bank, each | about 23,000 | 16,482 | 21,541 | 45,315 | bank_route_03 |
-| top's own cells | 16,000 | 23,821 | 43,367 | 130,602 | top_route_03 |
-| whole block, top's own and 4 banks | about 108,000 | 89,749 | 129,531 | 311,862 | bank_route_03, top_route_03 |
+| bank, each | about 23,000 | 16,482 | 21,051 | 44,742 | bank_route_04 |
+| top's own cells | 16,000 | 23,819 | 42,609 | 129,745 | top_route_06 |
+| whole block, top's own and 4 banks | about 108,000 | 89,747 | 126,813 | 308,713 | bank_route_04, top_route_06 |
 
 The whole block came out of synthesis at 83% of the planned size and ends at
-120% of it after layout. The physical-only cells are 23,774 in each bank
-(12,376 decap, 10,202 fill, 1,196 tap) and 87,235 at the top (56,320 decap,
-25,580 fill, 5,335 tap).
+117% of it after layout. The physical-only cells are 23,691 in each bank
+(22,495 fill and decap, 1,196 tap) and 87,136 at the top (81,801 fill and
+decap, 5,335 tap).
+
+Global routing of the top ends with 142 tracks of overflow (top_route_06),
+all of it at the third line buffer register file, whose lane logic stands on
+both sides of it, and at the banks' north and south pin rows. Detailed
+routing clears it with 0 violations. Run record top_grt_01 gives the cause
+and runs/top_congestion_final.png the map.
 
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
+
+## Release 1.0
+
+Release 1.0 is to hold both levels at their final layouts, their hand-off
+views and the documents listed below. It is not released: the top fails drc
+(see above), and the release runs (`signoff run signoff/NAME.toml
+--release`) of both levels have not been made. The hand-off of the layouts
+of bank_route_04 and top_route_06 is built and checked. `make handoff`
+writes, for each level, the merged GDS, the final netlist with and without
+the physical-only cells, the constraints of each mode in flat form, the LEF,
+the Liberty views at the slow, typical and fast corners, the SPEF and the
+timing reports of the hand-off, and then checks the views' pins against the
+RTL and the layout (run record handoff_02). The Integration Notes list every
+file.
+
+To rebuild it, clone the repository, make `build/` a link to an empty
+folder, and run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` and then
+`make handoff`. On this machine the layouts took about 35 minutes, the bank's
+sign-off run 36 minutes beside them, and the top's 110 minutes.
+
+The following items are open besides the drc item.
+
+* The top's sign-off run of top_route_06 was repeated outside the `make
+  signoff` command, after a configuration entry was corrected (see above).
+* 38 ring link pins on each edge stand in the band of the supply stacks
+  beside the banks' centre line. The pin script looks for M6 stack shapes ten
+  times taller than wide, and the stacks of the final grid (0.21 x 0.6 um on
+  M6) are not, so it found no band. The pins routed with 0 violations. The
+  script is to fail when it finds no band.
+* Global routing of the top ends with 142 tracks of overflow at the third
+  line buffer register file (top_grt_01), which detailed routing clears.
+* Hold margin is thin at the intake's port inputs: +7.9 ps in the top's
+  sign-off, +1.6 ps in the flow's final analysis and +2.6 ps flat.
+* The top's IR drop leaves 0.18% of its 1.8% share, at the line buffer's
+  register files, which are still fed through two-row stacks.
 
 ## Using the repository
 
