@@ -32,8 +32,11 @@ add_pdn_connect -grid bank -layers {M2 M5}
 # Register files
 # ----------------------------------------------------------------------------
 
-# The register files carry their supply on M4 rails, which the M5 straps
-# cross.
+# The register files carry their supply on M4 rails, 96 nm tall, which the
+# M5 straps cross. The wide power via that matches a 0.216 um strap would
+# put two rows of wide cuts there. The kit's V4 via is used instead, whose
+# M4 plate bank_pdn_post.tcl brings back to the cut's height.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -default \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} \
+  -dont_use_vias {M5_M4widePWR0p864}

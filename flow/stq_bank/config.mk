@@ -48,6 +48,7 @@ export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export IO_CONSTRAINTS      = flow/scripts/bank_pins.tcl
 export PDN_TCL             = flow/scripts/bank_pdn.tcl
+export POST_PDN_TCL        = flow/scripts/bank_pdn_post.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/bank_scan_swap.tcl
 
 export MIN_ROUTING_LAYER = M2
