@@ -35,21 +35,26 @@ set ring_span  [expr {2 * $ring_bits * $ring_pitch}]
 set ring_start [expr {$row_ly + 0.35 * ($row_uy - $row_ly) - $ring_span / 2}]
 set ring_start [expr {$track_start + ceil(($ring_start - $track_start) / $track_pitch) * $track_pitch}]
 
-# The full supply stacks along the banks' centre line close M6 over the banks
-# in a band, so the link steps over it.
+# The taller supply stacks along the banks' centre line (top_centre_stacks.tcl
+# names their vias *_tall) close M6 over the banks in a band, so the link
+# steps over it. Without them the grid is not the one this script expects.
 set band_ly 1e9
 set band_uy -1e9
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} continue
+      if {![$wire isVia] || [$wire getBlockVia] eq "NULL"} continue
+      if {![string match *_tall [[$wire getBlockVia] getName]]} continue
       foreach box [$wire getViaBoxes] {
-        if {[[$box getTechLayer] getName] ne "M6" || [$box getDY] < 10 * [$box getDX]} continue
+        if {[[$box getTechLayer] getName] ne "M6"} continue
         set band_ly [expr {min($band_ly, double([$box yMin]) / $dbu)}]
         set band_uy [expr {max($band_uy, double([$box yMax]) / $dbu)}]
       }
     }
   }
+}
+if {$band_ly > $band_uy} {
+  error "top_pins: no centre-line stack found on M6, so the ring link's band is unknown"
 }
 set band_clearance 0.2
 puts [format "top_pins: ring link kept off y %.3f to %.3f um" $band_ly $band_uy]
