@@ -93,9 +93,9 @@ reason = "the held timeout stays still until the clk side has loaded it, which i
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.timeout_hold"]
+from   = ["u_apb.*"]
 to     = ["scan_out"]
-reason = "the last flop of top chain 38 is an apb_pclk flop (u_apb.timeout_hold[7] in this layout, since the chains are ordered by placement); scan_out is read only while shifting, when the tester runs clk and apb_pclk from one source at the shift period, and the at-speed modes do not sample it"
+reason = "the last flop of top chain 38 is one of the APB block's apb_pclk flops, and which one follows placement, since the chains are ordered by location (u_apb.timeout_hold[7] in one layout, the status synchronizer's last stage u_apb.u_status_sync.q[2] in the next); scan_out is read only while shifting, when the tester runs clk and apb_pclk from one source at the shift period, and the at-speed modes do not sample it"
 
 # ----------------------------------------------------------------------------
 # Test logic added after synthesis
