@@ -19,16 +19,16 @@ stq_top,bench_line_rate,0.25
 stq_top,bench_mbist_cycles,2909
 stq_top,bench_release_cycles,7
 stq_top,bench_store_rate,1
-stq_top,cell_area_um2,7397.67
+stq_top,cell_area_um2,7583.54
 stq_top,core_area_um2,55019.7
 stq_top,die_area_um2,56058.9
 stq_top,excepted_endpoints,524
 stq_top,exceptions,18
-stq_top,hold_slack_ns,0.007933
+stq_top,hold_slack_ns,0.011713
 stq_top,max_delays_ns,1
 stq_top,period_ns,1.111
-stq_top,power_mw,187.465
-stq_top,setup_slack_ns,0.071846
+stq_top,power_mw,188.055
+stq_top,setup_slack_ns,0.046411
 stq_top,synth_cells,23819
 stq_top,timed_endpoints,114637
-stq_top,wire_length_um,697418
+stq_top,wire_length_um,686929
