@@ -24,25 +24,34 @@ top_route_04   sign-off ir    +45.9    0        +8.2     568        0         7,
 top_route_05   routing        +45.5    0        +5.1     196        0         7,390
 bank_route_04  sign-off       +67.4    0        +11.4    25         0         3,339
 top_route_06   sign-off       +71.8    0        +7.9     142        0         7,398
+bank_route_05  sign-off       +67.4    0        +11.4    25         0         3,339
+top_route_07   sign-off       +46.4    0        +11.7    97         0         7,584
 ============== ============== ======== ======== ======== ========== ========= ===========
 
-The hold figures of the placement runs are taken with ideal clocks. Those of
-bank_route_02, bank_route_03 and top_route_03 are sign-off's, on extracted wires; the others are the flow's
-own, those of the routed runs on extracted wires too. The DRC column of the
+The hold figures of the placement runs are taken with ideal clocks. The
+slack of bank_route_02, bank_route_03, top_route_03 and of the sign-off runs
+from bank_route_04 on is sign-off's, on extracted wires; the others are the
+flow's own, those of the routed runs on extracted wires too. The DRC column of the
 routed runs counts the router's violations; top_route_01 gives the worst of
-its stopped attempts. checks_01 records the project's own checks and the flat
-timing on the final layouts of both levels. flat_hold_01 times both final
-layouts of top_route_03 flat and the top with the banks' views side by side.
+its stopped attempts. checks_01 and checks_02 record the project's own
+checks and the flat timing on the final layouts of both levels, checks_02
+on those of bank_route_05 and top_route_07, the release layouts.
+flat_hold_01 times both final layouts of top_route_03 flat and the top with
+the banks' views side by side.
 
-handoff_01 and handoff_02 record the hand-off views that ``make handoff``
+handoff_01 to handoff_03 record the hand-off views that ``make handoff``
 writes and their pin check, handoff_01 from bank_route_03 and top_route_03,
-handoff_02 from the final layouts of bank_route_04 and top_route_06.
+handoff_02 from bank_route_04 and top_route_06, and handoff_03 from the
+release layouts of bank_route_05 and top_route_07.
 
-Three pictures of top_route_03 are drawn by make from its final DEF.
+Three pictures of top_route_07 are drawn by make from its final DEF.
 stq_top_final.png shows the cells and signal wires
 (``make runs/stq_top_final.png``), stq_top_floorplan.png the floorplan with
-the register files of bank_route_03 (``make runs/stq_top_floorplan.png``), and
+the register files of bank_route_05 (``make runs/stq_top_floorplan.png``), and
 stq_top_supply.png the M8 and M9 supply mesh (``make runs/stq_top_supply.png``).
+stq_bank_final.png shows bank_route_05 (``make runs/stq_bank_final.png``), and
+top_congestion_final.png the global route's overflow of top_route_07, drawn
+by ``scripts/congestion_map.py`` from the router's congestion report.
 
 The slack of top_grt_01 is the global route's own, on its estimated wires,
 and its area is that of the global route.
