@@ -7,9 +7,9 @@ that contains its four bank partitions ``stq_bank``. These notes give what
 chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. Every figure
-names the run that made it: bank_route_04 for the bank and top_route_06 for
-the top, both final routed layouts. Sign-off passes the bank, and fails the
-top on one drc rule (section 11).
+names the run that made it: bank_route_05 for the bank and top_route_07 for
+the top, both final routed layouts of release 1.0, which sign-off passes at
+both levels.
 
 1. Clocks
 =========
@@ -18,7 +18,7 @@ top on one drc rule (section 11).
 ----------------
 
 The block takes three clocks, each at one pin on the south edge. They are
-listed below with their places in the layout of top_route_06.
+listed below with their places in the layout of top_route_07.
 
 ============ ====== ===== ============ ======================= ==============================
 Clock        Edge   Layer x (um)       Period                  Relation
@@ -43,19 +43,19 @@ source, because chain 38 passes from ``clk`` flops to ``apb_pclk`` flops
 The table below gives the latency from each clock pin to the clock pins of
 the registers, midway between early and late arrival, as least, mean and
 greatest value in ps. It comes from the timing reports of the hand-off
-(section 10) on the final database of top_route_06, one session a corner.
+(section 10) on the final database of top_route_07, one session a corner.
 The bank's registers are counted from the bank's own clock pin on the final
-database of bank_route_04. Register files and clock gates are not counted.
+database of bank_route_05. Register files and clock gates are not counted.
 
 =================================== ======== ======================= ======================= =======================
 Sinks                               Count    Slow                    Typical                 Fast
 =================================== ======== ======================= ======================= =======================
-``clk``, top registers              11,254   310.7 / 323.7 / 342.5   227.7 / 238.4 / 252.1   179.4 / 189.8 / 204.1
-``clk``, bank clock pins            4        112.9 to 120.3          83.1 to 90.4            66.1 to 73.3
+``clk``, top registers              11,254   309.4 / 320.1 / 343.4   226.3 / 235.2 / 256.4   179.5 / 187.3 / 207.4
+``clk``, bank clock pins            4        121.4 to 125.0          89.2 to 92.5            71.1 to 74.3
 ``clk``, bank registers from the    4,798    188.7 / 194.9 / 203.3   139.3 / 144.5 / 151.0   110.4 / 116.2 / 122.6
 bank's clock pin                    a bank
-``apb_pclk``, registers             90       60.1 / 60.5 / 61.3      44.3 / 44.6 / 45.3      35.2 / 35.5 / 36.3
-``tap_tck``, registers              47       78.5 / 79.2 / 80.1      56.8 / 57.7 / 58.6      44.4 / 45.3 / 46.2
+``apb_pclk``, registers             90       57.5 / 57.8 / 58.3      42.4 / 42.7 / 43.2      33.8 / 34.1 / 34.6
+``tap_tck``, registers              47       74.5 / 74.7 / 74.9      54.2 / 54.5 / 54.8      42.6 / 42.9 / 43.2
 =================================== ======== ======================= ======================= =======================
 
 The corners are those of the kit's libraries: slow (SS, 0.63 V, 100 C),
@@ -66,19 +66,19 @@ their own.
 1.3 Skew
 --------
 
-Across both levels the fabric clock reaches its registers between 298.3 and
-342.5 ps at the slow corner and between 174.6 and 204.2 ps at the fast
-corner, a skew of 44.1 ps and 29.6 ps against the specification's 100 ps
-(flat timing of top_route_06). No flat analysis was run at the typical
+Across both levels the fabric clock reaches its registers between 306.8 and
+343.2 ps at the slow corner and between 179.5 and 207.4 ps at the fast
+corner, a skew of 36.5 ps and 27.9 ps against the specification's 100 ps
+(flat timing of the final layouts, run record checks_02). No flat analysis was run at the typical
 corner. There the sum of the bank pin latency and the bank's own latency
-puts the bank registers between 222.4 and 241.4 ps, and the top's registers
-lie between 227.7 and 252.1 ps, so the spread over the whole block is about
-30 ps (estimate). The same sum gives a spread of 40.9 ps at the slow corner
-and 27.6 ps at the fast corner, 2 to 3 ps below the flat skew.
+puts the bank registers between 228.5 and 243.5 ps, and the top's registers
+lie between 226.3 and 256.4 ps, so the spread over the whole block is about
+30 ps (estimate). The same sum gives a spread of 34.0 ps at the slow corner
+and 27.9 ps at the fast corner, against 36.5 and 27.9 ps in flat timing.
 
 The port budgets of section 6 count from the mean arrival at the top's
-registers, which is 323.7 ps (slow), 238.4 ps (typical) and 189.8 ps (fast)
-after the ``clk`` pin (top_route_06). The chip's tree must clock its own
+registers, which is 320.1 ps (slow), 235.2 ps (typical) and 187.3 ps (fast)
+after the ``clk`` pin (top_route_07). The chip's tree must clock its own
 registers at each port of the block at that time, and any skew between them
 and that mean comes out of the outside part of the port's budget.
 ``apb_pclk`` and ``tap_tck`` are asynchronous, and their ports need only
@@ -135,28 +135,26 @@ within one cycle to keep one store a cycle.
 ============
 
 The ring link enters and leaves at the same height on the west and east
-edges, on M6 between y = 49.55 and 123.15 um (top_route_06), with one
+edges, on M6 between y = 49.55 and 128.34 um (top_route_07), with one
 retiming flop stage each way inside the block and one cycle of latency. The
-pins of an edge stand every 0.128 um over that span without a gap, the
-eastbound and westbound bits alternating. Bit *i* of ``ring_eastbound_in``
+pins of an edge stand every 0.128 um, the eastbound and westbound bits
+alternating, bits 0 to 209 from y = 49.55 to 103.18 um and bits 210 to 249
+from y = 108.50 to 128.34 um. Bit *i* of ``ring_eastbound_in``
 and of ``ring_eastbound_out`` stand at the same height, and so do those of
 the westbound pair. The budget is 555 ps outside at each edge. The
 neighbours must place their link ends to meet it, and route the link
 straight across on M6.
 
-The pin placement is meant to step the link over the band from y = 103.44
-to 108.24 um, in which the supply stacks beside the banks' centre line take
-M6 over the banks (section 7.1). In top_route_06 it found no stack to
-step over, so 38 pins on each edge stand within that band
-(``ring_eastbound_*`` bits 211 to 229 and ``ring_westbound_*`` bits 210 to
-228), 20 of them at the height of a stack. The router connected these bits
-round the stacks without a violation. The band lies inside the outline
-only, so it does not limit the chip's wires to these pins.
+The gap between bits 209 and 210 keeps the link off the band from
+y = 103.44 to 108.24 um, in which the supply stacks beside the banks' centre
+line take M6 over the banks (section 7.1). The pin placement finds that band
+from the stacks themselves and stops if it finds none. The band lies inside
+the outline only, so it does not limit the chip's wires to these pins.
 
 5. Pins by edge and layer
 =========================
 
-The pins of ``stq_top`` lie on its edges as listed below (top_route_06).
+The pins of ``stq_top`` lie on its edges as listed below (top_route_07).
 Their exact shapes are in the hand-off LEF and DEF, and the pin check of
 section 10.2 writes every pin's edge, layer and place to
 ``build/checks/handoff/<level>/pin_map.tsv``.
@@ -167,8 +165,8 @@ Edge    Layer Pins                                                   Count  Exte
 north   M5    ``st_`` (store port, credit, L1 invalidation)          390    x 0.78 to 289.16
 south   M5    ``fab_``, ``apb_``, ``tap_``, ``scan_``,                618    x 0.78 to 289.16
               ``test_mode``, ``clk``, ``rst_n``
-west    M6    ``ring_eastbound_in``, ``ring_westbound_out``          576    y 49.55 to 123.15
-east    M6    ``ring_westbound_in``, ``ring_eastbound_out``          576    y 49.55 to 123.15
+west    M6    ``ring_eastbound_in``, ``ring_westbound_out``          576    y 49.55 to 128.34
+east    M6    ``ring_westbound_in``, ``ring_eastbound_out``          576    y 49.55 to 128.34
 ======= ===== ====================================================== ====== =========================
 
 Signals route on M2 to M7 inside the outline. M8 and M9 carry only VDD and
@@ -187,7 +185,7 @@ its south edge.
 The table below gives, for each interface, the delay budget outside the
 block and the slack that remains inside it. Setup is at the slow corner and
 hold at the fast corner, in ps, from the timing reports of the hand-off on
-the final database of top_route_06, each a session of the layout tool with
+the final database of top_route_07, each a session of the layout tool with
 the mode's own constraints and the flow's extracted wires. Hold is checked
 with 0 ps outside.
 
@@ -195,43 +193,45 @@ with 0 ps outside.
 Interface                          Ports  Budget outside        Setup      Hold      Setup
                                                                 (func)     (func)    (shift)
 ================================== ====== ===================== ========== ========= ==========
-store port and L1 invalidation, in 345    500 ps                +77.0      +6.2      +4,966.0
-store port and L1 invalidation,    45     500 ps                +142.8     +48.5     +5,031.8
+store port and L1 invalidation, in 345    500 ps                +78.8      +23.3     +4,967.8
+store port and L1 invalidation,    45     500 ps                +85.2      +54.5     +4,974.2
 out
-fabric, in                         59     445 ps                +126.3     +13.8     +5,460.3
-fabric, out                        363    555 ps                +216.0     +18.9     +4,660.0
-ring link, in                      576    555 ps                +106.4     +9.6      +4,550.4
-ring link, out                     576    555 ps                +19.7      +74.7     +4,463.7
-``rst_n``                          1      half a period         +283.2     +32.7     +4,508.9
-``scan_in``, ``scan_en``           53     half a period, 4 ns   +216.1     +13.9     +4,337.0
+fabric, in                         59     445 ps                +53.1      +17.3     +5,387.1
+fabric, out                        363    555 ps                +203.8     +26.1     +4,647.8
+ring link, in                      576    555 ps                +37.9      +19.6     +4,481.9
+ring link, out                     576    555 ps                +68.0      +97.5     +4,512.0
+``rst_n``                          1      half a period         +252.4     +41.5     +4,504.4
+``scan_in``, ``scan_en``           53     half a period, 4 ns   +230.3     +18.6     +4,680.7
                                           in shift
-``scan_out``                       52     not timed at speed,   not timed  +24.6     +704.2
+``scan_out``                       52     not timed at speed,   not timed  +22.5     +691.7
                                           4 ns in shift
-APB, in (with ``apb_presetn``)     48     4 ns                  +5,482.6   +15.7     +5,482.6
-APB, out                           34     4 ns                  +5,808.0   +46.5     +5,808.0
-TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,942.3   +14.4     +3,942.3
+APB, in (with ``apb_presetn``)     48     4 ns                  +5,479.4   +14.3     +5,479.4
+APB, out                           34     4 ns                  +5,799.0   +47.4     +5,799.0
+TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,940.2   +20.6     +3,940.2
 ``trst_n``)
-TAP, out (``tdo``)                 1      16 ns                 +3,823.7   +20,039.0 +3,823.7
+TAP, out (``tdo``)                 1      16 ns                 +3,826.2   +20,039.8 +3,826.2
 ================================== ====== ===================== ========== ========= ==========
 
 In shift the fabric clock runs at 10 ns and the budgets of the ``clk``
 ports are shares of it: 45% for the store port, 40% for fabric inputs and
 50% for fabric outputs, the ring link and ``rst_n``. The ``mbist`` mode
 gives the same figures as ``func``. The ``capture`` mode does too, except
-for ``rst_n`` (+64.4 ps setup, +18.7 ps hold), which in ``test_mode``
+for ``rst_n`` (+59.9 ps setup, +33.7 ps hold), which in ``test_mode``
 bypasses its synchronizer. ``test_mode`` is held constant in every mode and
 is not timed. ``tap_tdo`` changes on the falling edge of ``tap_tck``, hence
 its hold figure.
 
 The flow's own analysis of the final top on the same extracted wires gave a
-worst setup slack of +17.2 ps at the slow corner and a worst hold slack of
-+1.6 ps at the fast corner, the latter at the intake's port inputs
-(top_route_06). The worst figures of the sessions here, +19.7 ps setup at a
-ring output and +6.2 ps hold at a store port input, are 2.5 ps and 4.6 ps
-higher. The cause of that difference was not examined. For the bank,
-sign-off's own analysis passed every mode at the three corners (72 of 72
-slack items), with a worst setup slack of +67.4 ps and hold slack of
-+11.4 ps (bank_route_04).
+worst setup slack of +34.9 ps at the slow corner, from the ring input
+``ring_westbound_in[82]`` to its retiming flop, and a worst hold slack of
++12.9 ps at the fast corner, between two registers of the fabric data path
+(top_route_07). The sessions here report port paths only. Their worst setup
+slack, +37.9 ps at the same ring input, is 3.0 ps higher than the flow's on
+that path, and the cause of the difference was not examined. Their worst
+hold slack, +14.3 ps at an APB input, lies on another path. For the
+bank, sign-off's own analysis passed every mode at the three corners (72 of
+72 slack items), with a worst setup slack of +67.4 ps and hold slack of
++11.4 ps (bank_route_05).
 
 7. Supply grid and bumps
 ========================
@@ -239,7 +239,7 @@ slack items), with a worst setup slack of +67.4 ps and hold slack of
 7.1 Grid
 --------
 
-The supply grid of the top in top_route_06 is listed below by layer.
+The supply grid of the top in top_route_07 is listed below by layer.
 Positions are strap centres in um from the die's lower left corner, for
 *k* = 0, 1, 2 and so on.
 
@@ -269,9 +269,13 @@ its supply pins. The M8 and M9 straps run across the whole die, and their
 ends on the die edge are the supply pins of the top's LEF and DEF.
 
 The stacks beside the centre line take M6 over the banks in four rows
-0.6 um tall between y = 103.44 and 108.24 um. The ring link's pins were
-meant to be kept off that band, but in top_route_06 38 of them on each edge
-stand within it (section 4).
+0.6 um tall between y = 103.44 and 108.24 um. The ring link's pins are kept
+off that band (section 4).
+
+Inside the bank, the register files carry their supply on M4 rails 96 nm
+tall, which the bank's M5 straps cross. Each crossing has a via of three
+24 x 24 nm cuts whose M4 plate is 24 nm tall, since the deck bars an M4
+shape whose height is an even multiple of the 24 nm minimum width.
 
 7.2 Bumps
 ---------
@@ -280,7 +284,7 @@ VDD and VSS bumps each lie on a 50 um grid over the whole outline, with
 16 um pads. Both grids share their rows, and each VSS bump stands half a
 pitch east of a VDD bump. The rows are placed as near the banks' centre line
 as the outline allows (the third row is 2.16 um above it), as listed below
-(top_route_06).
+(top_route_07).
 
 ======= ====================== ====================== =======
 Rail    x (um)                 y (um)                 Bumps
@@ -303,8 +307,8 @@ the top add, and the limit is shared between the levels as listed below.
 ============ =================== ======================================== ==============
 Level        Share per rail      Measured                                 Run
 ============ =================== ======================================== ==============
-``stq_bank`` 0.6%                0.20% (VDD), 0.21% (VSS)                 bank_route_04
-``stq_top``  1.8%                1.51% (VDD), 1.62% (VSS)                 top_route_06
+``stq_bank`` 0.6%                0.29% (VDD), 0.29% (VSS)                 bank_route_05
+``stq_top``  1.8%                1.52% (VDD), 1.62% (VSS)                 top_route_07
 sum          2.4%
 ============ =================== ======================================== ==============
 
@@ -313,10 +317,13 @@ because the routed bank measured 0.34% (bank_route_03), and because the
 top's analysis carries each bank's current along the bank's own M5 straps to
 the top's stacks, a stretch that the bank's own analysis, fed at those
 straps, does not count. The top's worst points lie at the line buffer's
-register files in the south band, and the banks drop 7.8 mV (VDD) and 6.6 mV
-(VSS) at the top (top_route_06). The analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
-128x64, and the power of the workload is 34.5 mW a bank (bank_route_04) and
-187 mW for ``stq_top`` (top_route_06). These rest on register files with a
+register files in the south band (10.6 mV on VDD at lane 2, 11.3 mV on VSS
+at lane 0), and the banks drop 7.8 mV (VDD) and 6.6 mV (VSS) at the top
+(top_route_07). Within the bank the worst point is its first register file
+(2.05 mV), fed through the vias of section 7.1 (bank_route_05). The
+analysis counts 1.2 mW for each 64x64 register file and 1.6 mW for each
+128x64, and the power of the workload is 34.5 mW a bank (bank_route_05) and
+188 mW for ``stq_top`` (top_route_07). These rest on register files with a
 typical view only and are estimates.
 
 8. Scan
@@ -339,21 +346,23 @@ Chains       Level   Flops         Output         Lockup latch
                                                   which are clocked by ``apb_pclk``
 ============ ======= ============= ============== =============================================
 
-The bank chains hold 4,798 flops a bank (bank_route_04) and the top's own
-chains 11,344 (top_route_06). Every chain is at most 600 flops long, and the
+The bank chains hold 4,798 flops a bank (bank_route_05) and the top's own
+chains 11,344 (top_route_07). Every chain is at most 600 flops long, and the
 chains of each level are balanced within 0.18%. The scan flop has only an
 inverted output, so a bit reaches ``scan_out`` inverted when its chain holds
 an odd number of flops. Each lockup latch (``DLLx1``) is open while ``clk``
 is low, so ``scan_out`` of a bank chain changes half a cycle after the edge
 that shifted it. Chain 38 ends on the ``apb_pclk`` flop
-``u_apb.timeout_hold[7]`` in top_route_06. The chains are ordered by
-placement, so another layout can end it on another ``apb_pclk`` flop.
+``u_apb.u_status_sync.q[2]``, the last stage of the status synchronizer, in
+top_route_07 (``u_apb.timeout_hold[7]`` in top_route_06). The chains are
+ordered by placement, so another layout can end it on another ``apb_pclk``
+flop.
 
 Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` and
 ``apb_pclk`` at 10 ns in phase, and 4 ns outside on ``scan_in`` and
 ``scan_out``. Capture runs with ``scan_en`` = 0 and ``clk`` at 1.111 ns.
 A shift simulation through all 52 chains on the final netlists passed
-(top_route_06). The bank's chain order and latches are given in the Bank
+(top_route_07). The bank's chain order and latches are given in the Bank
 Scan Chain Map, and the order of every chain of both levels is in the
 hand-off (section 10).
 
@@ -392,7 +401,7 @@ register files in this sequence:
    register files' contents.
 
 From the end of the TAP reset to the read of a pass took 2,862 fabric
-cycles in a simulation of the final netlists (top_route_06), against a limit
+cycles in a simulation of the final netlists (checks_02), against a limit
 of 20,000. A TAP reset aborts a running BIST. The Niccolite-STQ Interface,
 section 11, gives the full protocol.
 
@@ -403,7 +412,7 @@ section 11, gives the full protocol.
 ----------
 
 ``make handoff`` writes the views of both levels from their final databases
-(bank_route_04 and top_route_06) into ``build/handoff/stq_bank/`` and
+(bank_route_05 and top_route_07) into ``build/handoff/stq_bank/`` and
 ``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
 The files of each level are listed below, with ``LEVEL`` for the level's
 name.
@@ -442,12 +451,11 @@ File                            Level  Corner or mode   Use
 =============================== ====== ================ ================================================
 
 The GDS is the flow's merged layout. Sign-off's drc and lvs checks passed
-on the bank's GDS (bank_route_04). On the top's GDS lvs passed and drc failed
-on one rule in the banks' register file columns (top_route_06, section 11). The register files
+on the GDS of both levels (bank_route_05, top_route_07). The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
 because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
-no signal pin: 23,691 fill, tap and decap cells in the bank and 87,136 in the
+no signal pin: 23,691 fill, tap and decap cells in the bank and 87,597 in the
 top are left out of ``LEVEL.v``.
 
 The timing views of each corner were written in a session of their own from
@@ -460,7 +468,7 @@ corners, so they are read together with ``LEVEL.v``. They keep the block's
 own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
 replaces with its own. The four flat constraint files of each level were
 read back with its netlist and SPEF in a fresh timing session without error
-(run record handoff_02).
+(run record handoff_03).
 
 10.2 Pin check
 --------------
@@ -471,7 +479,7 @@ the kit's views, together with the final DEF. It holds every pin to the RTL
 ports of the level (names, directions and widths) and every LEF pin to the
 DEF (direction, layer and shape), and checks the supply pins and the size.
 On the views of this section it passed for both levels, with 746 bank pins
-and 2,160 top pins (run record handoff_02). ``make check-handoff-bad`` runs
+and 2,160 top pins (run record handoff_03). ``make check-handoff-bad`` runs
 it on the top's LEF with one pin renamed, where it fails (run record
 handoff_01).
 
@@ -486,19 +494,15 @@ The hand-off has the limits listed below.
   power and IR drop) is therefore an estimate.
 * The kit has one set of extraction rules, so one SPEF serves all three
   corners, and the wires do not change with the corner.
-* The top's static IR drop (1.51% VDD, 1.62% VSS in top_route_06) leaves
+* The top's static IR drop (1.52% VDD, 1.62% VSS in top_route_07) leaves
   0.18% of its 1.8% share at the line buffer's register files.
-* The top's GDS fails drc rule M4.W.3 (an M4 shape whose vertical width is
-  an even multiple of the minimum width) at 310 places in the sample of
-  windows read, all in the banks' register file columns, where the bank's
-  0.216 um M5 straps meet the register files' M4 rails through a two-row
-  via. The bank's M4-to-M5 connection must change, and both levels be built
-  again, before the block is signed off.
-* The supply grid and bump places of section 7 are those of top_route_06,
+* The supply grid and bump places of section 7 are those of top_route_07,
   and the chip's bump map must follow them.
-* 38 ring link pins on each edge stand in the band of the supply stacks
-  beside the banks' centre line (section 4), because the pin placement found
-  no stack to step over in top_route_06.
+* Sign-off's drc check reads a sample of each layout's windows (36 of 78 in
+  the bank, 116 of 580 at the top) and does not judge the rules that stock
+  blocks also break. Among those, the bank's register file vias of
+  section 7.1 carry V4.M5.AUX.2 markers (a cut narrower than its M5 wire),
+  60 of them in one other draw of the bank's windows (bank_route_05).
 * The supply pins of the top's LEF are the ends of the M8 and M9 straps on
   the die edge, as in the DEF. The bumps connect to the M9 straps, whose
   places are given in section 7.1.
