@@ -13,57 +13,57 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
 ![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
 
-The floorplan of the routed top (top_route_06, with the register files of
-bank_route_04), drawn without wires and supply straps by
+The floorplan of the routed top (top_route_07, with the register files of
+bank_route_05), drawn without wires and supply straps by
 `make runs/stq_top_floorplan.png`.
 
-**Not signed off.** The bank ends in SIGNOFF PASS, and the top in SIGNOFF
-FAIL on one check, drc. One `make -j2 signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 56f3e50 built both levels and ran the bank's whole
-sign-off run, which passed 27 checks (bank_route_04). The top's whole run in
-that command reported crossings failing, since the scan chains are ordered by
-placement and the configuration named the previous last flop of chain 38.
-That run was stopped, the entry was corrected (commit cc54c63, the
-configuration only), and the top's whole run was repeated on the same build
-(top_route_06). It passes 27 checks, timing, IR drop, lvs, crossings and the
-bank's level among them, and fails drc on rule M4.W.3 with 310 markers, all
-in the banks' register file columns. The bank's wider M5 straps of this
-layout made the grid join the register files' M4 rails with a two-row via
-whose M4 plate is 96 nm tall, which the rule bars. The bank's own run, which
-reads a sample of its windows, found none. The item stands in `signoff/pending` with its fix,
-which needs both levels built and signed off again. The project's own checks
-pass on the final netlists.
+**Signed off: SIGNOFF PASS at both levels.** One `make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit 15afced,
+with an empty build folder, built both levels and ran the bank's whole
+sign-off run, which passed 27 checks (bank_route_05). The top's whole run in
+that command reported crossings failing after 9 minutes: the scan chains are
+ordered by placement, and the flop that ends chain 38 had moved back to the
+status synchronizer's last stage, which the configuration's entry did not
+name. That run was stopped, the entry was changed to take whichever
+`apb_pclk` flop of the APB block ends the chain (commit 5a4400f, the
+configuration only), and the top's whole run was repeated on the same build:
+SIGNOFF PASS with 28 checks passed, drc among them (top_route_07). The
+release runs (`signoff run signoff/NAME.toml --release`) of both levels on
+the same build are recorded in top_route_07: SIGNOFF PASS for the bank
+(29 checks) and SIGNOFF PASS for the top (30 checks). The project's own
+checks pass on the final netlists (checks_02).
 
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 56f3e50 (bank_route_04 and top_route_06), with the
-top's sign-off run repeated at commit cc54c63, which changes one entry of the
-top's sign-off configuration. Timing is at the slow corner for setup and the
-fast corner for hold.
+layout figures come from the layouts of commit 15afced, built by one
+`make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout
+(bank_route_05 and top_route_07), with the top's sign-off run repeated at
+commit 5a4400f, which changes one entry of the top's sign-off
+configuration. Timing is at the slow corner for setup and the fast corner
+for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +67.4 ps, hold +11.4 ps (sign-off) | bank_route_04 |
-| | | top setup +71.8 ps, hold +7.9 ps (sign-off); slack met in all 96 mode and corner items | top_route_06 |
-| | | flat: setup +53.2 ps, hold +2.6 ps, every mode | top_route_06 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 44.1 ps flat (slow), 29.6 ps (fast) | top_route_06 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, top_route_06 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, top_route_06 |
-| release to younger request | at most 8 cycles | 7 | bench_01, top_route_06 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, top_route_06 |
-| hold buffers | under 10% of cell area | bank 6.5%, top 4.9% | top_route_06 |
-| SLVT cells | at most 35% | bank 0.6%, top 0.0% | top_route_06 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_06 |
-| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_04 |
-| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_06 |
-| start utilization | 54% | bank 55.0% | bank_route_04 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | top_route_06 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | top_route_06 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.21% against 0.6% | bank_route_04 |
-| | | top VDD 1.51%, VSS 1.62% against 1.8% | top_route_06 |
-| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,747 synthesized, 126,813 final (sizes below) | bank_route_04, top_route_06 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +67.4 ps, hold +11.4 ps (sign-off) | bank_route_05 |
+| | | top setup +46.4 ps, hold +11.7 ps (sign-off); slack met in all 96 mode and corner items | top_route_07 |
+| | | flat: setup +41.6 ps, hold +11.8 ps, every mode | checks_02 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 36.5 ps flat (slow), 27.9 ps (fast) | checks_02 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, top_route_07 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, top_route_07 |
+| release to younger request | at most 8 cycles | 7 | bench_01, top_route_07 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, checks_02 |
+| hold buffers | under 10% of cell area | bank 6.5%, top 5.0% | checks_02 |
+| SLVT cells | at most 35% | bank 0.6%, top 0.0% | checks_02 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_07 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_05 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_07 |
+| start utilization | 54% | bank 55.0% | bank_route_05 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | checks_02 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | checks_02 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29% against 0.6% | bank_route_05 |
+| | | top VDD 1.52%, VSS 1.62% against 1.8% | top_route_07 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,747 synthesized, 128,669 final (sizes below) | bank_route_05, top_route_07 |
 
 The sizes below are read from the synthesis cell report and the final cell
 type report of each level (`build/LEVEL/synth/cells.txt` and
@@ -74,59 +74,79 @@ DEF but not in the netlists, and are counted in the last column alone.
 
 | Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
 |---|---|---|---|---|---|
-| bank, each | about 23,000 | 16,482 | 21,051 | 44,742 | bank_route_04 |
-| top's own cells | 16,000 | 23,819 | 42,609 | 129,745 | top_route_06 |
-| whole block, top's own and 4 banks | about 108,000 | 89,747 | 126,813 | 308,713 | bank_route_04, top_route_06 |
+| bank, each | about 23,000 | 16,482 | 21,051 | 44,742 | bank_route_05 |
+| top's own cells | 16,000 | 23,819 | 44,465 | 132,062 | top_route_07 |
+| whole block, top's own and 4 banks | about 108,000 | 89,747 | 128,669 | 311,030 | bank_route_05, top_route_07 |
 
 The whole block came out of synthesis at 83% of the planned size and ends at
-117% of it after layout. The physical-only cells are 23,691 in each bank
-(22,495 fill and decap, 1,196 tap) and 87,136 at the top (81,801 fill and
+119% of it after layout. The physical-only cells are 23,691 in each bank
+(22,495 fill and decap, 1,196 tap) and 87,597 at the top (82,262 fill and
 decap, 5,335 tap).
 
-Global routing of the top ends with 142 tracks of overflow (top_route_06),
-all of it at the third line buffer register file, whose lane logic stands on
-both sides of it, and at the banks' north and south pin rows. Detailed
-routing clears it with 0 violations. Run record top_grt_01 gives the cause
-and runs/top_congestion_final.png the map.
+Global routing of the top ends with 97 tracks of overflow (top_route_07),
+at the third line buffer register file, whose lane logic stands on both
+sides of it, and at the banks' north and south pin rows. Detailed routing
+clears it with 0 violations. Run record top_grt_01 gives the cause and
+runs/top_congestion_final.png the map.
 
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
 
 ## Release 1.0
 
-Release 1.0 is to hold both levels at their final layouts, their hand-off
-views and the documents listed below. It is not released: the top fails drc
-(see above), and the release runs (`signoff run signoff/NAME.toml
---release`) of both levels have not been made. The hand-off of the layouts
-of bank_route_04 and top_route_06 is built and checked. `make handoff`
-writes, for each level, the merged GDS, the final netlist with and without
-the physical-only cells, the constraints of each mode in flat form, the LEF,
-the Liberty views at the slow, typical and fast corners, the SPEF and the
-timing reports of the hand-off, and then checks the views' pins against the
-RTL and the layout (run record handoff_02). The Integration Notes list every
-file.
+Release 1.0 holds both levels at the layouts of commit 15afced
+(bank_route_05 and top_route_07), their hand-off views and the documents
+listed below. Its release runs were made by one `make -j2 signoff
+SIGNOFF_FLAGS=--release THREADS=4` at commit 47170f0, on the build of
+top_route_07, where make found nothing to rebuild: `stq_bank` ends in
+SIGNOFF PASS with 29 checks passed and `stq_top` in SIGNOFF PASS with 30,
+lock and record among them. The commits after 15afced change the top's chain 38 crossing entry, the run
+records and the documents, not the design.
+
+It contains the following.
+
+* The levels: `stq_bank`, placed four times, and `stq_top`, from the RTL
+  frozen at commit 560b74c and the layouts of commit 15afced.
+* The hand-off views of both levels, built by `make handoff` (run record
+  handoff_03): the merged GDS, the final netlist with and without the
+  physical-only cells, the flat constraints of the func, shift, capture and
+  mbist modes, the LEF, the Liberty views at the slow, typical and fast
+  corners, the SPEF, the timing reports, the scan chain order and a
+  manifest with checksums. The pin check of the views passed for both
+  levels. The Integration Notes list every file.
+* Scan and BIST on the release netlists (run record checks_02): the shift
+  through all 52 chains, TAP reset to BIST pass in 2,862 cycles of the
+  20,000 allowed, and the four-state reset run, each passed.
+* The documents listed under Documents, with the run records under `runs/`.
 
 To rebuild it, clone the repository, make `build/` a link to an empty
 folder, and run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` and then
-`make handoff`. On this machine the layouts took about 35 minutes, the bank's
-sign-off run 36 minutes beside them, and the top's 110 minutes.
+`make handoff`. On this machine the layouts took about 50 minutes, the bank's
+sign-off run 40 minutes beside the top's layout, and the top's sign-off run
+107 minutes. The thread count is part of the result: the layout tools
+give the same layout again at the same count.
 
-The following items are open besides the drc item.
+The following items are open or weak; none of them is a failing check.
 
-* The top's sign-off run of top_route_06 was repeated outside the `make
-  signoff` command, after a configuration entry was corrected (see above).
-* 38 ring link pins on each edge stand in the band of the supply stacks
-  beside the banks' centre line. The pin script looks for M6 stack shapes ten
-  times taller than wide, and the stacks of the final grid (0.21 x 0.6 um on
-  M6) are not, so it found no band. The pins routed with 0 violations. The
-  script is to fail when it finds no band.
-* Global routing of the top ends with 142 tracks of overflow at the third
-  line buffer register file (top_grt_01), which detailed routing clears.
-* Hold margin is thin at the intake's port inputs: +7.9 ps in the top's
-  sign-off, +1.6 ps in the flow's final analysis and +2.6 ps flat.
-* The top's IR drop leaves 0.18% of its 1.8% share, at the line buffer's
-  register files, which are still fed through two-row stacks.
-
+* The top's sign-off run inside the `make signoff` command failed
+  crossings on the configuration's chain 38 entry, which named one flop,
+  and the run was repeated after the entry was widened (above). The same had
+  happened in the run before, with the other flop.
+* Global routing of the top ends with 97 tracks of overflow at the third
+  line buffer register file and the banks' pin rows (top_grt_01), which
+  detailed routing clears. The cause at the register file, lane logic on
+  both sides of it, is not fixed.
+* The top's IR drop leaves 0.18% of its 1.8% share (VSS, 1.62%), at the
+  line buffer's register files, which are fed from the top's 0.12 um M5
+  straps through two-row stacks.
+* The bank's register file vias have three 24 nm cuts on a 216 nm M5
+  strap, which the kit's deck marks under V4.M5.AUX.2 (a cut as wide as its
+  M5 wire). Sign-off counts that rule among those that stock blocks break
+  and does not judge it; a drc run on another draw of windows found 60 such
+  markers there (bank_route_05). They raised the bank's IR drop from 0.21%
+  to 0.29%.
+* The register files have typical timing views only, so paths through
+  them, the timing views, power and IR drop are estimates.
 ## Using the repository
 
 The test command, which continuous integration runs through `.ci/run`, is
