@@ -9,7 +9,8 @@ The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. Every figure
 names the run that made it: bank_route_05 for the bank and top_route_07 for
 the top, both final routed layouts of release 1.0, which sign-off passes at
-both levels.
+both levels. One ``make signoff`` from a clean checkout (signoff_01) built
+the same layouts again and repeated every figure.
 
 1. Clocks
 =========
@@ -173,6 +174,13 @@ Signals route on M2 to M7 inside the outline. M8 and M9 carry only VDD and
 VSS. The LEF obstructs every layer from M1 to M9 over the whole outline, so
 the chip routes nothing across the block and connects to it only at the
 edge pins and, for the supply, at the bumps of section 7.
+
+The block's own wires come close to its east edge in one place. The wire of
+``ring_westbound_in[42]`` runs 19.6 um on M7 between y = 40.85 and 60.43 um,
+28 nm inside the edge, and its M6 end at y = 40.85 um stops 9 nm inside it
+(signoff_01). The chip must therefore keep its own M6 and M7 shapes at least
+the minimum spacing of those layers away from the outline there, and must
+not abut another block's metal to the east edge.
 
 The views of ``stq_bank`` are handed off for analysis of the top with its
 banks, such as flat timing, not for placement by the chip.

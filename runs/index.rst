@@ -26,6 +26,8 @@ bank_route_04  sign-off       +67.4    0        +11.4    25         0         3,
 top_route_06   sign-off       +71.8    0        +7.9     142        0         7,398
 bank_route_05  sign-off       +67.4    0        +11.4    25         0         3,339
 top_route_07   sign-off       +46.4    0        +11.7    97         0         7,584
+signoff_01     sign-off bank  +67.4    0        +11.4    25         0         3,339
+signoff_01     sign-off top   +46.4    0        +11.7    97         0         7,584
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -38,6 +40,12 @@ checks and the flat timing on the final layouts of both levels, checks_02
 on those of bank_route_05 and top_route_07, the release layouts.
 flat_hold_01 times both final layouts of top_route_03 flat and the top with
 the banks' views side by side.
+
+signoff_01 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 9d480fb and an empty build folder that built both
+levels, signed both off and ran the own checks. It gave the layouts and
+figures of bank_route_05 and top_route_07 again, and its excerpt is
+signoff_01_signoff.txt.
 
 handoff_01 to handoff_03 record the hand-off views that ``make handoff``
 writes and their pin check, handoff_01 from bank_route_03 and top_route_03,

@@ -18,29 +18,24 @@ bank_route_05), drawn without wires and supply straps by
 `make runs/stq_top_floorplan.png`.
 
 **Signed off: SIGNOFF PASS at both levels.** One `make -j2 signoff
-SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit 15afced,
-with an empty build folder, built both levels and ran the bank's whole
-sign-off run, which passed 27 checks (bank_route_05). The top's whole run in
-that command reported crossings failing after 9 minutes: the scan chains are
-ordered by placement, and the flop that ends chain 38 had moved back to the
-status synchronizer's last stage, which the configuration's entry did not
-name. That run was stopped, the entry was changed to take whichever
-`apb_pclk` flop of the APB block ends the chain (commit 5a4400f, the
-configuration only), and the top's whole run was repeated on the same build:
-SIGNOFF PASS with 28 checks passed, drc among them (top_route_07). The
-release runs (`signoff run signoff/NAME.toml --release`) of both levels on
-the same build are recorded in top_route_07: SIGNOFF PASS for the bank
-(29 checks) and SIGNOFF PASS for the top (30 checks). The project's own
-checks pass on the final netlists (checks_02).
+SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit 9d480fb,
+with an empty build folder, built both levels, ran the bank's whole sign-off
+run (SIGNOFF PASS, 27 checks passed), then the top's (SIGNOFF PASS, 28
+checks passed, drc and levels among them), and then the project's own
+checks, which all passed. It took 92 minutes and ended with status 0
+(run record signoff_01). It gave the layouts of bank_route_05 and
+top_route_07 again, with every recorded figure unchanged. The release runs
+(`signoff run signoff/NAME.toml --release`) of both levels on those layouts
+are recorded in top_route_07: SIGNOFF PASS for the bank (29 checks) and
+SIGNOFF PASS for the top (30 checks).
 
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from the layouts of commit 15afced, built by one
-`make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout
-(bank_route_05 and top_route_07), with the top's sign-off run repeated at
-commit 5a4400f, which changes one entry of the top's sign-off
-configuration. Timing is at the slow corner for setup and the fast corner
+layout figures come from the layouts of bank_route_05 and top_route_07,
+which one `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit 9d480fb built and signed off again with the same figures
+(signoff_01). Timing is at the slow corner for setup and the fast corner
 for hold.
 
 | Target | Specification | Result | Run |
@@ -100,8 +95,10 @@ listed below. Its release runs were made by one `make -j2 signoff
 SIGNOFF_FLAGS=--release THREADS=4` at commit 47170f0, on the build of
 top_route_07, where make found nothing to rebuild: `stq_bank` ends in
 SIGNOFF PASS with 29 checks passed and `stq_top` in SIGNOFF PASS with 30,
-lock and record among them. The commits after 15afced change the top's chain 38 crossing entry, the run
-records and the documents, not the design.
+lock and record among them. The commits after 15afced change the top's
+chain 38 crossing entry, the run records and the documents, not the design.
+One `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` from a clean
+checkout of commit 9d480fb gave these layouts again (signoff_01).
 
 It contains the following.
 
@@ -121,17 +118,24 @@ It contains the following.
 
 To rebuild it, clone the repository, make `build/` a link to an empty
 folder, and run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` and then
-`make handoff`. On this machine the layouts took about 50 minutes, the bank's
-sign-off run 40 minutes beside the top's layout, and the top's sign-off run
-107 minutes. The thread count is part of the result: the layout tools
-give the same layout again at the same count.
+`make handoff`. In signoff_01 the layouts took 11 minutes, the bank's
+sign-off run 21 minutes beside the top's layout, the top's sign-off run 64
+minutes and the own checks 5, 92 minutes in all (about three times as long
+on the machine of top_route_07). The thread count is part of the result:
+the layout tools give the same layout again at the same count.
 
 The following items are open or weak; none of them is a failing check.
 
-* The top's sign-off run inside the `make signoff` command failed
-  crossings on the configuration's chain 38 entry, which named one flop,
-  and the run was repeated after the entry was widened (above). The same had
-  happened in the run before, with the other flop.
+* The scan chains are stitched in placement order, so the flop that ends
+  chain 38 (an `apb_pclk` flop of the APB block) can change with the
+  layout. The top's sign-off configuration therefore takes any flop of the
+  APB block to `scan_out` in that crossing entry. Twice before it named one
+  flop, and the top's run inside `make signoff` failed crossings when the
+  end moved.
+* One ring input wire, `ring_westbound_in[42]`, runs 19.6 um on M7 about
+  28 nm inside the top's east edge (signoff_01). The router warns of it as
+  metal too near the edge for a block that abuts. The Integration Notes ask
+  the chip to keep its own metal a spacing away there (section 5).
 * Global routing of the top ends with 97 tracks of overflow at the third
   line buffer register file and the banks' pin rows (top_grt_01), which
   detailed routing clears. The cause at the register file, lane logic on
@@ -147,6 +151,7 @@ The following items are open or weak; none of them is a failing check.
   to 0.29%.
 * The register files have typical timing views only, so paths through
   them, the timing views, power and IR drop are estimates.
+
 ## Using the repository
 
 The test command, which continuous integration runs through `.ci/run`, is
