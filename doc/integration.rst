@@ -510,7 +510,9 @@ The hand-off has the limits listed below.
   the bank, 116 of 580 at the top) and does not judge the rules that stock
   blocks also break. Among those, the bank's register file vias of
   section 7.1 carry V4.M5.AUX.2 markers (a cut narrower than its M5 wire),
-  60 of them in one other draw of the bank's windows (bank_route_05).
+  60 of them in one other draw of the bank's windows (bank_route_05). The
+  rule marks the top's own vias as well: of its 29,290 markers in the top's
+  windows of signoff_01, 456 lie at the banks' register file vias.
 * The supply pins of the top's LEF are the ends of the M8 and M9 straps on
   the die edge, as in the DEF. The bumps connect to the M9 straps, whose
   places are given in section 7.1.

@@ -97,8 +97,8 @@ check fails on. They were read on this build.
   y 60.43 um on the east edge, runs 19.6 um down on M7 about 28 nm inside
   the edge, and turns west on M6 at y 40.85 um to its buffer. The die's
   edge keeps no spacing for a neighbour there. Sign-off's drc has no marker
-  on it, and the Integration Notes (section 5) give the spacing that the chip must
-  leave at the east edge. The wire was left as it is.
+  on it, and the Integration Notes (section 5) give the spacing that the
+  chip must leave at the east edge. The wire was left as it is.
 * 1,769 of the 3,660 ring and store bus nets that top_place.tcl keeps to M6
   and M7 have wire on other layers. Their cell and bank pins stand on M2 to
   M5, so each needs some wire there. How much of each net runs outside M6
@@ -106,9 +106,23 @@ check fails on. They were read on this build.
 * 17.6 um of wire of 20 nets with a non-default rule is drawn at the
   default width near pins.
 
+Markers of rules that sign-off does not judge
+=============================================
+
+The deck's markers of the rules that stock blocks also break were counted
+by rule in the windows of this run (116,096 at the top, 29,690 in the
+bank). V4.M5.AUX.2, which the bank's register file vias break, has 29,290
+markers in the top's windows. 456 of them lie in the banks' register file
+columns and the other 28,834 outside the banks, at the top's own vias. The
+bank's own windows of this run hold none.
+
 Not run
 =======
 
 The release runs (--release) were not made again on this build. They were
 made on the build of top_route_07, whose figures this run repeats.
-``make handoff`` was not run on this build.
+
+``make handoff`` was run on this build after the command, at commit
+9c3205a, and rebuilt nothing of the layouts. It wrote the views of both
+levels, and their pin check passed (746 bank pins and 2,160 top pins, equal
+in LEF, Liberty, DEF and RTL, at the slow, typical and fast corners).

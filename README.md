@@ -147,7 +147,9 @@ The following items are open or weak; none of them is a failing check.
   strap, which the kit's deck marks under V4.M5.AUX.2 (a cut as wide as its
   M5 wire). Sign-off counts that rule among those that stock blocks break
   and does not judge it; a drc run on another draw of windows found 60 such
-  markers there (bank_route_05). They raised the bank's IR drop from 0.21%
+  markers there (bank_route_05). In the top's windows of signoff_01 the rule
+  has 29,290 markers, of which 456 lie at these vias in the banks and the
+  rest at the top's own vias. The vias raised the bank's IR drop from 0.21%
   to 0.29%.
 * The register files have typical timing views only, so paths through
   them, the timing views, power and IR drop are estimates.
