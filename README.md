@@ -32,33 +32,33 @@ SIGNOFF PASS for the top (30 checks).
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from the layouts of bank_route_05 and top_route_07,
-which one `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit 9d480fb built and signed off again with the same figures
-(signoff_01). Timing is at the slow corner for setup and the fast corner
-for hold.
+layout figures come from signoff_01, the one `make -j2 signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9d480fb, which built
+the layouts of bank_route_05 and top_route_07 again and repeated their
+figures and those of checks_02. Timing is at the slow corner for setup and
+the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +67.4 ps, hold +11.4 ps (sign-off) | bank_route_05 |
-| | | top setup +46.4 ps, hold +11.7 ps (sign-off); slack met in all 96 mode and corner items | top_route_07 |
-| | | flat: setup +41.6 ps, hold +11.8 ps, every mode | checks_02 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 36.5 ps flat (slow), 27.9 ps (fast) | checks_02 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, top_route_07 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, top_route_07 |
-| release to younger request | at most 8 cycles | 7 | bench_01, top_route_07 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, checks_02 |
-| hold buffers | under 10% of cell area | bank 6.5%, top 5.0% | checks_02 |
-| SLVT cells | at most 35% | bank 0.6%, top 0.0% | checks_02 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | top_route_07 |
-| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | bank_route_05 |
-| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | top_route_07 |
-| start utilization | 54% | bank 55.0% | bank_route_05 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | checks_02 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | checks_02 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29% against 0.6% | bank_route_05 |
-| | | top VDD 1.52%, VSS 1.62% against 1.8% | top_route_07 |
-| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,747 synthesized, 128,669 final (sizes below) | bank_route_05, top_route_07 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +67.4 ps, hold +11.4 ps (sign-off) | signoff_01 |
+| | | top setup +46.4 ps, hold +11.7 ps (sign-off); slack met in all 96 mode and corner items | signoff_01 |
+| | | flat: setup +41.6 ps, hold +11.8 ps, every mode | signoff_01 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 36.5 ps flat (slow), 27.9 ps (fast) | signoff_01 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_01 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_01 |
+| release to younger request | at most 8 cycles | 7 | bench_01, signoff_01 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, signoff_01 |
+| hold buffers | under 10% of cell area | bank 6.5%, top 5.0% | signoff_01 |
+| SLVT cells | at most 35% | bank 0.6%, top 0.0% | signoff_01 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_01 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_01 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_01 |
+| start utilization | 54% | bank 55.0% | signoff_01 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_01 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_01 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29% against 0.6% | signoff_01 |
+| | | top VDD 1.52%, VSS 1.62% against 1.8% | signoff_01 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 89,747 synthesized, 128,669 final (sizes below) | signoff_01 |
 
 The sizes below are read from the synthesis cell report and the final cell
 type report of each level (`build/LEVEL/synth/cells.txt` and
@@ -69,16 +69,16 @@ DEF but not in the netlists, and are counted in the last column alone.
 
 | Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
 |---|---|---|---|---|---|
-| bank, each | about 23,000 | 16,482 | 21,051 | 44,742 | bank_route_05 |
-| top's own cells | 16,000 | 23,819 | 44,465 | 132,062 | top_route_07 |
-| whole block, top's own and 4 banks | about 108,000 | 89,747 | 128,669 | 311,030 | bank_route_05, top_route_07 |
+| bank, each | about 23,000 | 16,482 | 21,051 | 44,742 | signoff_01 |
+| top's own cells | 16,000 | 23,819 | 44,465 | 132,062 | signoff_01 |
+| whole block, top's own and 4 banks | about 108,000 | 89,747 | 128,669 | 311,030 | signoff_01 |
 
 The whole block came out of synthesis at 83% of the planned size and ends at
 119% of it after layout. The physical-only cells are 23,691 in each bank
 (22,495 fill and decap, 1,196 tap) and 87,597 at the top (82,262 fill and
 decap, 5,335 tap).
 
-Global routing of the top ends with 97 tracks of overflow (top_route_07),
+Global routing of the top ends with 97 tracks of overflow (signoff_01),
 at the third line buffer register file, whose lane logic stands on both
 sides of it, and at the banks' north and south pin rows. Detailed routing
 clears it with 0 violations. Run record top_grt_01 gives the cause and
