@@ -126,3 +126,7 @@ made on the build of top_route_07, whose figures this run repeats.
 9c3205a, and rebuilt nothing of the layouts. It wrote the views of both
 levels, and their pin check passed (746 bank pins and 2,160 top pins, equal
 in LEF, Liberty, DEF and RTL, at the slow, typical and fast corners).
+``make checks-bad`` on the same build then saw each of the seven own checks
+that it covers fail on its faulty input (SLVT share, hold-buffer area, an
+unreset output, a BIST limit of 100 cycles, a cut chain link, a flop without
+scan enable and a clock crossing without a lockup latch).
