@@ -19,6 +19,19 @@ RTL_stq_top  := $(RTL_stq_bank) $(sort $(wildcard rtl/top/*.sv))
 
 BLOCKS_stq_top := stq_bank
 
+# Release 1.2 changes the routed 1.1 top by a metal-only ECO. Its RTL is the
+# top's, patched in a copy under build/, and its layout starts from the 1.1
+# top's final database.
+ECO_SOURCES := build/stq_top_eco/src
+ECO_TOP_RTL := $(patsubst rtl/top/%,$(ECO_SOURCES)/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
+
+RTL_stq_top_eco          := $(RTL_stq_bank) $(ECO_TOP_RTL)
+BLOCKS_stq_top_eco       := stq_bank
+SOURCE_LEVEL_stq_top_eco := stq_top
+ECO_BASE_stq_top_eco     := stq_top
+ECO_START_stq_top_eco    := build/stq_top/results/6_final.odb
+ECO_SCRIPT_stq_top_eco   := eco/queue_empty/layout.tcl
+
 -include model/model.mk
 include tools/flow.mk
 -include ci.mk
