@@ -22,6 +22,7 @@ BLOCKS_stq_top := stq_bank
 -include model/model.mk
 include tools/flow.mk
 -include ci.mk
+-include eco/eco.mk
 include scripts/checks.mk
 include scripts/figures.mk
 
