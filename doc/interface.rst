@@ -417,11 +417,49 @@ cycles after the event's ``clk`` cycle. Several events of one bit in a short
 time may set it once. ``STATUS`` bits follow their ``clk`` levels with the
 same lag. ``BIST_RUNNING`` is 1 from an accepted BIST start until the engines
 finish or are aborted. ``BIST_DONE`` is 1 when every engine has finished and
-the start level is still high. ``QUEUE_EMPTY`` is 1 when every bank entry and
-every dispatch machine is free (the intake and snoop FIFOs are not counted).
-A ``TIMEOUT`` write is in use in the ``clk`` domain within 7 ``apb_pclk``
-cycles after the APB transfer ends, because the value crosses with a
-handshake that is repeated about every 4 ``apb_pclk`` cycles.
+the start level is still high. A ``TIMEOUT`` write is in use in the ``clk``
+domain within 7 ``apb_pclk`` cycles after the APB transfer ends, because the
+value crosses with a handshake that is repeated about every 4 ``apb_pclk``
+cycles.
+
+From release 1.2, ``QUEUE_EMPTY`` is 1 only when every bank entry and every
+dispatch machine is free, the intake holds no transfer and no snoop is held
+on its way to the L1. The intake counts its store port register, its FIFO
+and its store bus register to the banks. The snoop path counts the
+``fab_snp`` input register, the snoop FIFO and the ``st_inv`` output
+register. In release 1.1 the flag counted only the entries and machines.
+After a BIST start the flag reads 0 while the frozen FIFO holds transfers,
+until ``rst_n`` (section 11.2).
+
+A place counts for a port only while it alone holds the flag at 0 for long
+enough to reach a read through the synchronizer. The table below gives this
+for each place, with every other place empty.
+
+.. table:: Places counted by QUEUE_EMPTY
+
+   ============================ ============================================== ==========================================
+   Place                        Holds a transfer alone                         Seen at a port
+   ============================ ============================================== ==========================================
+   bank entries and machines    until the line is acknowledged                 yes, as in release 1.1
+   ``st_inv`` output register   as long as ``st_inv_ready`` is low             yes
+   intake FIFO                  until ``rst_n`` while a BIST request freezes   only after a BIST start
+                                it, otherwise for one cycle
+   store bus register           one cycle, while the entry credit that the     only by a read whose synchronizer edge
+                                store took reaches the empty flag              falls in that cycle
+   ``fab_snp`` input register   one cycle, when the held invalidation leaves   only by a read whose synchronizer edge
+                                in the cycle of the snoop handshake            falls in that cycle
+   snoop FIFO                   one cycle after a write into the empty FIFO    only by a read whose synchronizer edge
+                                while the output register is empty             falls in that cycle
+   store port register          never, only in the first cycle of a transfer   no
+                                into an idle queue
+   ============================ ============================================== ==========================================
+
+With every entry and machine free a transfer spends about three cycles in
+the intake, one in each register, so no read can tell whether the flag
+counted it except while a BIST request freezes the FIFO, or in the one
+cycle of the store bus register. Without the store port register the flag
+would only fall one cycle later, inside the lag above, so no port can show
+that place.
 
 10. Resets
 ==========
@@ -509,14 +547,18 @@ A BIST runs March C- on both ports of all 20 SRAMs. The sequence is:
 2. A rising level starts BIST only when the synchronized level has been seen
    low since ``rst_n`` last ended. The intake then stops taking transfers from
    its FIFO and stops returning credits, and waits until every entry and
-   machine is free. The engines then run.
+   machine is free. The engines then run. The start waits neither for the
+   intake FIFO, which it has frozen, nor for the snoop path, which goes on
+   delivering invalidations.
 3. Load ``BIST_STATUS`` and repeat Capture-DR and Shift-DR until bit 0 is 1.
    A pass has every fail bit 0.
 4. Load ``BIST_CTRL`` and shift 0. A falling level ends BIST, or aborts it if
    it is still running, and clears done and fail.
 5. Assert ``rst_n`` before functional use. Once a start has been accepted the
    intake returns no credit until the next ``rst_n``, and transfers in its
-   FIFO are discarded by that reset.
+   FIFO are discarded by that reset. From release 1.2, ``QUEUE_EMPTY`` reads
+   0 while the frozen FIFO holds a transfer, through the run, after a pass
+   and after the level falls, until ``rst_n``.
 
 On the final netlists the sequence from the end of the TAP reset to the read
 of a pass must take at most 20,000 ``clk`` cycles (about 4,500 by estimate).

@@ -250,6 +250,20 @@ own valid/ready outputs (``fab_req_ready``, ``fab_dat_ready``,
 directly, so that a channel moves a transfer every cycle (R2). About 600 ps
 are left for that path after the 445 ps or 500 ps outside.
 
+From release 1.2 the status copy of ``QUEUE_EMPTY``, the register in front of
+its synchronizer in ``stq_apb``, loads the AND of three terms. The first is
+the top's empty flop (every entry credit back and every machine free), which
+the BIST start reads alone. The second is ``intake_empty`` from
+``stq_intake`` (store port register, FIFO and store bus register empty). The
+third is ``snoop_empty`` from ``stq_snoop`` (``fab_snp`` input register,
+snoop FIFO and ``st_inv`` output register empty). Both new terms are
+combinational functions of ``clk`` flops only and never of a pop, which
+depends on ``st_inv_ready``, so the flag's register still sees one
+flop-to-flop path. The store bus register is counted because a pop takes its
+entry credit at the edge that frees the FIFO place, and the empty flop sees
+the credit one cycle later. Without it the flag would read 1 for that cycle
+while a store enters an idle queue. The change adds no flop.
+
 5. Ordering rules
 =================
 
@@ -606,7 +620,11 @@ BIST path crosses a partition boundary, and the top's engine tests the line
 buffer. A TAP instruction starts it and another reads a done bit and one fail
 bit for each of the 20 macros (the Niccolite-STQ Interface, section 11). On the
 request the intake stops taking transfers from its FIFO and returning
-credits, and the engines run once every entry and machine is empty. March C-
+credits, and the engines run once every entry and machine is empty. The
+start waits for nothing else, because the request freezes the FIFO with
+whatever it holds until ``rst_n``, and a start that waited for the FIFO would
+never come. From release 1.2 ``QUEUE_EMPTY`` therefore reads 0 after a start
+while the frozen FIFO holds transfers, until ``rst_n``. March C-
 takes about 10 operations a row, 1,300 cycles for the 128 rows of the line
 buffer, and the TAP access about 80 TCK cycles, so the run from TAP reset to a
 pass read takes about 4,500 fabric cycles (estimate) against 20,000.
