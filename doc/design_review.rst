@@ -8,7 +8,8 @@ A second review of the plan and requirements added five cases. The two Murphi
 models of the ordering rules (the Niccolite-STQ Specification, section 6)
 added two more. The plan of release 1.1 was read once more against the
 released project, for faults where its parts meet each other or meet
-sign-off. Every finding is fixed in the Niccolite-STQ Specification or
+sign-off, and so was the plan of release 1.2, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. Every finding is fixed in the Niccolite-STQ Specification or
 the Niccolite-STQ Interface, or stands with its reason below. Covering tests
 are testbench runs named by their plusargs.
 
@@ -324,3 +325,74 @@ and the five cases below were found. Each held for the plan as first written.
        fix.
      - top_ir_01, top_grt_02, signoff_02 and release_1.1 (sign-off ir, drc
        on two window draws, global-route overflow)
+
+5. Review of the release 1.2 plan
+=================================
+
+Release 1.2 makes ``QUEUE_EMPTY`` count the intake and the snoop path, as a
+metal-only ECO on the routed 1.1 top. Its plan was read once against the
+released project, and the five cases below were found. Each held for the plan
+as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A BIST start in traffic freezes the intake FIFO with stores in it until
+       ``rst_n``. A start that also waited for the FIFO to drain would never
+       come, and the bench's BIST case would end with "BIST not done" and miss
+       the goal of ``FIGURE mbist_cycles``.
+     - serious
+     - The start keeps the condition of release 1.1, every entry and machine
+       free. The new terms feed only the status register in front of the
+       synchronizer, and after a start the flag reads 0 while the frozen FIFO
+       holds transfers, until ``rst_n``.
+     - ``+test=mbist`` (BIST with traffic before the start, and stores frozen
+       through a second BIST), eco_bench_01; sign-off bench and gatesim on the
+       changed top, MBIST simulation on its final netlists
+   * - E2
+     - One snoop arrives while the L1 holds ``st_inv_ready`` low. The snoop
+       FIFO passes it to the ``st_inv`` output register and its count returns
+       to 0, so a flag that counts only the FIFO reads 1 while the
+       invalidation waits, the hazard of R4.
+     - serious
+     - The snoop term covers the ``fab_snp`` input register, the FIFO and the
+       ``st_inv`` output register. It is built from flops only, never from
+       the FIFO's pop, which depends on ``st_inv_ready``.
+     - ``+test=snoop`` (one held invalidation, then six, and a snoop taken in
+       the cycle of a delivery at every phase against ``apb_pclk``),
+       eco_bench_01
+   * - E3
+     - The plan's example of an intake state that a port shows, a barrier
+       held at the FIFO head by a taken slot, leaves entry credits below full,
+       so the 1.1 flag already reads 0. With every entry and machine free a
+       transfer stays about three cycles in the intake, which no read
+       catches.
+     - minor
+     - The intake FIFO is listed as visible only while a BIST request freezes
+       it and as a passing state otherwise, with the reason, beside every
+       other counted place (the Niccolite-STQ Interface, section 9).
+     - ``+test=mbist`` (stores frozen in the intake until ``rst_n``),
+       ``+test=apb`` (the store bus register's one cycle), eco_bench_01
+   * - E4
+     - Every ASAP7 spare cell has its pins on M1, and the frozen check files a
+       via under each layer that it spans, so a frozen layers list that holds
+       M1 fails at the first reconnected spare.
+     - minor
+     - The list holds M8, M9 and every other layer that the change leaves
+       alone. Each changed mask is measured and given with its reason.
+     - sign-off frozen on the changed top, and the layer-by-layer comparison
+       of the 1.1 and 1.2 layouts
+   * - E5
+     - CI runs only the design and bench checks on the changed RTL, so the
+       coverage and mutants of the design that ships are never run in CI.
+     - minor
+     - CI runs the changed top's coverage and mutants on the patched copy in
+       place of those of the 1.1 top.
+     - ``make ci`` from a fresh clone (step ``ci-bench-eco``), eco_bench_01
