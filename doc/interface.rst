@@ -450,8 +450,8 @@ for each place, with every other place empty.
                                 in the cycle of the snoop handshake            falls in that cycle
    snoop FIFO                   one cycle after a write into the empty FIFO    only by a read whose synchronizer edge
                                 while the output register is empty             falls in that cycle
-   store port register          never, only in the first cycle of a transfer   no
-                                into an idle queue
+   store port register          only in the first cycle of a transfer into     no
+                                an idle queue
    ============================ ============================================== ==========================================
 
 With every entry and machine free a transfer spends about three cycles in
