@@ -44,6 +44,7 @@ handoff_04     hand-off       --       --       --       --         --        --
 top_grt_03     routing        +13.7    0        +6.9     19         0         --
 release_1.1    release bank   +51.3    0        +13.5    39         0         3,358
 release_1.1    release top    +28.0    0        +11.9    169        0         7,470
+eco_bench_01   bench          --       --       --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -86,6 +87,11 @@ the benches of commits 3bcf91d and a56edda, with the default draw and
 ``--seed 2``, the new barrier cases that catch the bank's in-flight survivor
 of signoff_01 and three bank survivors of the second draw, and why each
 other survivor shows at no port of the top.
+
+eco_bench_01 records the bench, coverage and mutant checks of the release
+1.2 change on the patched source copy, the fail run of the new cases on the
+1.1 RTL, and the store bus register term that a first form of the RTL patch
+left out.
 
 handoff_01 to handoff_03 record the hand-off views that ``make handoff``
 writes and their pin check, handoff_01 from bank_route_03 and top_route_03,
