@@ -35,6 +35,7 @@ ECO_SCRIPT_stq_top_eco   := eco/queue_empty/layout.tcl
 -include model/model.mk
 include tools/flow.mk
 -include ci.mk
+-include eco/eco.mk
 include scripts/checks.mk
 include scripts/figures.mk
 
