@@ -44,6 +44,8 @@ handoff_04     hand-off       --       --       --       --         --        --
 top_grt_03     routing        +13.7    0        +6.9     19         0         --
 release_1.1    release bank   +51.3    0        +13.5    39         0         3,358
 release_1.1    release top    +28.0    0        +11.9    169        0         7,470
+timing_loss_01 trace bank     +51.3    0        --       --         --        --
+timing_loss_01 trace top      +28.0    0        --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -116,3 +118,10 @@ the final layout of the same build. Its slack is the flow's own on extracted
 wires, and only its power and ir checks and a drc run were made.
 top_congestion_ir01.png and top_congestion_grt02.png show the global
 route's overflow before and after the change of top_grt_02.
+
+timing_loss_01 traces the worst setup paths of signoff_02 against those of
+signoff_01 at both levels, in timing sessions of its own on the two final
+layouts with sign-off's extracted wires, which give sign-off's slack again.
+Its slack is that of signoff_02. It names the repeater chains of a few ring
+link input nets as the cause of the top's loss, and the placement-borne
+spread of the dispatch tag select as that of the bank. No layout was made.
