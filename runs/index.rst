@@ -123,5 +123,8 @@ timing_loss_01 traces the worst setup paths of signoff_02 against those of
 signoff_01 at both levels, in timing sessions of its own on the two final
 layouts with sign-off's extracted wires, which give sign-off's slack again.
 Its slack is that of signoff_02. It names the repeater chains of a few ring
-link input nets as the cause of the top's loss, and the placement-borne
-spread of the dispatch tag select as that of the bank. No layout was made.
+link input nets, detoured by the repair after placement and downsized by
+the repair after global routing, as the cause of the top's loss, and the
+placement-borne spread of the dispatch tag select as that of the bank. Two
+probes in scratch sessions put the downsized repeaters back to their sizes
+after the clock tree. No layout was made.

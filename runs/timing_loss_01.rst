@@ -118,8 +118,8 @@ library setup time              25.9 ps                 29.5 ps                 
 slack                           +46.4 ps                +28.0 ps                -18.4
 =============================== ======================= ======================= ==========
 
-The loss at the worst endpoint is the data path. The clock moved in favour
-of the ring inputs: the ring flops' capture latency rose by 11.8 ps in the
+The loss at the worst endpoint is the data path. At the slow corner the
+clock moved in favour of the ring inputs: the ring flops' capture latency rose by 11.8 ps in the
 median over all 576 paths (295.8 to 307.5 ps) and the reference pin by
 5.5 ps.
 
@@ -152,7 +152,79 @@ but two paths fell below the worst of 1.0. In both releases the worst paths
 are all detoured ones, and the straight ones keep more than +74 ps (1.0)
 and +110 ps (1.1).
 
-2.4 The suspects
+2.4 Where the chains were made
+------------------------------
+
+The repeaters of every ring input path were looked up in the stage DEFs of
+both builds: after placement, after the clock tree, after global routing
+(the global route database written out as DEF in a scratch session) and
+final. The detoured chains of 1.1 already stand at their final places
+after placement: the four BUFx2 of ``ring_eastbound_in[6]`` at x 88.5 to
+90.7 um in the south band's top row, and the repeaters of
+``ring_westbound_in[202]`` in the south band from x 253 to 151 um. The
+timing repair after placement made them.
+
+The sizes changed later. The table gives the repeaters (buffers) of the
+576 ring input paths from stage to stage, with their drive strengths
+summed (x2 counts 2).
+
+=============================== ================================ ================================
+Step                            signoff_01                       signoff_02
+=============================== ================================ ================================
+after placement                 2,289 repeaters, drive 11,542    2,169 repeaters, drive 11,410
+placement to clock tree         237 up, 177 down                 257 up, 627 down
+after the clock tree            2,516, drive 12,381              2,194, drive 11,538
+clock tree to global route      233 up, 80 down                  168 up, 242 down
+after global route              2,517, drive 12,462              2,371, drive 9,016
+global route to final           unchanged                        25 up, 11 down
+=============================== ================================ ================================
+
+The clock tree stage already downsized 627 of them in 1.1 (177 in 1.0),
+while their summed drive still rose. The repair after global routing then
+took 22% of the ring repeaters' drive away, where in 1.0 it added 0.7%. Its log counts 883 cells downsized
+and 1,311 threshold voltage swaps in its setup pass, 940 cells resized and
+2,324 hold buffers in its hold pass for 187 endpoints that failed hold
+(1.0: 525, 138, 479 and 1,305 for 9 endpoints). Which pass took the ring
+repeaters was not separated.
+
+2.5 Probes of the sizes and of hold
+-----------------------------------
+
+Two probes in scratch sessions on each final layout put every repeater of
+the ring input paths that global routing had downsized back to its size
+after the clock tree wherever it ended smaller (250 repeaters in 1.1, 80
+in 1.0), with the final SPEF kept,
+and timed the ring inputs again at the slow corner and, with the fast
+libraries and sign-off's ``FF.spef``, for hold at the fast corner. The
+fast session gives sign-off's hold figures again (+11.7 ps and +11.9 ps).
+The figures are listed below.
+
+================================= ====================== ======================
+Figure                            signoff_01             signoff_02
+================================= ====================== ======================
+worst ring input setup, final     +46.4 ps               +28.0 ps
+same, downsized repeaters back    +55.7 ps               +41.9 ps
+ring_westbound_in[202], the same  +240.2 / +278.4 ps     +31.6 / +92.6 ps
+worst ring input hold (fast)      +21.3 ps               +23.5 ps
+same, downsized repeaters back    +18.3 ps               +11.9 ps
+ring inputs under +20 ps hold     0, then 2              0, then 16
+median ring input hold (fast)     +61.6 ps               +48.8 ps
+capture clock at the ring flops   204.6 ps               220.9 ps
+(fast, median)
+input delay start (fast)          173.5 ps               173.8 ps
+================================= ====================== ======================
+
+The downsizing after global routing cost the worst ring input 13.9 ps of
+the 18.4 ps lost, and ``ring_westbound_in[202]`` 61.0 ps. At the fast
+corner the ring flops take their clock 16.3 ps later than in 1.0 while the
+budgets' reference hardly moved, so every ring input lost hold margin
+(median 61.6 to 48.8 ps). The smaller repeaters and the hold buffers give
+that margin back. On the final wires hold would still pass without the
+downsizing (+11.9 ps worst), so the repair gave up more setup than hold
+needed there. It sized on the estimated wires of global routing, which
+the probes do not have.
+
+2.6 The suspects
 ----------------
 
 * Layers: refuted for these paths. The ring input paths hold 0.61% of
@@ -160,16 +232,20 @@ and +110 ps (1.1).
   0.6% and 0.5%. The 26.9% of signoff_02 is the store bus, which global
   routing may lay on M4 and M5 since top_grt_02. The ring link keeps M6
   and M7.
-* Clock: not the cause. The capture clock at the ring flops gained 9.0 ps
-  on the worst path against the reference. In both releases the ring flops
-  take their clock about 40 ps before the reference pin (42.5 ps in 1.0,
-  39.0 ps in 1.1), and every ring input pays that out of its 555 ps budget.
-* Repeaters: the cause at the worst endpoints. The two worst paths of 1.1
-  carry 10 and 9 repeaters on 303 and 313 um of wire, against 5 and 4 on
-  196 and 151 um in 1.0. 213 hold buffers now stand on 168 ring input
-  paths (13 in 1.0). The median data delay of those paths is 246.4 ps
-  against 227.3 ps for the others, but none of them is under +120 ps. They
-  move the median, not the worst slack.
+* Clock: an indirect cause. At the slow corner the capture clock at the
+  ring flops gained 9.0 ps on the worst path against the reference, which
+  helps setup. At the fast corner the same later clock cut the ring
+  inputs' hold margin, which the repair answered with smaller repeaters
+  and hold buffers (2.5). In both releases the ring flops take their
+  clock about 40 ps before the reference pin at the slow corner (42.5 ps
+  in 1.0, 39.0 ps in 1.1), and every ring input pays that out of its
+  555 ps budget.
+* Repeaters: the cause. The two worst paths of 1.1 carry 10 and 9
+  repeaters on 303 and 313 um of wire, against 5 and 4 on 196 and 151 um
+  in 1.0, and 2 and 6 of them ended smaller than after the clock tree. 213 hold buffers
+  now stand on 168 ring input paths (13 in 1.0). The median data delay of
+  those paths is 246.4 ps against 227.3 ps for the others, but none of
+  them is under +120 ps, so they move the median and not the worst slack.
 * Edge keep-out: not seen on these paths. The port nets enter on M6 at the
   pin, and their wire stays on M6 and M7. The first cell stands farther
   from the port in 1.1 (median port net 24.0 um against 14.6 um), which the
@@ -182,19 +258,23 @@ and +110 ps (1.1).
   Whether they pushed repeaters out of the channel was not measured, and
   no build without them was made.
 
-2.5 Cause
+2.7 Cause
 ---------
 
 The loss at the top comes from the repeater chains of a few ring link input
-nets. No cell can stand over the bank row, so the repair's repeaters on a
-ring net stand in the south band, the north band or the centre channel, and
-a chain whose repeaters end up there off its straight line zig-zags, as
-the two worst paths show. Which nets do so changes from build to build. The
-spare groups, the edge keep-out and the register files' new supply grid all
-entered the 1.1 build, whose placement differs from that of 1.0, and that
-build drew two chains of about 2.1 times their span on
-``ring_eastbound_in[6]`` and ``ring_westbound_in[202]``, which set the worst
-slack. The layers and the clock did not cause the loss.
+nets, in two steps. No cell can stand over the bank row, so the timing
+repair after placement puts a ring net's repeaters in the south band, the
+north band or the centre channel, and a chain whose repeaters end up there
+off its straight line zig-zags. Which nets do so changes from build to
+build. The spare groups, the edge keep-out and the register files' new
+supply grid all entered the 1.1 build, whose placement differs from that
+of 1.0, and that build drew chains of about 2.1 times their span on
+``ring_eastbound_in[6]`` and ``ring_westbound_in[202]``. The repair after
+global routing then took 22% of the drive of the ring repeaters away, at
+a time when the ring flops' later clock had cut the ring inputs' hold
+margin at the fast corner. By the probe, the downsizing accounts for
+13.9 ps of the worst path's 18.4 ps and the detours for the rest. The
+layers did not cause the loss.
 
 3. The bank
 ===========
@@ -245,15 +325,22 @@ netlist.
   drive across two banks on M6 and M7, flop. The best 1.1 paths show the
   cost (``ring_westbound_in[16]``: one BUFx12f drives 142.7 um, 223.4 ps
   from port to D, +222.3 ps). Keep the planned chains out of the later
-  repair with dont_touch, and hold the centre channel clear of spare
-  groups near the ring flops.
-* Give the ring flops a later clock. They capture about 40 ps before the
-  reference pin. A latency target of about +20 ps at the ring flops would
-  move that much slack from the ring outputs (worst +74.6 ps in
-  signoff_02) to the ring inputs and bring the flops nearer the mean, which
-  sign-off's clocks check favours.
-* Find why 168 ring input paths took hold buffers in 1.1 (13 in 1.0) at
-  the fast corner, and take them off the setup path where hold allows.
+  repair with dont_touch, so that no sizing after global routing can
+  shrink them, and hold the centre channel clear of spare groups near the
+  ring flops.
+* Set the ring flops' clock. They capture about 40 ps before the reference
+  pin at the slow corner, and in 1.1 their clock moved 16.3 ps later at
+  the fast corner than in 1.0, which cost the ring inputs hold margin. A
+  latency target for the ring flops' leaves, fixed in the clock tree
+  script, would keep that offset from moving between builds, and one
+  about 20 ps nearer the reference at the slow corner would move slack
+  from the ring outputs (worst +74.6 ps in signoff_02) to the ring inputs.
+  It must then be judged on hold at the fast corner, where the inputs'
+  margin falls by a like amount (worst +23.5 ps now).
+* Take the ring link's repeaters out of the area sizing of the repair
+  after global routing, or bound that sizing by the setup margin, and fix
+  ring input hold with hold buffers at the flops' end rather than by
+  smaller repeaters along the chain.
 * In the bank, cut the dispatch tag select by a pre-decoded release slot
   or a pipeline stage (an RTL change with its own review), or hold
   ``u_in`` and ``u_dispatch`` together by a placement region, so that the
@@ -262,15 +349,20 @@ netlist.
 5. Not checked
 ==============
 
-Only the func mode at the slow corner was timed, on sign-off's SPEF. The
-fast corner, and with it the hold that made the hold buffers, the other
-modes and the flow's own SPEF were not traced. The stage databases of the
-two builds (placement, clock tree, global route) were not read, so where
-in the flow each detoured chain arose, and whether the spare groups or the
-keep-out placed its repeaters, is not shown. The longer port nets of 1.1
-were not traced to a cause. In the bank only the six listed paths were
-compared stage by stage, and why the worst branch moved from ``_17537_``
-to ``_17827_`` was not traced. The wire figures count routed centre lines
-only (no patches or vias), and the distances are between cell origins.
-``setup_trace.py`` was run once on a bank DEF cut to three quarters of its
-length and failed as it must (``no END DESIGN, file cut short``).
+Timing was traced in the func mode only, at the slow corner for setup and
+at the fast corner for the hold of the ring inputs, on sign-off's SPEF. The
+other modes, the typical corner and the flow's own SPEF were not traced.
+The probes of 2.5 change cell sizes on the final wires and keep the final
+SPEF, so they estimate, and they do not repeat the estimated wires on
+which the repair after global routing sized. Which of that repair's
+passes downsized the ring repeaters, why its setup pass saw 29 failing
+endpoints in 1.1 against 6 in 1.0, and why the ring flops' clock moved
+later were not traced. Whether the spare groups or the keep-out placed
+the detoured chains' repeaters is not shown, since no build without them
+was made, and the longer port nets of 1.1 were not traced to a cause. In
+the bank only the six listed paths were compared stage by stage, and why
+the worst branch moved from ``_17537_`` to ``_17827_`` was not traced. The
+wire figures count routed centre lines only (no patches or vias), and the
+distances are between cell origins. ``setup_trace.py`` was run once on a
+bank DEF cut to three quarters of its length and failed as it must (``no
+END DESIGN, file cut short``).
