@@ -54,8 +54,9 @@ Each ring input is budgeted 555 ps after the mean clock arrival of the clk
 registers (the reference pin), and its path ends at one ring flop in the
 centre channel, about 145 um from the port. The worst paths of each
 release, with the same ports in the other release, are listed below.
-Data is the delay from the port to the flop's D pin, capture the clock
-latency at the flop, and wire the routed wire of every net of the path.
+Data is the delay from the port, its driving cell included, to the flop's
+D pin, capture the clock latency at the flop, and wire the routed wire of
+every net of the path.
 
 ======================== ========= ========== ========= ========== ========= ==========
 Port                     Build     Slack (ps) Data (ps) Capture    Repeaters Wire (um)
@@ -86,7 +87,10 @@ and climbs 62 um up the centre channel. In 1.0 the same port was driven
 126.8 um straight across ``u_bank3`` and ``u_bank2`` by one BUFx2. The
 stages of both, from the session's reports (driver, cell, cell and wire
 delay in ps, fanout, distance to the next cell in um, and the net's wire by
-layer in um), are these::
+layer in um), are these.
+
+.. code-block:: text
+
 
    1.1  rebuffer32650/Y   BUFx3_ASAP7_75t_R  44.4   6.6  1   74.4   74.3 (M4 0.1, M6 16.5, M7 57.7)
    1.1  rebuffer32651/Y   BUFx2_ASAP7_75t_L  57.9   6.7  1   34.8   51.0 (M6 33.6, M7 17.3)
@@ -97,9 +101,8 @@ layer in um), are these::
    1.0  rebuffer7089/Y    BUFx2_ASAP7_75t_R  70.7  19.8  1  126.6  126.8 (M4 0.3, M6 121.3, M7 5.1)
    1.0  hold23978/Y       BUFx2_ASAP7_75t_R  57.9   0.1  1    2.2    1.5 (M5 0.3, M6 0.9, M7 0.3)
 
-The worst paths of 1.0 had the same
-kind of detour (239 to 292 um of wire), and in 1.1 they run at 1.1 to 1.5
-times their span.
+The worst paths of 1.0 had the same kind of detour (239 to 292 um of
+wire), and in 1.1 they run at 1.1 to 1.5 times their span.
 
 2.2 The slack of the worst path, term by term
 ----------------------------------------------
@@ -119,9 +122,9 @@ slack                           +46.4 ps                +28.0 ps                
 =============================== ======================= ======================= ==========
 
 The loss at the worst endpoint is the data path. At the slow corner the
-clock moved in favour of the ring inputs: the ring flops' capture latency rose by 11.8 ps in the
-median over all 576 paths (295.8 to 307.5 ps) and the reference pin by
-5.5 ps.
+clock moved in favour of the ring inputs, since the ring flops' capture
+latency rose by 11.8 ps in the median over all 576 paths (295.8 to
+307.5 ps) and the reference pin by 5.5 ps.
 
 2.3 All ring link input paths
 -----------------------------
@@ -181,21 +184,21 @@ global route to final           unchanged                        25 up, 11 down
 
 The clock tree stage already downsized 627 of them in 1.1 (177 in 1.0),
 while their summed drive still rose. The repair after global routing then
-took 22% of the ring repeaters' drive away, where in 1.0 it added 0.7%. Its log counts 883 cells downsized
-and 1,311 threshold voltage swaps in its setup pass, 940 cells resized and
-2,324 hold buffers in its hold pass for 187 endpoints that failed hold
-(1.0: 525, 138, 479 and 1,305 for 9 endpoints). Which pass took the ring
-repeaters was not separated.
+took 22% of the ring repeaters' drive away, where in 1.0 it added 0.7%.
+Its log counts 883 cells downsized and 1,311 threshold voltage swaps in
+its setup pass, and 940 cells resized and 2,324 hold buffers in its hold
+pass for 187 endpoints that failed hold (1.0: 525, 138, 479 and 1,305 for
+9 endpoints). Which pass took the ring repeaters was not separated.
 
 2.5 Probes of the sizes and of hold
 -----------------------------------
 
 Two probes in scratch sessions on each final layout put every repeater of
-the ring input paths that global routing had downsized back to its size
-after the clock tree wherever it ended smaller (250 repeaters in 1.1, 80
-in 1.0), with the final SPEF kept,
-and timed the ring inputs again at the slow corner and, with the fast
-libraries and sign-off's ``FF.spef``, for hold at the fast corner. The
+the ring input paths that ended smaller than after the clock tree (250 in
+1.1, 80 in 1.0) back to its size after the clock tree, kept the final
+SPEF, and timed the ring inputs again, at the slow corner for setup and,
+with the fast libraries and sign-off's ``FF.spef``, at the fast corner
+for hold. The
 fast session gives sign-off's hold figures again (+11.7 ps and +11.9 ps).
 The figures are listed below.
 
@@ -214,7 +217,7 @@ capture clock at the ring flops   204.6 ps               220.9 ps
 input delay start (fast)          173.5 ps               173.8 ps
 ================================= ====================== ======================
 
-The downsizing after global routing cost the worst ring input 13.9 ps of
+The downsizing after the clock tree cost the worst ring input 13.9 ps of
 the 18.4 ps lost, and ``ring_westbound_in[202]`` 61.0 ps. At the fast
 corner the ring flops take their clock 16.3 ps later than in 1.0 while the
 budgets' reference hardly moved, so every ring input lost hold margin
@@ -242,10 +245,11 @@ the probes do not have.
   555 ps budget.
 * Repeaters: the cause. The two worst paths of 1.1 carry 10 and 9
   repeaters on 303 and 313 um of wire, against 5 and 4 on 196 and 151 um
-  in 1.0, and 2 and 6 of them ended smaller than after the clock tree. 213 hold buffers
-  now stand on 168 ring input paths (13 in 1.0). The median data delay of
-  those paths is 246.4 ps against 227.3 ps for the others, but none of
-  them is under +120 ps, so they move the median and not the worst slack.
+  in 1.0, and 2 and 6 of them ended smaller than after the clock tree.
+  213 hold buffers now stand on 168 ring input paths (13 in 1.0). The
+  median data delay of those paths is 246.4 ps against 227.3 ps for the
+  others, but none of them is under +120 ps, so they move the median and
+  not the worst slack.
 * Edge keep-out: not seen on these paths. The port nets enter on M6 at the
   pin, and their wire stays on M6 and M7. The first cell stands farther
   from the port in 1.1 (median port net 24.0 um against 14.6 um), which the
@@ -302,15 +306,16 @@ The clock terms of these paths move by less than 5 ps between the builds,
 and in favour of 1.1, since its launch clocks come 1.6 to 4.2 ps earlier
 (launch 211.5 to 216.3 ps, capture 177.1 to 185.6 ps, reconvergence credit
 8.4 or 8.5 ps, and 16.3 or 16.9 ps on the credit path). The loss is in the
-data path. On
-``release_slots[4]`` to ``dsp_req_tag[21]`` the worst branch of 1.1 runs
+data path. On ``release_slots[4]`` to ``dsp_req_tag[21]`` the worst branch
+of 1.1 runs
 through ``_17827_`` (OR3x4, fanout 16, 82.0 ps) where that of 1.0 runs
 through ``_17537_`` (51.4 ps), ``_17530_`` is an RVT AO33x2 of 72.2 ps
 against an LVT one of 53.9 ps, ``_17205_`` is an INVx3 against an INVx4,
 and the path gained 19 um of wire and one repeater. The cause is the depth
 of the tag select, about 950 ps of logic that the repair closes to a
-margin and that moves by 20 to 60 ps with any change of placement. In 1.1
-the bank's placement changed with its 24 spare groups and the edge keep-out.
+margin, and whose paths moved by 6 to 63 ps between the two builds. In 1.1
+the bank's placement changed with its 24 spare groups and the edge
+keep-out.
 spare_01 (the spares in a build of their own) gave +44.9 ps at sign-off,
 and edge_01 (the keep-out in a build of its own) +39.8 ps in the flow's own
 analysis, so the figure moves by that much between builds of the same
@@ -338,9 +343,9 @@ netlist.
   It must then be judged on hold at the fast corner, where the inputs'
   margin falls by a like amount (worst +23.5 ps now).
 * Take the ring link's repeaters out of the area sizing of the repair
-  after global routing, or bound that sizing by the setup margin, and fix
-  ring input hold with hold buffers at the flops' end rather than by
-  smaller repeaters along the chain.
+  after global routing, or bound that sizing by the setup margin. Ring
+  input hold is better met by the flops' clock (the item above) than by
+  delay on a chain that also carries the setup path.
 * In the bank, cut the dispatch tag select by a pre-decoded release slot
   or a pipeline stage (an RTL change with its own review), or hold
   ``u_in`` and ``u_dispatch`` together by a placement region, so that the
