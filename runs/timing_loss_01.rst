@@ -215,13 +215,17 @@ median ring input hold (fast)     +61.6 ps               +48.8 ps
 capture clock at the ring flops   204.6 ps               220.9 ps
 (fast, median)
 input delay start (fast)          173.5 ps               173.8 ps
+ring flops' clock, midway between +1.5 ps                +10.2 ps
+early and late, against the mean
+(slow, median)
 ================================= ====================== ======================
 
 The downsizing after the clock tree cost the worst ring input 13.9 ps of
 the 18.4 ps lost, and ``ring_westbound_in[202]`` 61.0 ps. At the fast
 corner the ring flops take their clock 16.3 ps later than in 1.0 while the
-budgets' reference hardly moved, so every ring input lost hold margin
-(median 61.6 to 48.8 ps). The smaller repeaters and the hold buffers give
+budgets' reference hardly moved, and at the slow corner they stand 10.2 ps
+after the mean clock arrival where in 1.0 they stood 1.5 ps after it. So
+every ring input lost hold margin (median 61.6 to 48.8 ps). The smaller repeaters and the hold buffers give
 that margin back. On the final wires hold would still pass without the
 downsizing (+11.9 ps worst), so the repair gave up more setup than hold
 needed there. It sized on the estimated wires of global routing, which
@@ -239,10 +243,13 @@ the probes do not have.
   ring flops gained 9.0 ps on the worst path against the reference, which
   helps setup. At the fast corner the same later clock cut the ring
   inputs' hold margin, which the repair answered with smaller repeaters
-  and hold buffers (2.5). In both releases the ring flops take their
-  clock about 40 ps before the reference pin at the slow corner (42.5 ps
-  in 1.0, 39.0 ps in 1.1), and every ring input pays that out of its
-  555 ps budget.
+  and hold buffers (2.5). In both releases every ring input also pays
+  about 40 ps of its 555 ps budget between the reference pin's late
+  arrival and the ring flop's early one (42.5 ps in 1.0, 39.0 ps in 1.1 on
+  the worst paths). That is the 5% derates acting on the whole insertion
+  delay of about 320 ps at both ends, with no common clock path credited
+  against the reference pin, and not a skew: the flops' midway arrival
+  stands within 11 ps of the mean.
 * Repeaters: the cause. The two worst paths of 1.1 carry 10 and 9
   repeaters on 303 and 313 um of wire, against 5 and 4 on 196 and 151 um
   in 1.0, and 2 and 6 of them ended smaller than after the clock tree.
@@ -333,15 +340,16 @@ netlist.
   repair with dont_touch, so that no sizing after global routing can
   shrink them, and hold the centre channel clear of spare groups near the
   ring flops.
-* Set the ring flops' clock. They capture about 40 ps before the reference
-  pin at the slow corner, and in 1.1 their clock moved 16.3 ps later at
-  the fast corner than in 1.0, which cost the ring inputs hold margin. A
-  latency target for the ring flops' leaves, fixed in the clock tree
-  script, would keep that offset from moving between builds, and one
-  about 20 ps nearer the reference at the slow corner would move slack
-  from the ring outputs (worst +74.6 ps in signoff_02) to the ring inputs.
-  It must then be judged on hold at the fast corner, where the inputs'
-  margin falls by a like amount (worst +23.5 ps now).
+* Hold the ring flops' clock at the mean arrival. In 1.1 it moved to
+  10.2 ps after the mean at the slow corner (1.5 ps in 1.0) and 16.3 ps
+  later at the fast corner, which took the ring inputs' hold margin and
+  led the repair to slow their chains. A latency target for the ring
+  flops' leaves, fixed in the clock tree script, would keep it from moving
+  between builds. A later ring clock does not pay, since the ring inputs'
+  hold window (0 to 555 ps) then closes at the fast corner and the ring
+  outputs lose the same setup (worst +74.6 ps in signoff_02). The about
+  40 ps that the derates take from every ring port shrinks only with the
+  clock's insertion delay.
 * Take the ring link's repeaters out of the area sizing of the repair
   after global routing, or bound that sizing by the setup margin. Ring
   input hold is better met by the flops' clock (the item above) than by
