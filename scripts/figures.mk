@@ -66,3 +66,56 @@ figures-bad:
 	else \
 	  echo "drc_markers failed as it must: $$(tail -n 1 $(BAD_BUILD)/drc_markers_cut.txt)"; \
 	fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layers that the ECO changes
+# ----------------------------------------------------------------------------
+
+# make compare-layers XORs the top's GDS before and after the ECO, layer by
+# layer, and writes the table that the ECO list reads. Both GDS files are
+# merged with the bank's GDS, which the ECO leaves as it is, so the XOR
+# covers the bank as well.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYERS_BEFORE  := $(FIGURES_BUILD)/stq_top/results/6_final.gds
+LAYERS_AFTER   := $(FIGURES_BUILD)/stq_top_eco/results/6_final.gds
+LAYERS_REPORTS := $(FIGURES_BUILD)/stq_top_eco/reports
+
+.PHONY: compare-layers compare-layers-bad
+
+compare-layers:
+	@mkdir -p $(LAYERS_REPORTS)
+	@rm -f $(LAYERS_REPORTS)/layers_changed.tsv
+	@. $(FIGURES_BUILD)/stq_top/layout.env && \
+	{ $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYERS_BEFORE) $(LAYERS_AFTER) \
+	    --tsv $(LAYERS_REPORTS)/layers_changed.tsv --threads $(THREADS) \
+	    > $(LAYERS_REPORTS)/layers_changed.txt 2>&1; \
+	  status=$$?; cat $(LAYERS_REPORTS)/layers_changed.txt; exit $$status; }
+
+# The comparison of the top's GDS with itself, with a copy that holds one
+# square more on M4 and on V3, with a missing file and with a copy cut
+# short. Only the second may name a layer, and it must name exactly M4 and
+# V3.
+LAYERS_BAD := $(FIGURES_BUILD)/layers_bad
+
+compare-layers-bad:
+	@rm -rf $(LAYERS_BAD) && mkdir -p $(LAYERS_BAD)
+	$(KLAYOUT_PYTHON) scripts/make_bad_inputs.py layers_altered $(LAYERS_BEFORE) $(LAYERS_BAD)/stq_top_altered.gds
+	@head -c 1000000 $(LAYERS_BEFORE) > $(LAYERS_BAD)/stq_top_cut.gds
+	@. $(FIGURES_BUILD)/stq_top/layout.env && \
+	compare() { $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYERS_BEFORE) $$2 --threads 2 \
+	              > $(LAYERS_BAD)/$$1.txt 2>&1; echo $$? > $(LAYERS_BAD)/$$1.status; }; \
+	compare same $(LAYERS_BEFORE) & compare altered $(LAYERS_BAD)/stq_top_altered.gds & \
+	compare missing $(LAYERS_BAD)/stq_top_none.gds & compare cut $(LAYERS_BAD)/stq_top_cut.gds & wait; \
+	status=0; \
+	for case in same altered missing cut; do echo "$$case: $$(tail -n 1 $(LAYERS_BAD)/$$case.txt)"; done; \
+	grep -q -x '0' $(LAYERS_BAD)/same.status && \
+	  grep -q ", 0 changed: 0 metal masks, 0 via masks, 0 other layers$$" $(LAYERS_BAD)/same.txt \
+	  || { echo "the GDS against itself is not reported unchanged"; status=1; }; \
+	grep -q -x '0' $(LAYERS_BAD)/altered.status && \
+	  grep -q ', 2 changed: 1 metal mask (M4), 1 via mask (V3), 0 other layers$$' $(LAYERS_BAD)/altered.txt \
+	  || { echo "the altered copy is not reported as M4 and V3 alone"; status=1; }; \
+	for case in missing cut; do \
+	  if grep -q -x '0' $(LAYERS_BAD)/$$case.status || ! grep -q '^FAIL' $(LAYERS_BAD)/$$case.txt; then \
+	    echo "the $$case file did not fail"; status=1; fi; \
+	done; exit $$status
+

@@ -34,14 +34,42 @@ def scan_flop(text, index):
     return flops[index]
 
 
+# A 0.2 um square on M4 (40/0) and on V3 (35/0), 0.5 um inside the lower
+# left corner of the top cell, where the edge keep-out leaves both empty.
+ALTERED_LAYERS = [(40, 0), (35, 0)]
+
+
+def alter_layers(source, target):
+    # klayout is imported here alone, so that the text faults need only a
+    # plain python3.
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    corner = top.bbox().p1
+    step = round(0.5 / layout.dbu)
+    side = round(0.2 / layout.dbu)
+    square = db.Box(corner.x + step, corner.y + step, corner.x + step + side, corner.y + step + side)
+    for layer, datatype in ALTERED_LAYERS:
+        index = layout.layer(layer, datatype)
+        if not db.Region(top.begin_shapes_rec_overlapping(index, square)).is_empty():
+            sys.exit(f"layer {layer}/{datatype} is not empty at {square}")
+        top.shapes(index).insert(square)
+    layout.write(target)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
                                           "scan_no_lockup", "pin_renamed", "spare_resized",
-                                          "spare_moved", "edge_wire", "chain_end"])
+                                          "spare_moved", "edge_wire", "chain_end", "layers_altered"])
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
+    if arguments.fault == "layers_altered":
+        return alter_layers(arguments.source, arguments.target)
     text = read(arguments.source)
 
     # every RVT cell of the DEF becomes its SLVT twin
