@@ -88,11 +88,22 @@ check-floorplan:
 	  scripts/check_floorplan.sh stq_bank; echo "exit $$?"; \
 	  scripts/check_floorplan.sh stq_top; echo "exit $$?")
 
-# Spare cells of each final layout against the map of their insertion.
+# Spare cells of each final layout against the map of their insertion. Once
+# the ECO has written its top, that top is checked against the same map and
+# against the top that it started from: the spares of its used list may
+# carry new connections, and every other spare must be as it was.
+ECO_DEF        := build/stq_top_eco/results/6_final.def
+ECO_USED       := build/stq_top_eco/reports/eco_spares.tsv
+ECO_BASE_DEF   := build/stq_top/results/6_final.def
+ECO_LAYOUT     := $(wildcard $(ECO_DEF))
+
 check-spares:
-	$(call run_cases,2, \
+	$(call run_cases,$(if $(ECO_LAYOUT),3,2), \
 	  python3 scripts/check_spares.py stq_bank; \
-	  python3 scripts/check_spares.py stq_top)
+	  python3 scripts/check_spares.py stq_top; \
+	  $(if $(ECO_LAYOUT), \
+	    python3 scripts/check_spares.py stq_top $(ECO_DEF) --used $(ECO_USED) --base $(ECO_BASE_DEF), \
+	    echo "SKIP check_spares stq_top ECO: no $(ECO_DEF)"))
 
 check-edge-metal:
 	$(call run_cases,2, \
@@ -125,6 +136,28 @@ $(BAD_DIR)/stq_bank_spare_resized.def $(BAD_DIR)/stq_bank_spare_moved.def: $(BAD
 	@mkdir -p $(BAD_DIR)
 	python3 scripts/make_bad_inputs.py $* $< $@
 
+# An ECO top made from the top's final DEF: one spare reconnected and listed
+# as used, then that spare moved one site, resized or deleted, a second
+# spare reconnected without being listed, and a list that names a buffer of
+# the design.
+TOP_FINAL_DEF := build/stq_top/results/6_final.def
+
+$(BAD_DIR)/stq_top_eco_used.def: $(TOP_FINAL_DEF)
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py eco_used $< $@
+
+ECO_BAD_DEFS := $(addprefix $(BAD_DIR)/stq_top_,eco_used_moved.def eco_used_resized.def \
+                  eco_used_removed.def eco_unlisted.def)
+
+$(ECO_BAD_DEFS): $(BAD_DIR)/stq_top_%.def: $(BAD_DIR)/stq_top_eco_used.def
+	python3 scripts/make_bad_inputs.py $* $< $@
+
+$(BAD_DIR)/stq_top_eco_used.tsv $(BAD_DIR)/stq_top_eco_used_moved.tsv: $(BAD_DIR)/%.tsv: $(BAD_DIR)/%.def
+	python3 scripts/make_bad_inputs.py eco_used_list $< $@
+
+$(BAD_DIR)/stq_top_eco_not_spare.tsv: $(BAD_DIR)/stq_top_eco_used.def
+	python3 scripts/make_bad_inputs.py eco_not_spare_list $< $@
+
 $(BAD_DIR)/stq_top_unreset_output.v: $(TOP_SYNTH_NETLIST)
 	@mkdir -p $(BAD_DIR)
 	python3 scripts/make_bad_inputs.py unreset_output $< $@
@@ -154,7 +187,8 @@ $(BAD_DIR)/stq_bank_chain_end.tsv: $(BANK_CHAIN_ENDS)
 BAD_INPUTS := $(addprefix $(BAD_DIR)/,stq_bank_slvt.def stq_bank_hold.def stq_top_unreset_output.v \
                 stq_bank_scan_cut.v stq_bank_scan_enable.v stq_top_scan_no_lockup.v \
                 stq_bank_spare_resized.def stq_bank_spare_moved.def stq_bank_edge_wire.def \
-                stq_bank_chain_end.tsv)
+                stq_bank_chain_end.tsv stq_top_eco_used.def stq_top_eco_used.tsv \
+                stq_top_eco_used_moved.tsv stq_top_eco_not_spare.tsv) $(ECO_BAD_DEFS)
 
 # A case passes here only when its check prints FAIL and exits non-zero.
 define expect_failure
@@ -167,6 +201,18 @@ define expect_failure
 	fi;
 endef
 
+# The ECO's own spare check also runs once on a good input, which must pass.
+define expect_pass
+	if $(1) > $(BAD_DIR)/case.txt 2>&1 && grep -q '^PASS' $(BAD_DIR)/case.txt; then \
+	  echo "SEEN $(2): $$(grep '^PASS' $(BAD_DIR)/case.txt | tail -1)"; \
+	else \
+	  echo "NOT SEEN $(2): $$(grep '^FAIL' $(BAD_DIR)/case.txt | tail -1)"; \
+	fi;
+endef
+
+ECO_SPARES = python3 scripts/check_spares.py stq_top $(BAD_DIR)/stq_top_$(1).def \
+               --used $(BAD_DIR)/stq_top_$(2).tsv --base $(TOP_FINAL_DEF)
+
 checks-bad: $(BAD_INPUTS)
 	@{ \
 	$(call expect_failure,scripts/check_vt_hold.sh stq_bank $(BAD_DIR)/stq_bank_slvt.def,SLVT cells) \
@@ -178,6 +224,12 @@ checks-bad: $(BAD_INPUTS)
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_top $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_resized.def,resized spare flop) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_moved.def,moved spare flop) \
+	$(call expect_pass,$(call ECO_SPARES,eco_used,eco_used),ECO spare reconnected and listed) \
+	$(call expect_failure,$(call ECO_SPARES,eco_used_moved,eco_used_moved),used spare moved one site) \
+	$(call expect_failure,$(call ECO_SPARES,eco_used_resized,eco_used),used spare resized) \
+	$(call expect_failure,$(call ECO_SPARES,eco_used_removed,eco_used),used spare deleted) \
+	$(call expect_failure,$(call ECO_SPARES,eco_unlisted,eco_used),spare reconnected but not listed) \
+	$(call expect_failure,$(call ECO_SPARES,eco_used,eco_not_spare),buffer listed as a used spare) \
 	$(call expect_failure,scripts/check_edge_metal.sh stq_bank $(BAD_DIR)/stq_bank_edge_wire.def,wire inside the edge keep-out) \
 	$(call expect_failure,scripts/check_chain_ends.sh stq_bank $(BAD_DIR)/stq_bank_chain_end.tsv,chain end named elsewhere) \
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \

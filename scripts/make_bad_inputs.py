@@ -60,11 +60,51 @@ def alter_layers(source, target):
     return 0
 
 
+# Spares that the faulty ECO layouts take: the first is listed as used, the
+# second is connected without being listed.
+ECO_SPARE = "spare_g010_nand2"
+ECO_UNLISTED = "spare_g011_nor2"
+ECO_USED_HEADER = "instance\tcell\tx_um\ty_um\tfunction\n"
+
+
+def reconnect(text, instance, pin):
+    """One spare input taken off its tie net onto the first signal net."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    part, count = re.subn(rf"\(\s*{instance}\s+{pin}\s*\)\s?", "", text[start:end], count=1)
+    if count != 1:
+        sys.exit(f"{instance}/{pin} is on no net")
+    net = re.search(r"^\s*-\s+((?!spare_)\S+)", part, re.M)
+    part = part[:net.end()] + f" ( {instance} {pin} )" + part[net.end():]
+    return text[:start] + part + text[end:]
+
+
+def spare_component(text, instance):
+    start, end = components(text)
+    match = re.search(rf"^\s*-\s+{instance}\s+(\S+)\s+\+\s+PLACED\s+\(\s*(\d+)\s+(\d+)\s*\).*$",
+                      text[start:end], re.M)
+    if match is None:
+        sys.exit(f"{instance} is not placed in the DEF")
+    return start + match.start(), start + match.end(), match
+
+
+def used_list(text, instance):
+    """The ECO's table of used spares, with the one spare of a DEF."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    begin, end, match = spare_component(text, instance)
+    net = re.search(rf"^\s*-\s+(\S+)[^;]*?\(\s*{instance}\s+A\s*\)", text[text.index("\nNETS "):], re.M)
+    return (ECO_USED_HEADER + f"{instance}\t{match.group(1)}\t{int(match.group(2)) / units:.3f}\t"
+            f"{int(match.group(3)) / units:.3f}\tNAND2 of {net.group(1)} and a tie\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
                                           "scan_no_lockup", "pin_renamed", "spare_resized",
-                                          "spare_moved", "edge_wire", "chain_end", "layers_altered"])
+                                          "spare_moved", "edge_wire", "chain_end", "layers_altered",
+                                          "eco_used", "eco_used_moved", "eco_used_resized",
+                                          "eco_used_removed", "eco_unlisted", "eco_used_list",
+                                          "eco_not_spare_list"])
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
@@ -161,6 +201,48 @@ def main():
         if count != 1:
             sys.exit("no placed spare flop in the DEF")
         text = text[:start] + part + text[end:]
+
+    # one spare input of the top reconnected, as an ECO does
+    elif arguments.fault == "eco_used":
+        text = reconnect(text, ECO_SPARE, "A")
+
+    # the used spare moved one site east
+    elif arguments.fault == "eco_used_moved":
+        begin, end, match = spare_component(text, ECO_SPARE)
+        line = match.group(0).replace(f"( {match.group(2)} ", f"( {int(match.group(2)) + 54} ", 1)
+        text = text[:begin] + line + text[end:]
+
+    # the used spare resized from x1 to x2
+    elif arguments.fault == "eco_used_resized":
+        begin, end, match = spare_component(text, ECO_SPARE)
+        line = match.group(0).replace("NAND2x1_", "NAND2x2_", 1)
+        text = text[:begin] + line + text[end:]
+
+    # the used spare deleted with its connections
+    elif arguments.fault == "eco_used_removed":
+        begin, end, match = spare_component(text, ECO_SPARE)
+        text = text[:begin] + text[end + 1:]
+        text = re.sub(rf"\(\s*{ECO_SPARE}\s+\S+\s*\)\s?", "", text)
+
+    # a second spare reconnected but left off the used list
+    elif arguments.fault == "eco_unlisted":
+        text = reconnect(text, ECO_UNLISTED, "A")
+
+    # the table of used spares for a DEF with ECO_SPARE reconnected
+    elif arguments.fault == "eco_used_list":
+        text = used_list(text, ECO_SPARE)
+
+    # the same table with an instance that is not a spare added
+    elif arguments.fault == "eco_not_spare_list":
+        start, end = components(text)
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        other = re.search(r"^\s*-\s+((?!spare_)\S+)\s+(BUF\S+)\s+\+\s+PLACED\s+\(\s*(\d+)\s+(\d+)\s*\)",
+                          text[start:end], re.M)
+        if other is None:
+            sys.exit("no placed buffer in the DEF")
+        text = used_list(text, ECO_SPARE) + (f"{other.group(1)}\t{other.group(2)}\t"
+                                               f"{int(other.group(3)) / units:.3f}\t"
+                                               f"{int(other.group(4)) / units:.3f}\trepeater\n")
 
     write(arguments.target, text)
     return 0
