@@ -119,3 +119,41 @@ compare-layers-bad:
 	    echo "the $$case file did not fail"; status=1; fi; \
 	done; exit $$status
 
+# ----------------------------------------------------------------------------
+# ECO list
+# ----------------------------------------------------------------------------
+
+# make eco-list joins the ECO's tables of spares and nets with the changed
+# layers and the reason given for each in the ECO's folder.
+ECO_FOLDER := eco/queue_empty
+
+.PHONY: eco-list eco-list-bad
+
+eco-list:
+	python3 scripts/eco_list.py --spares $(LAYERS_REPORTS)/eco_spares.tsv \
+	  --nets $(LAYERS_REPORTS)/eco_nets.tsv --layers $(LAYERS_REPORTS)/layers_changed.tsv \
+	  --reasons $(ECO_FOLDER)/layer_reasons.tsv --out $(LAYERS_REPORTS)/eco_list
+
+# The list from the tables of tests/cases/eco_list, which must pass, then
+# with a changed layer left without a reason, with a spare on a changed net
+# that the spare table does not name, and with no reasons at all.
+ECO_LIST_CASES := tests/cases/eco_list
+ECO_LIST_BAD   := $(FIGURES_BUILD)/eco_list_bad
+
+eco-list-bad:
+	@rm -rf $(ECO_LIST_BAD) && mkdir -p $(ECO_LIST_BAD)
+	@status=0; \
+	eco_list() { python3 scripts/eco_list.py --spares $(ECO_LIST_CASES)/eco_spares.tsv \
+	               --nets $(ECO_LIST_CASES)/$$2 --layers $(ECO_LIST_CASES)/layers_changed.tsv \
+	               --reasons $(ECO_LIST_CASES)/$$3 --out $(ECO_LIST_BAD)/$$1 > $(ECO_LIST_BAD)/$$1.log 2>&1; }; \
+	if eco_list good eco_nets.tsv layer_reasons.tsv; then \
+	  echo "good tables passed: $$(tail -n 1 $(ECO_LIST_BAD)/good.log)"; \
+	else echo "good tables failed: $$(grep '^FAIL' $(ECO_LIST_BAD)/good.log | head -1)"; status=1; fi; \
+	for case in "no_reason eco_nets.tsv layer_reasons_short.tsv" \
+	            "unlisted eco_nets_unlisted.tsv layer_reasons.tsv" \
+	            "no_reasons eco_nets.tsv layer_reasons_none.tsv"; do \
+	  set -- $$case; \
+	  if eco_list $$1 $$2 $$3 || ! grep -q '^FAIL' $(ECO_LIST_BAD)/$$1.log; then \
+	    echo "$$1 passed"; status=1; \
+	  else echo "$$1 failed as it must: $$(grep '^FAIL' $(ECO_LIST_BAD)/$$1.log | head -1)"; fi; \
+	done; exit $$status
