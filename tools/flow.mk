@@ -381,10 +381,14 @@ $(HANDOFF_DIR)/scan_chains.tsv: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/reports/scan_chains.tsv $@
 
-# spare_cells.txt beside the map counts the spares by cell.
-$(HANDOFF_DIR)/spare_cells.tsv: $(FINAL_DEF) flow/scripts/handoff_spares.tcl
+# spare_cells.txt beside the map counts the spares by cell. HANDOFF_USED
+# names an ECO's list of the spares it used, whose function the map then
+# gives in a column of its own.
+HANDOFF_USED ?=
+
+$(HANDOFF_DIR)/spare_cells.tsv: $(FINAL_DEF) flow/scripts/handoff_spares.tcl $(HANDOFF_USED)
 	mkdir -p $(HANDOFF_DIR)
-	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_OUT=$@ \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_OUT=$@ HANDOFF_USED=$(HANDOFF_USED) \
 	  $(LAYPNR) -no_init -exit flow/scripts/handoff_spares.tcl \
 	  > $(BUILD)/logs/handoff_spares.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_spares.log; exit 1; }
 	tail -1 $(HANDOFF_DIR)/spare_cells.txt
