@@ -612,6 +612,19 @@ include it. The ECO's record must therefore list every flop that it takes.
 Its clock pin joins a leaf net of the clock tree, whose load and skew then
 change and must be timed again.
 
+Once an ECO has written the changed top (``build/stq_top_eco``),
+``make check-spares`` checks it as a third case, against the insertion map
+of the top, the ECO's list of used spares (``eco_spares.tsv``) and the
+final DEF of the top that the ECO started from. A listed spare may carry
+new connections, but it must keep exactly the cell, place and orientation
+that it had before the ECO, and at least one of its pins must have left
+the tie net. Every spare that is not listed must keep its cell, place and
+connections. A listed instance that is no spare, or that is missing from
+the layout, fails the check. The hand-off map of the changed top has a
+column ``used`` with the function of each used spare, or ``-``, and
+``spare_cells.txt`` counts the used spares of each cell. Without a used
+list the map has the columns given in section 10.1.
+
 12. Known limits
 ================
 
