@@ -95,9 +95,15 @@ def read_layout(path):
     return layout, tops[0]
 
 
-def texts_of(top, layer):
+def texts_of(layout, top, layer):
     """Flat labels of one layer as (text, x, y) in database units."""
     if layer is None:
+        return set()
+
+    # layers without a label in any cell
+    labelled = any(next(iter(cell.shapes(layer).each(db.Shapes.STexts)), None) is not None
+                   for cell in layout.each_cell())
+    if not labelled:
         return set()
     shapes = top.begin_shapes_rec(layer)
     shapes.shape_flags = db.Shapes.STexts
@@ -154,8 +160,8 @@ def main():
                 regions.append(db.Region())
             else:
                 regions.append(db.Region(top.begin_shapes_rec(index), store))
-        reference_texts = texts_of(reference_top, reference_index)
-        changed_texts = texts_of(changed_top, changed_index)
+        reference_texts = texts_of(reference, reference_top, reference_index)
+        changed_texts = texts_of(changed, changed_top, changed_index)
         if all(region.is_empty() for region in regions) and not reference_texts and not changed_texts:
             continue
         difference = regions[0] ^ regions[1]

@@ -92,9 +92,10 @@ compare-layers:
 	  status=$$?; cat $(LAYERS_REPORTS)/layers_changed.txt; exit $$status; }
 
 # The comparison of the top's GDS with itself, with a copy that holds one
-# square more on M4 and on V3, with a missing file and with a copy cut
-# short. Only the second may name a layer, and it must name exactly M4 and
-# V3.
+# square more on M4 in the top cell and on V3 in the bank's cell, with a
+# missing file and with a copy cut short. Only the second may name a layer,
+# and it must name exactly M4 with one polygon and V3 with one polygon in
+# each of the four banks.
 LAYERS_BAD := $(FIGURES_BUILD)/layers_bad
 
 compare-layers-bad:
@@ -103,7 +104,7 @@ compare-layers-bad:
 	@head -c 1000000 $(LAYERS_BEFORE) > $(LAYERS_BAD)/stq_top_cut.gds
 	@. $(FIGURES_BUILD)/stq_top/layout.env && \
 	compare() { $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYERS_BEFORE) $$2 --threads 2 \
-	              > $(LAYERS_BAD)/$$1.txt 2>&1; echo $$? > $(LAYERS_BAD)/$$1.status; }; \
+	              --tsv $(LAYERS_BAD)/$$1.tsv > $(LAYERS_BAD)/$$1.txt 2>&1; echo $$? > $(LAYERS_BAD)/$$1.status; }; \
 	compare same $(LAYERS_BEFORE) & compare altered $(LAYERS_BAD)/stq_top_altered.gds & \
 	compare missing $(LAYERS_BAD)/stq_top_none.gds & compare cut $(LAYERS_BAD)/stq_top_cut.gds & wait; \
 	status=0; \
@@ -112,8 +113,10 @@ compare-layers-bad:
 	  grep -q ", 0 changed: 0 metal masks, 0 via masks, 0 other layers$$" $(LAYERS_BAD)/same.txt \
 	  || { echo "the GDS against itself is not reported unchanged"; status=1; }; \
 	grep -q -x '0' $(LAYERS_BAD)/altered.status && \
-	  grep -q ', 2 changed: 1 metal mask (M4), 1 via mask (V3), 0 other layers$$' $(LAYERS_BAD)/altered.txt \
-	  || { echo "the altered copy is not reported as M4 and V3 alone"; status=1; }; \
+	  grep -q ', 2 changed: 1 metal mask (M4), 1 via mask (V3), 0 other layers$$' $(LAYERS_BAD)/altered.txt && \
+	  grep -q -x -P '40/0\tM4\tmetal\t0.040000\t1\t0' $(LAYERS_BAD)/altered.tsv && \
+	  grep -q -x -P '35/0\tV3\tvia\t0.160000\t4\t0' $(LAYERS_BAD)/altered.tsv \
+	  || { echo "the altered copy is not reported as M4 once and V3 in four banks alone"; status=1; }; \
 	for case in missing cut; do \
 	  if grep -q -x '0' $(LAYERS_BAD)/$$case.status || ! grep -q '^FAIL' $(LAYERS_BAD)/$$case.txt; then \
 	    echo "the $$case file did not fail"; status=1; fi; \

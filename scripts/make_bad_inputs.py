@@ -34,9 +34,11 @@ def scan_flop(text, index):
     return flops[index]
 
 
-# A 0.2 um square on M4 (40/0) and on V3 (35/0), 0.5 um inside the lower
-# left corner of the top cell, where the edge keep-out leaves both empty.
-ALTERED_LAYERS = [(40, 0), (35, 0)]
+# A 0.2 um square on M4 (40/0) in the top cell and one on V3 (35/0) in the
+# bank's cell, each 0.5 um inside the lower left corner of its cell, where
+# the edge keep-out leaves both layers empty. The bank's square stands once
+# in every placed bank.
+ALTERED_LAYERS = [(40, 0, None), (35, 0, "stq_bank")]
 
 
 def alter_layers(source, target):
@@ -47,54 +49,32 @@ def alter_layers(source, target):
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
-    corner = top.bbox().p1
     step = round(0.5 / layout.dbu)
     side = round(0.2 / layout.dbu)
-    square = db.Box(corner.x + step, corner.y + step, corner.x + step + side, corner.y + step + side)
-    for layer, datatype in ALTERED_LAYERS:
+    for layer, datatype, cell_name in ALTERED_LAYERS:
+        cell = layout.cell(cell_name) if cell_name else top
+        if cell is None:
+            sys.exit(f"no cell {cell_name} in the GDS")
+        corner = cell.bbox().p1
+        square = db.Box(corner.x + step, corner.y + step, corner.x + step + side, corner.y + step + side)
         index = layout.layer(layer, datatype)
-        if not db.Region(top.begin_shapes_rec_overlapping(index, square)).is_empty():
-            sys.exit(f"layer {layer}/{datatype} is not empty at {square}")
-        top.shapes(index).insert(square)
+        places = [db.ICplxTrans()]
+        if cell is not top:
+            instances = top.begin_instances_rec()
+            instances.targets = [cell.cell_index()]
+            places = []
+            while not instances.at_end():
+                places.append(instances.trans() * instances.inst_trans())
+                instances.next()
+        if not places:
+            sys.exit(f"{cell_name} is not placed in the GDS")
+        for place in places:
+            spot = square.transformed(place)
+            if not db.Region(top.begin_shapes_rec_overlapping(index, spot)).is_empty():
+                sys.exit(f"layer {layer}/{datatype} is not empty at {spot}")
+        cell.shapes(index).insert(square)
     layout.write(target)
     return 0
-
-
-# Spares that the faulty ECO layouts take: the first is listed as used, the
-# second is connected without being listed.
-ECO_SPARE = "spare_g010_nand2"
-ECO_UNLISTED = "spare_g011_nor2"
-ECO_USED_HEADER = "instance\tcell\tx_um\ty_um\tfunction\n"
-
-
-def reconnect(text, instance, pin):
-    """One spare input taken off its tie net onto the first signal net."""
-    start = text.index("\nNETS ")
-    end = text.index("\nEND NETS", start)
-    part, count = re.subn(rf"\(\s*{instance}\s+{pin}\s*\)\s?", "", text[start:end], count=1)
-    if count != 1:
-        sys.exit(f"{instance}/{pin} is on no net")
-    net = re.search(r"^\s*-\s+((?!spare_)\S+)", part, re.M)
-    part = part[:net.end()] + f" ( {instance} {pin} )" + part[net.end():]
-    return text[:start] + part + text[end:]
-
-
-def spare_component(text, instance):
-    start, end = components(text)
-    match = re.search(rf"^\s*-\s+{instance}\s+(\S+)\s+\+\s+PLACED\s+\(\s*(\d+)\s+(\d+)\s*\).*$",
-                      text[start:end], re.M)
-    if match is None:
-        sys.exit(f"{instance} is not placed in the DEF")
-    return start + match.start(), start + match.end(), match
-
-
-def used_list(text, instance):
-    """The ECO's table of used spares, with the one spare of a DEF."""
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    begin, end, match = spare_component(text, instance)
-    net = re.search(rf"^\s*-\s+(\S+)[^;]*?\(\s*{instance}\s+A\s*\)", text[text.index("\nNETS "):], re.M)
-    return (ECO_USED_HEADER + f"{instance}\t{match.group(1)}\t{int(match.group(2)) / units:.3f}\t"
-            f"{int(match.group(3)) / units:.3f}\tNAND2 of {net.group(1)} and a tie\n")
 
 
 def main():
