@@ -119,7 +119,7 @@ def main():
     for instance, (cell, x, y) in sorted(inserted.items()):
         if instance not in placed:
             continue
-        final_cell, final_x, final_y, orient = placed[instance]
+        final_cell, final_x, final_y = placed[instance][:3]
         if final_cell != cell:
             failures.append(f"{instance} is {final_cell}, inserted as {cell}")
         distance = math.hypot(final_x - x, final_y - y)
@@ -162,7 +162,7 @@ def main():
         if instance not in placed:
             failures.append(f"{instance} is listed as used but missing from {def_file}")
             continue
-        final_cell, final_x, final_y, orient = placed[instance]
+        final_cell, final_x, final_y = placed[instance][:3]
         if cell != final_cell:
             failures.append(f"{instance} is listed as {cell} but placed as {final_cell}")
         if math.hypot(final_x - x, final_y - y) > PLACE_TOLERANCE_UM:

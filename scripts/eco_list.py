@@ -69,10 +69,10 @@ def main():
             raise ListError(f"{arguments.nets}: no net changed")
         if not layers:
             raise ListError(f"{arguments.layers}: no layer compared")
-        for instance, cell, x, y, function in spares.values():
-            float(x), float(y)
-        for layer in layers:
-            float(layer[3]), int(layer[4]), int(layer[5])
+        spares = {instance: (instance, cell, float(x), float(y), function)
+                  for instance, cell, x, y, function in spares.values()}
+        layers = [(layer, layer_name, kind, float(area), int(polygons), int(labels))
+                  for layer, layer_name, kind, area, polygons, labels in layers]
     except ListError as error:
         print(f"FAIL {name}: {error}")
         return 1
@@ -104,14 +104,14 @@ def main():
     # Changed layers and their reasons
     # ----------------------------------------------------------------------------
 
-    changed = [layer for layer in layers if int(layer[4]) or int(layer[5])]
+    changed = [layer for layer in layers if layer[4] or layer[5]]
     listed = []
     for layer, layer_name, kind, area, polygons, labels in changed:
         reason = reasons.get(layer_name) or reasons.get(layer)
         if reason is None:
             failures.append(f"layer {layer_name} ({layer}) changed but has no reason in {arguments.reasons}")
             continue
-        listed.append((layer, layer_name, kind, float(area), int(polygons), int(labels), reason[1]))
+        listed.append((layer, layer_name, kind, area, polygons, labels, reason[1]))
     changed_names = {layer[0] for layer in changed} | {layer[1] for layer in changed}
     unused_reasons = sorted(set(reasons) - changed_names)
 
@@ -129,7 +129,7 @@ def main():
     lines = [f"Spares used: {len(spares)}", ""]
     lines.append(f"{'instance':<24} {'cell':<24} {'x_um':>10} {'y_um':>10}  function")
     for instance, cell, x, y, function in sorted(spares.values()):
-        lines.append(f"{instance:<24} {cell:<24} {float(x):>10.3f} {float(y):>10.3f}  {function}")
+        lines.append(f"{instance:<24} {cell:<24} {x:>10.3f} {y:>10.3f}  {function}")
     lines += ["", f"Nets changed: {len(nets)} ({new_nets} new, {len(nets) - new_nets} reconnected)", ""]
     lines.append(f"{'net':<32} {'change':<12} pins")
     for net, change, pins in sorted(nets.values()):
@@ -143,7 +143,7 @@ def main():
 
     rows = [["kind", "name", "cell", "x_um", "y_um", "change", "detail"]]
     for instance, cell, x, y, function in sorted(spares.values()):
-        rows.append(["spare", instance, cell, f"{float(x):.3f}", f"{float(y):.3f}", "used", function])
+        rows.append(["spare", instance, cell, f"{x:.3f}", f"{y:.3f}", "used", function])
     for net, change, pins in sorted(nets.values()):
         rows.append(["net", net, "-", "-", "-", change, pins])
     for layer, layer_name, kind, area, polygons, labels, reason in listed:
