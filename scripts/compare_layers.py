@@ -6,6 +6,7 @@
 
 import argparse
 import glob
+import multiprocessing
 import os
 import re
 import sys
@@ -115,12 +116,40 @@ def texts_of(layout, top, layer):
     return found
 
 
+# Both layouts, read once before the worker processes fork, and the deep
+# shape store of each worker.
+LAYOUTS = []
+STORES = []
+
+
+def compare_layer(key):
+    """XOR area, polygon count and label count of one layer, or None if empty."""
+    if not STORES:
+        STORES.append(db.DeepShapeStore())
+    reference, reference_top, changed, changed_top = LAYOUTS
+    reference_index = reference.find_layer(*key)
+    changed_index = changed.find_layer(*key)
+    regions = []
+    for top, index in ((reference_top, reference_index), (changed_top, changed_index)):
+        if index is None:
+            regions.append(db.Region())
+        else:
+            regions.append(db.Region(top.begin_shapes_rec(index), STORES[0]))
+    reference_texts = texts_of(reference, reference_top, reference_index)
+    changed_texts = texts_of(changed, changed_top, changed_index)
+    if all(region.is_empty() for region in regions) and not reference_texts and not changed_texts:
+        return None
+    difference = regions[0] ^ regions[1]
+    area = difference.area() * reference.dbu * reference.dbu
+    return area, difference.count(), len(reference_texts ^ changed_texts)
+
+
 def main():
     parser = argparse.ArgumentParser(description="XOR two GDS layouts layer by layer")
     parser.add_argument("reference")
     parser.add_argument("changed")
     parser.add_argument("--tsv", help="table of every layer")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="worker processes, one layer each at a time")
     arguments = parser.parse_args()
     name = "compare_layers"
 
@@ -140,36 +169,33 @@ def main():
     # XOR of every layer
     # ----------------------------------------------------------------------------
 
-    # Both layouts go into one deep shape store, so the unchanged bank and
-    # cell views are compared once per cell and only the XOR is flattened.
-    store = db.DeepShapeStore()
-    store.threads = arguments.threads
+    # Both layouts of a worker go into one deep shape store, so the unchanged
+    # bank and cell views are compared once per cell and only the XOR is
+    # flattened. The workers take a layer at a time.
+    LAYOUTS.extend([reference, reference_top, changed, changed_top])
     layers = set()
     for layout in (reference, changed):
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             layers.add((info.layer, info.datatype))
+    layers = sorted(layers)
+
+    try:
+        if arguments.threads > 1:
+            with multiprocessing.get_context("fork").Pool(arguments.threads) as pool:
+                results = pool.map(compare_layer, layers, chunksize=1)
+        else:
+            results = [compare_layer(key) for key in layers]
+    except RuntimeError as error:
+        print(f"FAIL {name}: {str(error).splitlines()[0]}")
+        return 1
 
     rows = []
-    for layer, datatype in sorted(layers):
-        reference_index = reference.find_layer(layer, datatype)
-        changed_index = changed.find_layer(layer, datatype)
-        regions = []
-        for top, index in ((reference_top, reference_index), (changed_top, changed_index)):
-            if index is None:
-                regions.append(db.Region())
-            else:
-                regions.append(db.Region(top.begin_shapes_rec(index), store))
-        reference_texts = texts_of(reference, reference_top, reference_index)
-        changed_texts = texts_of(changed, changed_top, changed_index)
-        if all(region.is_empty() for region in regions) and not reference_texts and not changed_texts:
+    for (layer, datatype), result in zip(layers, results):
+        if result is None:
             continue
-        difference = regions[0] ^ regions[1]
-        polygons = difference.count()
-        area = difference.area() * reference.dbu * reference.dbu
-        texts = len(reference_texts ^ changed_texts)
         layer_name = names.get((layer, datatype), "-")
-        rows.append((f"{layer}/{datatype}", layer_name, kind_of(layer_name), area, polygons, texts))
+        rows.append((f"{layer}/{datatype}", layer_name, kind_of(layer_name)) + result)
 
     if not rows:
         print(f"FAIL {name}: no shapes on any layer")
