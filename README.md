@@ -196,8 +196,10 @@ netlist, the early sign-off of both levels and the floorplan check.
 | `make -j2 signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each (the bank's beside the top's layout), then the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists, flat timing in every mode, the floorplan and scan targets, the spare cells, signal metal against the edge keep-out and each scan chain's named end |
 | `make check-handoff`, `make check-handoff-bad` | the pin check of the hand-off views, and the same check on a LEF with one pin renamed, where it must fail |
-| `make checks-bad` | each own check on a faulty input, where it must fail |
+| `make checks-bad` | each own check on a faulty input, where it must fail, and the spare check of an ECO top on a good one, where it must pass |
 | `make figures` | OpenROAD's rule check of the top's final DEF with its marker classes, the cell growth by kind and the bus wire by layer (`FIGURES_BUILD` names another build) |
+| `make compare-layers`, `make compare-layers-bad` | the XOR of the top's GDS before and after the ECO, layer by layer, with the count of changed metal and via masks (`build/stq_top_eco/reports/layers_changed.tsv`), and the same comparison of the top's GDS with itself, with a copy altered on M4 and V3, and with a missing and a cut file |
+| `make eco-list`, `make eco-list-bad` | the ECO list of used spares, changed nets and changed layers with their reasons, and the same on the tables of `tests/cases/eco_list`, three of them faulty |
 | `scripts/flat_timing.sh` | flat setup, hold and skew across the hierarchy in every mode |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
 
