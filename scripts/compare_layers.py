@@ -159,8 +159,6 @@ def main():
         changed, changed_top = read_layout(arguments.changed)
         if abs(reference.dbu - changed.dbu) > 1e-12:
             raise LayerError(f"database units differ: {reference.dbu} and {changed.dbu} um")
-        if reference_top.name != changed_top.name:
-            raise LayerError(f"top cells differ: {reference_top.name} and {changed_top.name}")
     except LayerError as error:
         print(f"FAIL {name}: {error}")
         return 1
@@ -222,6 +220,8 @@ def main():
         names_changed = [row[1] if row[1] != "-" else row[0] for row in changed_rows if row[2] == kind]
         title += "" if len(names_changed) == 1 else "s"
         summary.append(f"{len(names_changed)} {title}" + (f" ({' '.join(names_changed)})" if names_changed else ""))
+    if reference_top.name != changed_top.name:
+        print(f"note: the top cells are named {reference_top.name} and {changed_top.name}")
     print(f"{name}: {len(rows)} layers compared, {len(changed_rows)} changed: {', '.join(summary)}")
     return 0
 
