@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import glob
 import multiprocessing
 import os
@@ -179,9 +180,12 @@ def main():
     layers = sorted(layers)
 
     try:
+        # A worker that dies breaks the pool and fails the run, where a
+        # multiprocessing.Pool would wait for it for ever.
         if arguments.threads > 1:
-            with multiprocessing.get_context("fork").Pool(arguments.threads) as pool:
-                results = pool.map(compare_layer, layers, chunksize=1)
+            with concurrent.futures.ProcessPoolExecutor(arguments.threads,
+                                                        multiprocessing.get_context("fork")) as pool:
+                results = list(pool.map(compare_layer, layers))
         else:
             results = [compare_layer(key) for key in layers]
     except RuntimeError as error:
