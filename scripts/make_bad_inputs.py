@@ -77,6 +77,43 @@ def alter_layers(source, target):
     return 0
 
 
+# Spares that the faulty ECO layouts take: the first is listed as used, the
+# second is connected without being listed.
+ECO_SPARE = "spare_g010_nand2"
+ECO_UNLISTED = "spare_g011_nor2"
+ECO_USED_HEADER = "instance\tcell\tx_um\ty_um\tfunction\n"
+
+
+def reconnect(text, instance, pin):
+    """One spare input taken off its tie net onto the first signal net."""
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    part, count = re.subn(rf"\(\s*{instance}\s+{pin}\s*\)\s?", "", text[start:end], count=1)
+    if count != 1:
+        sys.exit(f"{instance}/{pin} is on no net")
+    net = re.search(r"^\s*-\s+((?!spare_)\S+)", part, re.M)
+    part = part[:net.end()] + f" ( {instance} {pin} )" + part[net.end():]
+    return text[:start] + part + text[end:]
+
+
+def spare_component(text, instance):
+    start, end = components(text)
+    match = re.search(rf"^\s*-\s+{instance}\s+(\S+)\s+\+\s+PLACED\s+\(\s*(\d+)\s+(\d+)\s*\).*$",
+                      text[start:end], re.M)
+    if match is None:
+        sys.exit(f"{instance} is not placed in the DEF")
+    return start + match.start(), start + match.end(), match
+
+
+def used_list(text, instance):
+    """The ECO's table of used spares, with the one spare of a DEF."""
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    begin, end, match = spare_component(text, instance)
+    net = re.search(rf"^\s*-\s+(\S+)[^;]*?\(\s*{instance}\s+A\s*\)", text[text.index("\nNETS "):], re.M)
+    return (ECO_USED_HEADER + f"{instance}\t{match.group(1)}\t{int(match.group(2)) / units:.3f}\t"
+            f"{int(match.group(3)) / units:.3f}\tNAND2 of {net.group(1)} and a tie\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
