@@ -66,3 +66,97 @@ figures-bad:
 	else \
 	  echo "drc_markers failed as it must: $$(tail -n 1 $(BAD_BUILD)/drc_markers_cut.txt)"; \
 	fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layers that the ECO changes
+# ----------------------------------------------------------------------------
+
+# make compare-layers XORs the top's GDS before and after the ECO, layer by
+# layer, and writes the table that the ECO list reads. Both GDS files are
+# merged with the bank's GDS, which the ECO leaves as it is, so the XOR
+# covers the bank as well.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYERS_BEFORE  := $(FIGURES_BUILD)/stq_top/results/6_final.gds
+LAYERS_AFTER   := $(FIGURES_BUILD)/stq_top_eco/results/6_final.gds
+LAYERS_REPORTS := $(FIGURES_BUILD)/stq_top_eco/reports
+
+.PHONY: compare-layers compare-layers-bad
+
+compare-layers:
+	@mkdir -p $(LAYERS_REPORTS)
+	@rm -f $(LAYERS_REPORTS)/layers_changed.tsv
+	@. $(FIGURES_BUILD)/stq_top/layout.env && \
+	{ $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYERS_BEFORE) $(LAYERS_AFTER) \
+	    --tsv $(LAYERS_REPORTS)/layers_changed.tsv --threads $(THREADS) \
+	    > $(LAYERS_REPORTS)/layers_changed.txt 2>&1; \
+	  status=$$?; cat $(LAYERS_REPORTS)/layers_changed.txt; exit $$status; }
+
+# The comparison of the top's GDS with itself, with a copy that holds one
+# square more on M4 in the top cell and on V3 in the bank's cell, with a
+# missing file and with a copy cut short. Only the second may name a layer,
+# and it must name exactly M4 with one polygon and V3 with one polygon in
+# each of the four banks.
+LAYERS_BAD := $(FIGURES_BUILD)/layers_bad
+
+compare-layers-bad:
+	@rm -rf $(LAYERS_BAD) && mkdir -p $(LAYERS_BAD)
+	$(KLAYOUT_PYTHON) scripts/make_bad_inputs.py layers_altered $(LAYERS_BEFORE) $(LAYERS_BAD)/stq_top_altered.gds
+	@head -c 1000000 $(LAYERS_BEFORE) > $(LAYERS_BAD)/stq_top_cut.gds
+	@. $(FIGURES_BUILD)/stq_top/layout.env && \
+	compare() { $(KLAYOUT_PYTHON) scripts/compare_layers.py $(LAYERS_BEFORE) $$2 --threads 2 \
+	              --tsv $(LAYERS_BAD)/$$1.tsv > $(LAYERS_BAD)/$$1.txt 2>&1; echo $$? > $(LAYERS_BAD)/$$1.status; }; \
+	compare same $(LAYERS_BEFORE) & compare altered $(LAYERS_BAD)/stq_top_altered.gds & \
+	compare missing $(LAYERS_BAD)/stq_top_none.gds & compare cut $(LAYERS_BAD)/stq_top_cut.gds & wait; \
+	status=0; \
+	for case in same altered missing cut; do echo "$$case: $$(tail -n 1 $(LAYERS_BAD)/$$case.txt)"; done; \
+	grep -q -x '0' $(LAYERS_BAD)/same.status && \
+	  grep -q ", 0 changed: 0 metal masks, 0 via masks, 0 other layers$$" $(LAYERS_BAD)/same.txt \
+	  || { echo "the GDS against itself is not reported unchanged"; status=1; }; \
+	grep -q -x '0' $(LAYERS_BAD)/altered.status && \
+	  grep -q ', 2 changed: 1 metal mask (M4), 1 via mask (V3), 0 other layers$$' $(LAYERS_BAD)/altered.txt && \
+	  grep -q -x -P '40/0\tM4\tmetal\t0.040000\t1\t0' $(LAYERS_BAD)/altered.tsv && \
+	  grep -q -x -P '35/0\tV3\tvia\t0.160000\t4\t0' $(LAYERS_BAD)/altered.tsv \
+	  || { echo "the altered copy is not reported as M4 once and V3 in four banks alone"; status=1; }; \
+	for case in missing cut; do \
+	  if grep -q -x '0' $(LAYERS_BAD)/$$case.status || ! grep -q '^FAIL' $(LAYERS_BAD)/$$case.txt; then \
+	    echo "the $$case file did not fail"; status=1; fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO list
+# ----------------------------------------------------------------------------
+
+# make eco-list joins the ECO's tables of spares and nets with the changed
+# layers and the reason given for each in the ECO's folder.
+ECO_FOLDER := eco/queue_empty
+
+.PHONY: eco-list eco-list-bad
+
+eco-list:
+	python3 scripts/eco_list.py --spares $(LAYERS_REPORTS)/eco_spares.tsv \
+	  --nets $(LAYERS_REPORTS)/eco_nets.tsv --layers $(LAYERS_REPORTS)/layers_changed.tsv \
+	  --reasons $(ECO_FOLDER)/layer_reasons.tsv --out $(LAYERS_REPORTS)/eco_list
+
+# The list from the tables of tests/cases/eco_list, which must pass, then
+# with a changed layer left without a reason, with a spare on a changed net
+# that the spare table does not name, and with no reasons at all.
+ECO_LIST_CASES := tests/cases/eco_list
+ECO_LIST_BAD   := $(FIGURES_BUILD)/eco_list_bad
+
+eco-list-bad:
+	@rm -rf $(ECO_LIST_BAD) && mkdir -p $(ECO_LIST_BAD)
+	@status=0; \
+	eco_list() { python3 scripts/eco_list.py --spares $(ECO_LIST_CASES)/eco_spares.tsv \
+	               --nets $(ECO_LIST_CASES)/$$2 --layers $(ECO_LIST_CASES)/layers_changed.tsv \
+	               --reasons $(ECO_LIST_CASES)/$$3 --out $(ECO_LIST_BAD)/$$1 > $(ECO_LIST_BAD)/$$1.log 2>&1; }; \
+	if eco_list good eco_nets.tsv layer_reasons.tsv; then \
+	  echo "good tables passed: $$(tail -n 1 $(ECO_LIST_BAD)/good.log)"; \
+	else echo "good tables failed: $$(grep '^FAIL' $(ECO_LIST_BAD)/good.log | head -1)"; status=1; fi; \
+	for case in "no_reason eco_nets.tsv layer_reasons_short.tsv" \
+	            "unlisted eco_nets_unlisted.tsv layer_reasons.tsv" \
+	            "no_reasons eco_nets.tsv layer_reasons_none.tsv"; do \
+	  set -- $$case; \
+	  if eco_list $$1 $$2 $$3 || ! grep -q '^FAIL' $(ECO_LIST_BAD)/$$1.log; then \
+	    echo "$$1 passed"; status=1; \
+	  else echo "$$1 failed as it must: $$(grep '^FAIL' $(ECO_LIST_BAD)/$$1.log | head -1)"; fi; \
+	done; exit $$status
