@@ -22,8 +22,7 @@ BLOCKS_stq_top := stq_bank
 # Release 1.2 changes the routed 1.1 top by a metal-only ECO. Its RTL is the
 # top's, patched in a copy under build/, and its layout starts from the 1.1
 # top's final database.
-ECO_SOURCES := build/stq_top_eco/src
-ECO_TOP_RTL := $(patsubst rtl/top/%,$(ECO_SOURCES)/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
+ECO_TOP_RTL := $(patsubst rtl/top/%,build/stq_top_eco/src/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
 
 RTL_stq_top_eco          := $(RTL_stq_bank) $(ECO_TOP_RTL)
 BLOCKS_stq_top_eco       := stq_bank
@@ -37,6 +36,10 @@ include tools/flow.mk
 -include ci.mk
 -include eco/eco.mk
 include scripts/checks.mk
+
+# The patched copy comes from make eco-sources.
+$(ECO_TOP_RTL): $(ECO_DONE) ;
+
 include scripts/figures.mk
 
 # ----------------------------------------------------------------------------

@@ -18,11 +18,13 @@ gds   = "build/stq_top_eco/results/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Start is the 1.1 top rebuilt by the same make run. Only spare gates change
-# their connections, and only on the layers that are not held here.
+# their connections. The touched nets are routed on M2 to M6, so M7, the
+# supply layers M8 and M9 and the vias above M6 are held; M1 and V1 change
+# at the spares' pins.
 [frozen]
 start  = "build/stq_top/results/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.2 is a metal-only change of release 1.1: spare gates are reconnected, and no cell is added, removed, moved or resized"
 
 # ----------------------------------------------------------------------------

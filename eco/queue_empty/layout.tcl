@@ -58,11 +58,14 @@ if {$changed ne [list $status_register]} {
   utl::error FLW 1101 "changed registers are {$changed}, this ECO builds only $status_register"
 }
 
-# Flops whose zero state the new term needs, by their RTL names
+# Flops whose zero state the new term needs, by their RTL names: the store
+# port register, the intake FIFO, the store bus register, the snoop FIFO's
+# count and output register, and the snoop input register.
 set term_registers {
   u_intake.port_valid
   u_intake.entry_valid[0] u_intake.entry_valid[1] u_intake.entry_valid[2]
   u_intake.entry_valid[3] u_intake.entry_valid[4] u_intake.entry_valid[5]
+  u_intake.bank_valid[0] u_intake.bank_valid[1] u_intake.bank_valid[2] u_intake.bank_valid[3]
   u_snoop.count[0] u_snoop.count[1] u_snoop.count[2] u_snoop.count[3]
   u_snoop.st_inv_valid
   u_snoop.in_valid
@@ -263,7 +266,7 @@ proc flops_of {names} {
 }
 
 # ----------------------------------------------------------------------------
-# North band: three groups of four, ANDed
+# North band: four groups of four, ANDed
 # ----------------------------------------------------------------------------
 
 # Each quad is NOR(NAND(a, b), NAND(c, d)) in the group nearest its flops.
@@ -271,6 +274,7 @@ set quads {
   {u_intake.entry_valid[0] u_intake.entry_valid[1] u_intake.entry_valid[2] u_intake.entry_valid[3]}
   {u_intake.entry_valid[4] u_intake.entry_valid[5] u_intake.port_valid u_snoop.st_inv_valid}
   {u_snoop.count[0] u_snoop.count[1] u_snoop.count[2] u_snoop.count[3]}
+  {u_intake.bank_valid[0] u_intake.bank_valid[1] u_intake.bank_valid[2] u_intake.bank_valid[3]}
 }
 set quad_nets   {}
 set quad_groups {}
@@ -286,23 +290,37 @@ foreach quad $quads {
   lappend quad_groups $group
 }
 
-# AND of the three quads, then the group's BUFx4 drives the wire south.
-lassign $quad_groups first_group second_group third_group
-set first_two [use_spare [spare $second_group ao22] [list A1 [lindex $quad_nets 0] A2 [lindex $quad_nets 1]] Y \
-                 "AND2 (AO22, B low) of the first two quads"]
-set north [use_spare [spare $third_group ao22] [list A1 $first_two A2 [lindex $quad_nets 2]] Y \
-             "AND2 (AO22, B low): intake and snoop FIFO empty"]
-set north_wire [use_spare [spare $third_group buf] [list A $north] Y \
-                  "repeater of the intake and snoop FIFO term"]
+# Each pair of quads is ANDed in one of its own groups, and both pairs in the
+# quad group nearest the way south, whose BUFx4 then drives the wire down
+# the centre channel.
+set in_valid [dict get $term_flops u_snoop.in_valid]
+lassign [centre_of $in_valid] south_x south_y
+set by_distance [lsort -integer -index 1 [lmap group $quad_groups {
+  lassign [centre_of [spare $group nand2]] x y
+  list $group [expr {abs($x - $south_x) + abs($y - $south_y)}]
+}]]
+set last_group [lindex $by_distance 0 0]
+proc pair_host {groups last_group} {
+  return [lindex [lsearch -all -inline -not -exact $groups $last_group] end]
+}
+set first_half [use_spare [spare [pair_host [lrange $quad_groups 0 1] $last_group] ao22] \
+                  [list A1 [lindex $quad_nets 0] A2 [lindex $quad_nets 1]] Y \
+                  "AND2 (AO22, B low) of the first two quads"]
+set second_half [use_spare [spare [pair_host [lrange $quad_groups 2 3] $last_group] ao22] \
+                   [list A1 [lindex $quad_nets 2] A2 [lindex $quad_nets 3]] Y \
+                   "AND2 (AO22, B low) of the last two quads"]
+set north [use_spare [spare $last_group ao22] [list A1 $first_half A2 $second_half] Y \
+             "AND2 (AO22, B low): port register, intake FIFO, store bus register and snoop FIFO empty"]
+set north_wire [use_spare [spare $last_group buf] [list A $north] Y \
+                  "repeater of the north band term"]
 
 # ----------------------------------------------------------------------------
 # Snoop input register on the way south
 # ----------------------------------------------------------------------------
 
-set in_valid [dict get $term_flops u_snoop.in_valid]
 set group [nearest_group [centre_of $in_valid]]
 set all_terms [use_spare [spare $group ao22] [list A1 $north_wire A2 [empty_net $in_valid]] Y \
-                 "AND2 (AO22, B low): intake, snoop FIFO and snoop input register empty"]
+                 "AND2 (AO22, B low): every new term empty"]
 set south_wire [use_spare [spare $group buf] [list A $all_terms] Y \
                   "repeater of the whole new term"]
 
@@ -333,10 +351,11 @@ dict for {name net} $touched_nets {
 }
 puts "eco: [llength $used_spares] spares used, [dict size $touched_nets] nets to route again"
 
-# The touched nets stay on M2 to M5, so that M6, M7 and the vias above M5
-# keep their masks. The long run from the north band to the south band
-# goes down the centre channel on M5.
-set_net_routing -layers M2-M4 [lmap name [dict keys $touched_nets] {get_nets [string map {[ \\[ ] \\]} $name]}]
+# The touched nets stay on M2 to M6, so that M7 and up and the vias above
+# M6 keep their masks. Two nets that are routed again had M5 and M6 wire in
+# 1.1 (the buffered QN of queue_empty, which leaves the status NAND, and
+# the QN of the store port register), so those layers change anyway.
+set_net_routing -layers M2-M6 [lmap name [dict keys $touched_nets] {get_nets [string map {[ \\[ ] \\]} $name]}]
 
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -355,18 +374,64 @@ report_worst_slack -min -digits 1
 
 detailed_route -droute_end_iter 64 -verbose 0
 
-# Wires of the nets that the edit did not touch go back as they were, and
-# the router checks the result without routing.
-set restored 0
-dict for {name records} $snapshot {
-  if {[dict exists $touched_nets $name]} continue
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL" && [wire_snapshot [$net getWire]] eq $records} continue
-  wire_restore $net $records
-  incr restored
+# Wires of the nets that the edit did not touch go back as they were. A net
+# that the router had moved to make way for a new wire may then break a rule
+# against that wire, which is then routed again.
+proc drc_nets {block} {
+  set nets {}
+  set count 0
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] ne "DRC"} continue
+    set count [$category getMarkerCount]
+    foreach kind [$category getMarkerCategories] {
+      foreach marker [$kind getMarkers] {
+        foreach source [$marker getSources] {
+          lappend nets [$source getName]
+        }
+      }
+    }
+  }
+  return [list $count [lsort -unique $nets]]
 }
-puts "eco: $restored untouched nets given back their 1.1 wires"
-detailed_route -check_only
+
+# A new wire that then breaks a rule against a wire put back is routed
+# again. The nets it met, and every net the router moved before, are routed
+# first, so that they do not give way again.
+set first_nets {}
+for {set round 1} {$round <= 12} {incr round} {
+  set routed [dict create]
+  dict for {name records} $snapshot {
+    if {[dict exists $touched_nets $name]} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL" && [wire_snapshot [$net getWire]] eq $records} continue
+    dict set routed $name [wire_snapshot [$net getWire]]
+    wire_restore $net $records
+  }
+  detailed_route -check_only
+  lassign [drc_nets $block] violations nets
+  puts "eco: round $round, [dict size $routed] untouched nets given back their 1.1 wires, $violations violations on [join $nets { }]"
+  if {$violations == 0} break
+
+  set again {}
+  foreach name $nets {
+    if {[dict exists $touched_nets $name]} {
+      lappend again $name
+    } else {
+      lappend first_nets $name
+    }
+  }
+  set first_nets [lsort -unique [concat $first_nets [dict keys $routed]]]
+  foreach name $again {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -droute_end_iter 64 -verbose 0 -first_nets [lmap name $first_nets {get_nets [string map {[ \\[ ] \\]} $name]}]
+}
+if {$violations > 0} {
+  utl::error FLW 1108 "$violations routing violations are left after the wires were put back"
+}
 global_connect
 
 write_db $::env(ECO_OUT)
