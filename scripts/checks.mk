@@ -9,16 +9,56 @@
 
 include tools/sim.mk
 
-CHECKS_DIR := build/checks
+# ----------------------------------------------------------------------------
+# Top level read by the checks
+# ----------------------------------------------------------------------------
+
+# TOP_LEVEL=stq_top_eco (make checks-eco) runs every check on the top changed
+# by the metal-only ECO, with the same bank. Its results go to a folder of
+# their own and its case names carry the prefix eco_, so that the two tops'
+# results stand side by side.
+TOP_LEVEL ?= stq_top
+TOP_BUILD := build/$(TOP_LEVEL)
+ECO_TOP   := stq_top_eco
+
+ifeq ($(TOP_LEVEL),stq_top)
+CHECKS_DIR  := build/checks
+CASE_PREFIX :=
+else
+CHECKS_DIR  := build/checks/$(TOP_LEVEL)
+CASE_PREFIX := $(patsubst stq_top_%,%,$(TOP_LEVEL))_
+endif
 
 BANK_SYNTH_NETLIST := build/stq_bank/synth/stq_bank.v
-TOP_SYNTH_NETLIST  := build/stq_top/synth/stq_top.v
+TOP_SYNTH_NETLIST  := $(TOP_BUILD)/synth/stq_top.v
 BANK_FINAL_NETLIST := build/stq_bank/results/6_final.v
-TOP_FINAL_NETLIST  := build/stq_top/results/6_final.v
+TOP_FINAL_NETLIST  := $(TOP_BUILD)/results/6_final.v
+TOP_FINAL_DEF      := $(TOP_BUILD)/results/6_final.def
+
+# The ECO top starts from the final database of the top it changes, whose
+# logs hold the hold repairs and whose floorplan DEF is the ECO top's own. Its
+# placement targets are judged on its final DEF, which moves no cell, and its
+# RTL reset case runs the patched copy of the RTL. Its spares are checked
+# against the list of those that the ECO uses.
+BASE_BUILD := build/$(or $(ECO_BASE_$(TOP_LEVEL)),$(TOP_LEVEL))
+
+ifeq ($(TOP_LEVEL),stq_top)
+TOP_VT_HOLD    := scripts/check_vt_hold.sh stq_top
+TOP_RESET_RTL  := scripts/sim_reset_x.sh rtl
+TOP_FLOORPLAN  := scripts/check_floorplan.sh stq_top
+TOP_SPARES     := python3 scripts/check_spares.py stq_top
+TOP_EDGE_METAL := scripts/check_edge_metal.sh stq_top
+else
+TOP_VT_HOLD    := CHECK_LOGS="$(BASE_BUILD)/logs $(TOP_BUILD)/logs" scripts/check_vt_hold.sh $(TOP_LEVEL)
+TOP_RESET_RTL  := SIM_RTL_LIST=$(TOP_BUILD)/rtl.list scripts/sim_reset_x.sh rtl $(CASE_PREFIX)rtl
+TOP_FLOORPLAN  := CHECK_BUILD=$(TOP_BUILD) scripts/check_floorplan.sh stq_top $(TOP_FINAL_DEF) $(BASE_BUILD)/floorplan.def
+TOP_SPARES     := python3 scripts/check_spares.py stq_top $(TOP_FINAL_DEF) --used $(TOP_BUILD)/reports/eco_spares.tsv
+TOP_EDGE_METAL := CHECK_BUILD=$(TOP_BUILD) scripts/check_edge_metal.sh stq_top
+endif
 
 MBIST_MAX_CYCLES := 20000
 
-.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
+.PHONY: checks checks-eco check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
         check-flat-timing check-floorplan check-spares check-handoff check-handoff-bad \
         check-edge-metal check-chain-ends
 
@@ -46,6 +86,9 @@ checks:
 	echo "==== own checks"; cat $(CHECKS_DIR)/summary.txt; \
 	exit $$status
 
+checks-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks TOP_LEVEL=$(ECO_TOP)
+
 # ----------------------------------------------------------------------------
 # Checks on the present build
 # ----------------------------------------------------------------------------
@@ -53,22 +96,22 @@ checks:
 check-vt-hold:
 	$(call run_cases,2, \
 	  scripts/check_vt_hold.sh stq_bank; \
-	  scripts/check_vt_hold.sh stq_top)
+	  $(TOP_VT_HOLD))
 
 sim-reset-x:
 	$(call run_cases,3, \
-	  scripts/sim_reset_x.sh rtl; \
-	  scripts/sim_reset_x.sh $(TOP_SYNTH_NETLIST) $(BANK_SYNTH_NETLIST) synthesized; \
-	  scripts/sim_reset_x.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+	  $(TOP_RESET_RTL); \
+	  scripts/sim_reset_x.sh $(TOP_SYNTH_NETLIST) $(BANK_SYNTH_NETLIST) $(CASE_PREFIX)synthesized; \
+	  scripts/sim_reset_x.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(CASE_PREFIX)final)
 
 sim-mbist-netlist:
 	$(call run_cases,1, \
-	  scripts/sim_mbist_netlist.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(MBIST_MAX_CYCLES) final)
+	  scripts/sim_mbist_netlist.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(MBIST_MAX_CYCLES) $(CASE_PREFIX)final)
 
 sim-scan-shift:
 	$(call run_cases,2, \
 	  scripts/sim_scan_shift.sh stq_bank $(BANK_FINAL_NETLIST) final; \
-	  scripts/sim_scan_shift.sh stq_top $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+	  scripts/sim_scan_shift.sh $(TOP_LEVEL) $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
 
 # run_scripts COUNT,COMMANDS runs scripts that judge by their exit status,
 # and passes when all COUNT of them end with 0.
@@ -81,28 +124,28 @@ endef
 
 check-flat-timing:
 	$(call run_scripts,1, \
-	  scripts/flat_timing.sh; echo "exit $$?")
+	  FLAT_LEVEL=$(TOP_LEVEL) scripts/flat_timing.sh; echo "exit $$?")
 
 check-floorplan:
 	$(call run_scripts,2, \
 	  scripts/check_floorplan.sh stq_bank; echo "exit $$?"; \
-	  scripts/check_floorplan.sh stq_top; echo "exit $$?")
+	  $(TOP_FLOORPLAN); echo "exit $$?")
 
 # Spare cells of each final layout against the map of their insertion.
 check-spares:
 	$(call run_cases,2, \
 	  python3 scripts/check_spares.py stq_bank; \
-	  python3 scripts/check_spares.py stq_top)
+	  $(TOP_SPARES))
 
 check-edge-metal:
 	$(call run_cases,2, \
 	  scripts/check_edge_metal.sh stq_bank; \
-	  scripts/check_edge_metal.sh stq_top)
+	  $(TOP_EDGE_METAL))
 
 check-chain-ends:
 	$(call run_cases,2, \
 	  scripts/check_chain_ends.sh stq_bank; \
-	  scripts/check_chain_ends.sh stq_top)
+	  scripts/check_chain_ends.sh $(TOP_LEVEL))
 
 # Pins of the hand-off views, after make handoff has written them.
 check-handoff:
@@ -135,7 +178,7 @@ $(BAD_DIR)/stq_bank_scan_cut.v $(BAD_DIR)/stq_bank_scan_enable.v: $(BAD_DIR)/stq
 
 # the top's latest stitched netlist, whose chain crossing clk and apb_pclk
 # holds its first latch
-TOP_SCAN_NETLIST := $(firstword $(wildcard $(TOP_FINAL_NETLIST) build/stq_top/cts.v) $(TOP_FINAL_NETLIST))
+TOP_SCAN_NETLIST := $(firstword $(wildcard $(TOP_FINAL_NETLIST) $(TOP_BUILD)/cts.v) $(TOP_FINAL_NETLIST))
 
 $(BAD_DIR)/stq_top_scan_no_lockup.v: $(TOP_SCAN_NETLIST)
 	@mkdir -p $(BAD_DIR)
@@ -171,11 +214,11 @@ checks-bad: $(BAD_INPUTS)
 	@{ \
 	$(call expect_failure,scripts/check_vt_hold.sh stq_bank $(BAD_DIR)/stq_bank_slvt.def,SLVT cells) \
 	$(call expect_failure,scripts/check_vt_hold.sh stq_bank $(BAD_DIR)/stq_bank_hold.def,hold buffers) \
-	$(call expect_failure,scripts/sim_reset_x.sh $(BAD_DIR)/stq_top_unreset_output.v $(BANK_SYNTH_NETLIST) bad_unreset_output,unreset output) \
-	$(call expect_failure,scripts/sim_mbist_netlist.sh $(TOP_SYNTH_NETLIST) $(BANK_FINAL_NETLIST) 100 bad_limit_100,BIST limit of 100 cycles) \
+	$(call expect_failure,scripts/sim_reset_x.sh $(BAD_DIR)/stq_top_unreset_output.v $(BANK_SYNTH_NETLIST) $(CASE_PREFIX)bad_unreset_output,unreset output) \
+	$(call expect_failure,scripts/sim_mbist_netlist.sh $(TOP_SYNTH_NETLIST) $(BANK_FINAL_NETLIST) 100 $(CASE_PREFIX)bad_limit_100,BIST limit of 100 cycles) \
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_bank $(BAD_DIR)/stq_bank_scan_cut.v bad_scan_cut,cut chain link) \
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_bank $(BAD_DIR)/stq_bank_scan_enable.v bad_scan_enable,flop without scan_en) \
-	$(call expect_failure,scripts/sim_scan_shift.sh stq_top $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
+	$(call expect_failure,scripts/sim_scan_shift.sh $(TOP_LEVEL) $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_resized.def,resized spare flop) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_moved.def,moved spare flop) \
 	$(call expect_failure,scripts/check_edge_metal.sh stq_bank $(BAD_DIR)/stq_bank_edge_wire.def,wire inside the edge keep-out) \
