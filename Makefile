@@ -73,16 +73,21 @@ handoff:
 # ----------------------------------------------------------------------------
 
 # The bank's whole sign-off run goes side by side with the top's layout, and
-# the top's run follows the bank's, since it needs the bank's pass on the
-# same GDS and RTL. Each run empties its own folder. make -j2 signoff lets
-# the two go together, and SIGNOFF_FLAGS passes --record or --release.
+# the changed top's run follows the bank's, since it needs the bank's pass on
+# the same GDS and RTL. Each run empties its own folder. make -j2 signoff lets
+# the two go together, and SIGNOFF_FLAGS passes --record or --release. The
+# own checks then run on the 1.1 top and on the changed top, and both must
+# pass. signoff-top stays for the 1.1 top's own sign-off run.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-bank signoff-top bank-views top-gds
+.PHONY: signoff signoff-bank signoff-top signoff-top-eco bank-views top-gds top-eco-gds
 
-signoff: signoff-top
-	$(MAKE) -j1 --no-print-directory checks
+signoff: signoff-top-eco
+	status=0; \
+	$(MAKE) -j1 --no-print-directory checks || status=1; \
+	$(MAKE) -j1 --no-print-directory checks-eco || status=1; \
+	exit $$status
 
 # Each level's build runs one step at a time: the stage scripts' own make
 # loses its prerequisites when it runs steps side by side.
@@ -97,6 +102,12 @@ top-gds: bank-views
 
 signoff-top: signoff-bank top-gds
 	signoff run signoff/stq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+top-eco-gds: top-gds
+	$(MAKE) -j1 --no-print-directory LEVEL=stq_top_eco gds abstract
+
+signoff-top-eco: signoff-bank top-eco-gds
+	signoff run signoff/stq_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Pictures of the run records

@@ -193,8 +193,9 @@ netlist, the early sign-off of both levels and the floorplan check.
 |---|---|
 | `make LEVEL=stq_bank gds` | synthesis, floorplan, placement, scan, clock tree, routing and GDS of a level (`stq_top` likewise, after its bank) |
 | `make handoff` | the hand-off views of both levels (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF, reports and the spare cell map) in `build/handoff/`, then the pin check of the views |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, a whole sign-off run of each (the bank's beside the top's layout), then the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make -j2 signoff` | both levels and the ECO top from a clean checkout to GDS, a whole sign-off run of the bank (beside the top's layout) and of the ECO top, then the own checks on the 1.1 top and on the ECO top; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make signoff-top` runs the 1.1 top's own sign-off |
 | `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists, flat timing in every mode, the floorplan and scan targets, the spare cells, signal metal against the edge keep-out and each scan chain's named end |
+| `make checks-eco` | the same checks on the top changed by the ECO (`make checks TOP_LEVEL=stq_top_eco`), with the spares against those the ECO uses |
 | `make check-handoff`, `make check-handoff-bad` | the pin check of the hand-off views, and the same check on a LEF with one pin renamed, where it must fail |
 | `make checks-bad` | each own check on a faulty input, where it must fail |
 | `make figures` | OpenROAD's rule check of the top's final DEF with its marker classes, the cell growth by kind and the bus wire by layer (`FIGURES_BUILD` names another build) |
