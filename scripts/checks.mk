@@ -199,6 +199,17 @@ BAD_INPUTS := $(addprefix $(BAD_DIR)/,stq_bank_slvt.def stq_bank_hold.def stq_to
                 stq_bank_spare_resized.def stq_bank_spare_moved.def stq_bank_edge_wire.def \
                 stq_bank_chain_end.tsv)
 
+# The ECO top's own chain-end table with one end named wrong, for the
+# chain-end check's ECO level.
+ifneq ($(TOP_LEVEL),stq_top)
+$(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv: $(TOP_BUILD)/reports/scan_chain_ends.tsv
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py chain_end $< $@
+
+BAD_INPUTS += $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv
+TOP_BAD_CASES = $(call expect_failure,scripts/check_chain_ends.sh $(TOP_LEVEL) $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv,chain end of $(TOP_LEVEL) named elsewhere)
+endif
+
 # A case passes here only when its check prints FAIL and exits non-zero.
 define expect_failure
 	if $(1) > $(BAD_DIR)/case.txt 2>&1; then \
@@ -223,6 +234,7 @@ checks-bad: $(BAD_INPUTS)
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_moved.def,moved spare flop) \
 	$(call expect_failure,scripts/check_edge_metal.sh stq_bank $(BAD_DIR)/stq_bank_edge_wire.def,wire inside the edge keep-out) \
 	$(call expect_failure,scripts/check_chain_ends.sh stq_bank $(BAD_DIR)/stq_bank_chain_end.tsv,chain end named elsewhere) \
+	$(TOP_BAD_CASES) \
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/checks-bad.txt
 
