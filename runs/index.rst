@@ -44,6 +44,7 @@ handoff_04     hand-off       --       --       --       --         --        --
 top_grt_03     routing        +13.7    0        +6.9     19         0         --
 release_1.1    release bank   +51.3    0        +13.5    39         0         3,358
 release_1.1    release top    +28.0    0        +11.9    169        0         7,470
+checks_03      checks ECO top +20.2    0        +12.3    --         --        7,470
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -54,6 +55,9 @@ routed runs counts the router's violations; top_route_01 gives the worst of
 its stopped attempts. checks_01 and checks_02 record the project's own
 checks and the flat timing on the final layouts of both levels, checks_02
 on those of bank_route_05 and top_route_07, the release layouts.
+checks_03 records the same checks on the top changed by the ECO, beside the
+1.1 bank, with the flat timing of the ECO layout's routing at commit 7d2d13c.
+Its slack is that of flat timing, and its area that of the ECO top's cells.
 flat_hold_01 times both final layouts of top_route_03 flat and the top with
 the banks' views side by side.
 
