@@ -35,11 +35,11 @@ BANK_FINAL_NETLIST := build/stq_bank/results/6_final.v
 TOP_FINAL_NETLIST  := $(TOP_BUILD)/results/6_final.v
 TOP_FINAL_DEF      := $(TOP_BUILD)/results/6_final.def
 
-# The ECO top starts from the final database of the top it changes, whose
-# logs hold the hold repairs and whose floorplan DEF is the ECO top's own. Its
-# placement targets are judged on its final DEF, which moves no cell, and its
-# RTL reset case runs the patched copy of the RTL. Its spares are checked
-# against the list of those that the ECO uses.
+# The ECO top starts from the final database of the top it changes. Its hold
+# buffers are counted against the logs of both, its floorplan targets are
+# judged on the floorplan DEF of the top it changes and its placement targets
+# on its own final DEF. Its RTL reset case runs the patched copy of the RTL,
+# and its spares are checked against the list of those that the ECO uses.
 BASE_BUILD := build/$(or $(ECO_BASE_$(TOP_LEVEL)),$(TOP_LEVEL))
 
 ifeq ($(TOP_LEVEL),stq_top)
@@ -63,7 +63,7 @@ MBIST_MAX_CYCLES := 20000
         check-edge-metal check-chain-ends
 
 # run_cases COUNT,COMMANDS runs all cases of a target before it fails, and
-# keeps their lines in build/checks/<target>.txt. A case that ends without a
+# keeps their lines in CHECKS_DIR/<target>.txt. A case that ends without a
 # PASS line fails.
 define run_cases
 	@mkdir -p $(CHECKS_DIR)
