@@ -3,14 +3,14 @@ checks_03: own checks on the ECO top
 =====================================
 
 The project's own checks were run once on the top changed by the
-QUEUE_EMPTY ECO (stq_top_eco), beside the 1.1 bank, with ``make checks-eco
-THREADS=4`` (that is, ``make checks TOP_LEVEL=stq_top_eco``) with the
-scripts of commit 5c91dad. The build held the 1.1 bank and the rebuilt 1.1 top, whose final
-DEFs have the MD5 checksums of signoff_02 (b5c84d30... and c6429534...),
-and the ECO top as its layout stage at commit 7d2d13c wrote it (final DEF
-6c4ee2be...). That stage's connectivity is final, but its routing is not,
-so the flat timing and edge-metal figures of the ECO top hold for this
-routing only. The 1.1 checks were run again with ``make checks THREADS=4``
+QUEUE_EMPTY ECO (stq_top_eco), beside the 1.1 bank, by ``make checks-eco
+THREADS=4`` (that is, ``make checks TOP_LEVEL=stq_top_eco``) on the
+scripts of commit 5c91dad. The build held the 1.1 bank and the rebuilt 1.1
+top, whose final DEFs have the MD5 checksums of signoff_02 (b5c84d30...
+and c6429534...), and the ECO top as its layout stage at commit 7d2d13c
+wrote it (final DEF 6c4ee2be...). That stage's connectivity is final, but
+its routing will still change, so the flat timing and edge-metal figures
+of the ECO top hold for this routing only. The 1.1 checks were run again with ``make checks THREADS=4``
 on the same build for the comparison.
 
 Every check on the ECO top passed except the spare-cell case, which cannot
