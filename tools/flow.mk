@@ -14,6 +14,8 @@
 #   EQCHECK_WALL_S     time budget of the proof in seconds (1800)
 #   ABSTRACT_FROM      stage whose database gives the views: final or place
 #   HANDOFF_MODES      modes whose constraints are handed off
+#   HANDOFF_USED_<level>     an ECO's list of the spares that it used
+#   HANDOFF_REPORTS_<level>  reports of build/<level>/reports handed off too
 #
 # Each level reads flow/<level>/config.mk and constraints/<level>/flow.sdc,
 # and writes to build/<level>/.
@@ -360,13 +362,14 @@ $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_slow.lib $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_typical
 HANDOFF_MODES   ?= func shift capture mbist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_DIR     := build/handoff/$(LEVEL)
+HANDOFF_REPORTS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REPORTS_$(LEVEL)))
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
 HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_DIR)/timing/$(mode)_$(corner).txt))
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,$(SOURCE_LEVEL).gds $(SOURCE_LEVEL).def $(SOURCE_LEVEL).spef \
                      $(SOURCE_LEVEL).v $(SOURCE_LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv \
                      spare_cells.tsv) \
-                   $(HANDOFF_SDCS) $(HANDOFF_TIMING)
+                   $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)
 LEVEL_CONSTRAINTS := $(wildcard constraints/$(SOURCE_LEVEL)/*)
 
 .PHONY: handoff-level
@@ -390,8 +393,8 @@ $(HANDOFF_DIR)/scan_chains.tsv: $(FINAL_DEF)
 
 # spare_cells.txt beside the map counts the spares by cell. HANDOFF_USED
 # names an ECO's list of the spares it used, whose function the map then
-# gives in a column of its own.
-HANDOFF_USED ?=
+# gives in a column of its own, and the level's HANDOFF_USED_<level> sets it.
+HANDOFF_USED ?= $(HANDOFF_USED_$(LEVEL))
 
 $(HANDOFF_DIR)/spare_cells.tsv: $(FINAL_DEF) flow/scripts/handoff_spares.tcl $(HANDOFF_USED)
 	mkdir -p $(HANDOFF_DIR)
@@ -401,6 +404,10 @@ $(HANDOFF_DIR)/spare_cells.tsv: $(FINAL_DEF) flow/scripts/handoff_spares.tcl $(H
 	tail -1 $(HANDOFF_DIR)/spare_cells.txt
 
 $(addprefix $(HANDOFF_DIR)/,$(notdir $(ABSTRACT_VIEWS))): $(HANDOFF_DIR)/%: $(ABSTRACT_DIR)/%
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_REPORTS): $(HANDOFF_DIR)/%: $(BUILD)/reports/%
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
