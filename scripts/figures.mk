@@ -91,6 +91,10 @@ compare-layers:
 	    > $(LAYERS_REPORTS)/layers_changed.txt 2>&1; \
 	  status=$$?; cat $(LAYERS_REPORTS)/layers_changed.txt; exit $$status; }
 
+# The table as a file, for the hand-off of the changed top.
+$(LAYERS_REPORTS)/layers_changed.tsv: $(LAYERS_BEFORE) $(LAYERS_AFTER) scripts/compare_layers.py
+	$(MAKE) --no-print-directory compare-layers
+
 # The comparison of the top's GDS with itself, with a copy that holds one
 # square more on M4 in the top cell and on V3 in the bank's cell, with a
 # missing file and with a copy cut short. Only the second may name a layer,
@@ -136,6 +140,12 @@ eco-list:
 	python3 scripts/eco_list.py --spares $(LAYERS_REPORTS)/eco_spares.tsv \
 	  --nets $(LAYERS_REPORTS)/eco_nets.tsv --layers $(LAYERS_REPORTS)/layers_changed.tsv \
 	  --reasons $(ECO_FOLDER)/layer_reasons.tsv --out $(LAYERS_REPORTS)/eco_list
+
+ECO_LIST_INPUTS := $(addprefix $(LAYERS_REPORTS)/,eco_spares.tsv eco_nets.tsv layers_changed.tsv) \
+                   $(ECO_FOLDER)/layer_reasons.tsv scripts/eco_list.py
+
+$(LAYERS_REPORTS)/eco_list.txt $(LAYERS_REPORTS)/eco_list.tsv &: $(ECO_LIST_INPUTS)
+	$(MAKE) --no-print-directory eco-list
 
 # The list from the tables of tests/cases/eco_list, which must pass, then
 # with a changed layer left without a reason, with a spare on a changed net
