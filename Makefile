@@ -31,6 +31,13 @@ ECO_BASE_stq_top_eco     := stq_top
 ECO_START_stq_top_eco    := build/stq_top/results/6_final.odb
 ECO_SCRIPT_stq_top_eco   := eco/queue_empty/layout.tcl
 
+# make handoff delivers the bank and the changed top, whose spare map marks
+# the spares that the ECO used and whose views carry the ECO list.
+# HANDOFF_LEVELS="stq_bank stq_top" delivers the 1.1 top instead.
+HANDOFF_LEVELS              ?= stq_bank stq_top_eco
+HANDOFF_USED_stq_top_eco    := build/stq_top_eco/reports/eco_spares.tsv
+HANDOFF_REPORTS_stq_top_eco := eco_list.txt eco_list.tsv
+
 -include model/model.mk
 include tools/flow.mk
 -include ci.mk
@@ -63,10 +70,15 @@ clean:     clean-level
 # ----------------------------------------------------------------------------
 
 # Views of every level in build/handoff/, then the check of their pins. The
-# bank comes first, since the top's check loads the bank's LEF.
-HANDOFF_LEVELS := stq_bank stq_top
+# bank comes first, since the top's check loads the bank's LEF. Each level
+# that an ECO changes gets its abstract first, which the check of the changed
+# level's LEF reads, so that a rebuilt base also starts its ECO again.
+HANDOFF_BASES := $(sort $(foreach level,$(HANDOFF_LEVELS),$(ECO_BASE_$(level))))
 
 handoff:
+	for level in $(HANDOFF_BASES); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level abstract || exit 1; \
+	done
 	for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level handoff-level || exit 1; \
 	done

@@ -151,11 +151,17 @@ check-chain-ends:
 	  scripts/check_chain_ends.sh stq_bank; \
 	  scripts/check_chain_ends.sh $(TOP_LEVEL))
 
-# Pins of the hand-off views, after make handoff has written them.
+# Pins of the hand-off views of every level in HANDOFF_LEVELS, after make
+# handoff has written them. A level made by a metal-only ECO must hand off
+# the LEF of the level that it changes, byte for byte.
+HANDOFF_ECO_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $(ECO_BASE_$(level)),$(level)))
+handoff_lef        = $(or $(SOURCE_LEVEL_$(1)),$(1)).lef
+same_lef           = scripts/check_same_lef.sh $(1) $(2) build/$(ECO_BASE_$(1))/abstract/$(call handoff_lef,$(1))
+
 check-handoff:
-	$(call run_cases,2, \
-	  scripts/check_handoff.sh stq_bank; \
-	  scripts/check_handoff.sh stq_top)
+	$(call run_cases,$(words $(HANDOFF_LEVELS) $(HANDOFF_ECO_LEVELS)), \
+	  for level in $(HANDOFF_LEVELS); do scripts/check_handoff.sh $$level; done \
+	  $(foreach level,$(HANDOFF_ECO_LEVELS),; $(call same_lef,$(level),build/handoff/$(level)/$(call handoff_lef,$(level)))))
 
 # ----------------------------------------------------------------------------
 # Each check on a faulty input
@@ -283,16 +289,26 @@ checks-bad: $(BAD_INPUTS)
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/checks-bad.txt
 
-# The hand-off check on the top's LEF with one pin renamed. It stands apart
-# from checks-bad because it needs the hand-off views.
-HANDOFF_LEF := build/handoff/stq_top/stq_top.lef
+# The hand-off check on the handed-off top's LEF with one pin renamed, and
+# for a top made by an ECO the LEF check on a copy with one pin moved. They
+# stand apart from checks-bad because they need the hand-off views.
+HANDOFF_TOP        := $(lastword $(filter-out stq_bank,$(HANDOFF_LEVELS)))
+HANDOFF_LEF        := build/handoff/$(HANDOFF_TOP)/$(call handoff_lef,$(HANDOFF_TOP))
+HANDOFF_BAD_INPUTS := $(BAD_DIR)/$(HANDOFF_TOP)_pin_renamed.lef
+HANDOFF_BAD_CASES   =
 
-$(BAD_DIR)/stq_top_pin_renamed.lef: $(HANDOFF_LEF)
+ifneq ($(ECO_BASE_$(HANDOFF_TOP)),)
+HANDOFF_BAD_INPUTS += $(BAD_DIR)/$(HANDOFF_TOP)_pin_moved.lef
+HANDOFF_BAD_CASES   = $(call expect_failure,$(call same_lef,$(HANDOFF_TOP),$(BAD_DIR)/$(HANDOFF_TOP)_pin_moved.lef),LEF pin moved one track)
+endif
+
+$(HANDOFF_BAD_INPUTS): $(BAD_DIR)/$(HANDOFF_TOP)_%.lef: $(HANDOFF_LEF)
 	@mkdir -p $(BAD_DIR)
-	python3 scripts/make_bad_inputs.py pin_renamed $< $@
+	python3 scripts/make_bad_inputs.py $* $< $@
 
-check-handoff-bad: $(BAD_DIR)/stq_top_pin_renamed.lef
+check-handoff-bad: $(HANDOFF_BAD_INPUTS)
 	@{ \
-	$(call expect_failure,scripts/check_handoff.sh stq_top $(BAD_DIR)/stq_top_pin_renamed.lef,renamed LEF pin) \
+	$(call expect_failure,scripts/check_handoff.sh $(HANDOFF_TOP) $(BAD_DIR)/$(HANDOFF_TOP)_pin_renamed.lef,renamed LEF pin) \
+	$(HANDOFF_BAD_CASES) \
 	} | tee $(CHECKS_DIR)/check-handoff-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/check-handoff-bad.txt

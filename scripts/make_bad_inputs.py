@@ -117,7 +117,7 @@ def used_list(text, instance):
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
-                                          "scan_no_lockup", "pin_renamed", "spare_resized",
+                                          "scan_no_lockup", "pin_renamed", "pin_moved", "spare_resized",
                                           "spare_moved", "edge_wire", "chain_end", "layers_altered",
                                           "eco_used", "eco_used_moved", "eco_used_resized",
                                           "eco_used_removed", "eco_unlisted", "eco_used_list",
@@ -199,6 +199,19 @@ def main():
         text, count = re.subn(r"^(\s*(?:PIN|END)\s+)fab_req_ready\b", r"\1fab_req_rdy", text, flags=re.M)
         if count != 2:
             sys.exit(f"fab_req_ready stands in {count} PIN and END lines, not 2")
+
+    # the shape of one LEF pin moved one M5 track east: fab_req_ready by 0.048 um
+    elif arguments.fault == "pin_moved":
+        pin = re.search(r"^  PIN fab_req_ready\n(.*?)^  END fab_req_ready\n", text, re.M | re.S)
+        if pin is None:
+            sys.exit("no pin fab_req_ready in the LEF")
+        shape = re.search(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;", pin.group(1))
+        if shape is None:
+            sys.exit("fab_req_ready has no RECT in the LEF")
+        x0, y0, x1, y1 = (float(value) for value in shape.groups())
+        moved = f"RECT  {x0 + 0.048:g} {y0:g} {x1 + 0.048:g} {y1:g} ;"
+        begin = pin.start(1) + shape.start()
+        text = text[:begin] + moved + text[pin.start(1) + shape.end():]
 
     # the first spare flop of the DEF resized
     elif arguments.fault == "spare_resized":
