@@ -48,6 +48,7 @@ eco_bench_01   bench          --       --       --       --         --        --
 timing_loss_01 trace bank     +51.3    0        --       --         --        --
 timing_loss_01 trace top      +28.0    0        --       --         --        --
 checks_03      checks ECO top +20.2    0        +12.3    --         --        7,470
+handoff_05     hand-off ECO   --       --       --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -103,6 +104,11 @@ handoff_01 to handoff_03 record the hand-off views that ``make handoff``
 writes and their pin check, handoff_01 from bank_route_03 and top_route_03,
 handoff_02 from bank_route_04 and top_route_06, and handoff_03 from the
 release layouts of bank_route_05 and top_route_07.
+
+handoff_05 records the hand-off of release 1.2, the 1.1 bank and the top
+changed by the ECO, with the ECO list, the used spares marked in the spare
+map and the check that the ECO top's LEF equals the 1.1 top's. Its views
+come from a trial build of the ECO, which the final sign-off run rebuilds.
 
 drc_markers_01, cell_growth_01 and ring_layers_01 explain three figures of
 the top's final layout of signoff_01 with ``make figures``: the 635 markers
