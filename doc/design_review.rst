@@ -331,8 +331,8 @@ and the five cases below were found. Each held for the plan as first written.
 
 Release 1.2 makes ``QUEUE_EMPTY`` count the intake and the snoop path, as a
 metal-only ECO on the routed 1.1 top. Its plan was read once against the
-released project, and the five cases below were found. Each held for the plan
-as first written.
+released project, and the five cases below were found, numbered on from
+those of the second review. Each held for the plan as first written.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +343,7 @@ as first written.
      - Severity
      - Fix
      - Covered by
-   * - E1
+   * - S6
      - A BIST start in traffic freezes the intake FIFO with stores in it until
        ``rst_n``. A start that also waited for the FIFO to drain would never
        come, and the bench's BIST case would end with "BIST not done" and miss
@@ -355,8 +355,8 @@ as first written.
        holds transfers, until ``rst_n``.
      - ``+test=mbist`` (BIST with traffic before the start, and stores frozen
        through a second BIST), eco_bench_01; sign-off bench and gatesim on the
-       changed top, MBIST simulation on its final netlists
-   * - E2
+       changed top and the MBIST simulation of its final netlists, signoff_03
+   * - S7
      - One snoop arrives while the L1 holds ``st_inv_ready`` low. The snoop
        FIFO passes it to the ``st_inv`` output register and its count returns
        to 0, so a flag that counts only the FIFO reads 1 while the
@@ -368,7 +368,7 @@ as first written.
      - ``+test=snoop`` (one held invalidation, then six, and a snoop taken in
        the cycle of a delivery at every phase against ``apb_pclk``),
        eco_bench_01
-   * - E3
+   * - S8
      - The plan's example of an intake state that a port shows, a barrier
        held at the FIFO head by a taken slot, leaves entry credits below full,
        so the 1.1 flag already reads 0. With every entry and machine free a
@@ -380,16 +380,16 @@ as first written.
        other counted place (the Niccolite-STQ Interface, section 9).
      - ``+test=mbist`` (stores frozen in the intake until ``rst_n``),
        ``+test=apb`` (the store bus register's one cycle), eco_bench_01
-   * - E4
+   * - S9
      - Every ASAP7 spare cell has its pins on M1, and the frozen check files a
        via under each layer that it spans, so a frozen layers list that holds
        M1 fails at the first reconnected spare.
      - minor
      - The list holds M8, M9 and every other layer that the change leaves
        alone. Each changed mask is measured and given with its reason.
-     - sign-off frozen on the changed top, and the layer-by-layer comparison
-       of the 1.1 and 1.2 layouts
-   * - E5
+     - sign-off frozen on the changed top (signoff_03), and the layer-by-layer
+       comparison of the 1.1 and 1.2 layouts (eco_01)
+   * - S10
      - CI runs only the design and bench checks on the changed RTL, so the
        coverage and mutants of the design that ships are never run in CI.
      - minor

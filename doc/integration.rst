@@ -464,7 +464,9 @@ register files in this sequence:
    into ``clk``, and BIST starts only if that level was low since ``rst_n``
    last ended.
 2. The intake stops taking transfers and returning credits, and waits until
-   every entry and machine is free. The engines then run.
+   every entry and machine is free. The engines then run. From release 1.2,
+   ``STATUS.QUEUE_EMPTY`` reads 0 from here until ``rst_n`` while the frozen
+   intake FIFO holds transfers (section 12.1).
 3. Load ``BIST_STATUS`` and capture until bit 0 reads 1. A pass has every
    fail bit at 0.
 4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears the result.
@@ -625,7 +627,56 @@ column ``used`` with the function of each used spare, or ``-``, and
 ``spare_cells.txt`` counts the used spares of each cell. Without a used
 list the map has the columns given in section 10.1.
 
-12. Known limits
+12. Release 1.2 change
+======================
+
+12.1 Register change
+--------------------
+
+``STATUS.QUEUE_EMPTY`` (bit 2 at 0x00C) now reads 1 only when every bank
+entry and dispatch machine is free, the intake holds no transfer (store port
+register, FIFO and store bus register) and no snoop is held on its way to
+the L1 (``fab_snp`` input register, snoop FIFO and ``st_inv`` output
+register). It can therefore serve as the block's idle indication before a
+clock stop or a reset of the queue. Release 1.1 counted only the entries
+and machines. The lag to an APB read is unchanged. A BIST start keeps the
+condition of release 1.1, and after a start the flag reads 0 while the
+frozen FIFO holds transfers, until ``rst_n``. The Niccolite-STQ Interface,
+section 9, lists which of these places a port can show.
+
+12.2 ECO
+--------
+
+The change was made as a metal-only ECO on the routed top of release 1.1,
+which make rebuilds exactly (final DEF equal to that of signoff_02). The
+bank is unchanged. Twenty spare gates of six groups form the AND of the
+QN outputs of the 17 flops named above and feed it, with the ``queue_empty``
+flag, to the NAND in front of the status register (``_37414_``). The spares
+used are listed below (run record eco_01).
+
+========== ======================================== =============================================
+Group      Spares                                   Function
+========== ======================================== =============================================
+g052       nand2, aoi21, nor2                       FIFO entries 0 to 3 empty
+g051       nand2, aoi21, nor2, ao22                 FIFO entries 4 and 5, port register and ``st_inv`` register empty, AND of the first two quads
+g043       nand2, aoi21, nor2, ao22, buf            snoop count zero, AND of all quads, driver down the centre channel
+g053       nand2, aoi21, nor2, ao22                 store bus register empty, AND of the last two quads
+g027       ao22, buf                                AND with the snoop input register, driver south
+g004       inv, nand2                               AND with ``queue_empty``, to ``_37414_/A``
+========== ======================================== =============================================
+
+No cell was added, removed, moved or resized, and no spare flop was taken,
+so the scan chains, their lengths and the clock tree are those of release
+1.1. Only the 44 nets that the ECO touched differ from 1.1: 20 new nets, the
+QN nets of the 17 flops, the buffered QN of ``queue_empty`` and the tie
+nets of the six groups. The masks M2 to M6 and V1 to V5 change, and M1, M7,
+M8, M9 and V6 to V8 do not. The two nets that had M5 and M6 wire in 1.1
+and lost or gained a pin were routed again, which is why M5 and M6 change.
+The LEF is unchanged. The hand-off's ECO list (``eco_list.txt``) gives every
+spare used with its place and function, every changed net and every changed
+layer with its reason, and the spare map marks the used spares.
+
+13. Known limits
 ================
 
 The hand-off has the limits listed below.

@@ -48,6 +48,7 @@ eco_bench_01   bench          --       --       --       --         --        --
 timing_loss_01 trace bank     +51.3    0        --       --         --        --
 timing_loss_01 trace top      +28.0    0        --       --         --        --
 checks_03      checks ECO top +20.2    0        +12.3    --         --        7,470
+eco_01         ECO top        +16.3    0        +12.3    --         0         7,470
 handoff_05     hand-off ECO   --       --       --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
