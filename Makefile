@@ -143,6 +143,14 @@ runs/%.png: scripts/run_picture.tcl
 # The routed top's floorplan for the README, and its M8 and M9 supply mesh for
 # the IR record, with the banks' register files placed from the bank's final
 # DEF.
+# The nets that the ECO changed, alone, over the changed top.
+runs/stq_top_eco_nets.png: scripts/eco_picture.tcl
+	. $(PICTURE_BUILD)/stq_top_eco/layout.env && \
+	QT_QPA_PLATFORM=offscreen VIEW_PIXELS=900 VIEW_IMAGE=$@ \
+	VIEW_DEF=$(PICTURE_BUILD)/stq_top_eco/results/6_final.def \
+	VIEW_NETS=$(PICTURE_BUILD)/stq_top_eco/reports/eco_nets.tsv \
+	  $(OPENROAD) -no_init -exit scripts/eco_picture.tcl > $(PICTURE_BUILD)/picture_stq_top_eco_nets.log 2>&1
+
 runs/stq_top_floorplan.png: VIEW_SUPPLY := 0
 runs/stq_top_supply.png:    VIEW_SUPPLY := 1
 
