@@ -32,3 +32,20 @@ stq_top,setup_slack_ns,0.028025
 stq_top,synth_cells,24496
 stq_top,timed_endpoints,114637
 stq_top,wire_length_um,708438
+stq_top_eco,bench_line_rate,0.25
+stq_top_eco,bench_mbist_cycles,2909
+stq_top_eco,bench_release_cycles,7
+stq_top_eco,bench_store_rate,1
+stq_top_eco,cell_area_um2,7469.57
+stq_top_eco,core_area_um2,55019.7
+stq_top_eco,die_area_um2,56058.9
+stq_top_eco,excepted_endpoints,524
+stq_top_eco,exceptions,18
+stq_top_eco,hold_slack_ns,0.011872
+stq_top_eco,max_delays_ns,1
+stq_top_eco,period_ns,1.111
+stq_top_eco,power_mw,187.345
+stq_top_eco,setup_slack_ns,0.027622
+stq_top_eco,synth_cells,24353
+stq_top_eco,timed_endpoints,114637
+stq_top_eco,wire_length_um,709165
