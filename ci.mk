@@ -76,6 +76,7 @@ endef
 CI_COMMA        := ,
 # Coverage is judged from the RTL freeze on.
 CI_BENCH_CHECKS := lock,design,bench,coverage
+CI_TOP_CHECKS   := lock,design,bench
 CI_ECO_CHECKS   := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(CI_COMMA)mutants)
 
 ci-bench-bank:
@@ -85,7 +86,7 @@ ci-bench-bank:
 # Its coverage and mutants run on the changed top instead, which is the
 # design that ships from release 1.2 on.
 ci-bench-top:
-	$(call ci_signoff,signoff/stq_top.toml,$(CI_DIR)/signoff/stq_top,--only lock,design,bench)
+	$(call ci_signoff,signoff/stq_top.toml,$(CI_DIR)/signoff/stq_top,--only $(CI_TOP_CHECKS))
 
 ci-bench-eco:
 	$(if $(filter 1,$(CI_MUTANTS)),,@echo "mutants left out: CI_MUTANTS=$(CI_MUTANTS)")
