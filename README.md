@@ -14,37 +14,40 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 ![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
 
 The floorplan of the routed top of release 1.1 (signoff_02), drawn without
-wires and supply straps by `make runs/stq_top_floorplan.png`.
+wires and supply straps by `make runs/stq_top_floorplan.png`. Release 1.2
+keeps every cell and supply strap of it.
 
-**Signed off: release 1.1, SIGNOFF PASS at both levels.** One `make -j2
-signoff SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit
-f6e25e2, with an empty build folder, built both levels, ran the bank's whole
-sign-off run (SIGNOFF PASS, 27 checks passed), then the top's (SIGNOFF PASS,
-28 checks passed, drc and levels among them), and then the project's own
-checks, which all passed. It took 106 minutes and ended with status 0 (run
-record signoff_02). The release runs (`signoff run signoff/NAME.toml
---release`) on the same build then gave SIGNOFF PASS for the bank (29
-checks) and for the top (30 checks), lock and record among them (run
-record release_1.1).
+**Signed off: release 1.2, SIGNOFF PASS at the bank and at the changed
+top.** Release 1.2 changes the routed top of release 1.1 by a metal-only
+ECO, so that `STATUS.QUEUE_EMPTY` also counts the intake and the snoop path.
+One `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout
+of commit 0640891, placed beside the locked limits and with an empty build
+folder, rebuilt both 1.1 levels (final DEFs equal to those of release 1.1),
+applied the ECO, ran the bank's whole sign-off run (SIGNOFF PASS, 28
+checks), then the changed top's (SIGNOFF PASS, 30 checks, frozen, drc and
+levels among them), and then the project's own checks on the 1.1 top and on
+the changed top, which all passed. It took 101 minutes and ended with status
+0 (run record signoff_03). The release runs are recorded in release_1.2.
 
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from signoff_02. Timing is at the slow corner for setup
-and the fast corner for hold.
+layout figures come from signoff_03 (commit 0640891), in which the bank and
+the 1.1 top are those of signoff_02 and the top is the changed one. Timing
+is at the slow corner for setup and the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | fabric clock | 1.111 ns (900 MHz) | bank setup +51.3 ps, hold +13.5 ps (sign-off) | signoff_02 |
-| | | top setup +28.0 ps, hold +11.9 ps (sign-off); slack met in all 96 mode and corner items | signoff_02 |
-| | | flat: setup +19.8 ps, hold +12.3 ps, every mode | signoff_02 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 29.9 ps flat (slow), 33.8 ps (fast) | signoff_02 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_02 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_02 |
-| release to younger request | at most 8 cycles | 7 | bench_01, signoff_02 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, signoff_02 |
-| hold buffers | under 10% of cell area | bank 6.7%, top 5.9% | signoff_02 |
-| SLVT cells | at most 35% | bank 0.5%, top 0.0% | signoff_02 |
+| | | changed top setup +27.6 ps, hold +11.9 ps (sign-off); slack met in all 96 mode and corner items | signoff_03 |
+| | | flat: setup +19.5 ps, hold +12.3 ps, every mode | signoff_03 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 29.9 ps flat (slow), 33.8 ps (fast) | signoff_03 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_03 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_03 |
+| release to younger request | at most 8 cycles | 7 | bench_01, signoff_03 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, signoff_03 |
+| hold buffers | under 10% of cell area | bank 6.7%, top 5.9% | signoff_03 |
+| SLVT cells | at most 35% | bank 0.5%, top 0.0% | signoff_03 |
 | outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_02 |
 | bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_02 |
 | top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_02 |
@@ -52,9 +55,11 @@ and the fast corner for hold.
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_02 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_02 |
 | static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29% against 0.6% | signoff_02 |
-| | | top VDD 1.11%, VSS 1.05% against 1.8% | signoff_02 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_02 |
-| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,424 synthesized, 129,530 final (sizes below) | signoff_02 |
+| | | changed top VDD 1.11%, VSS 1.05% against 1.8% | signoff_03 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, changed top 27 of 30 and 18 of 20 | signoff_03 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,424 synthesized, 129,530 final (sizes below) | signoff_03 |
+| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0 and 0 (sign-off goals); 20 of 531 spares used, 44 nets changed | signoff_03 |
+| frozen layers | supply layers M8 and M9 and every layer the change leaves alone | M1, M7 to M9 and V6 to V8 unchanged; M2 to M6 and V1 to V5 changed (10 masks) | eco_01, signoff_03 |
 
 The sizes below are read from the synthesis cell report and the final cell
 type report of each level (`build/LEVEL/synth/cells.txt` and
@@ -87,6 +92,53 @@ it with 0 violations.
 
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
+
+## Release 1.2
+
+Release 1.2 is the first functional change after release 1.1, made as a
+metal-only ECO on the routed 1.1 top. The bank is unchanged, and the RTL,
+flow scripts and sign-off configurations of release 1.1 stay as they were,
+so that make rebuilds the 1.1 layouts exactly (signoff_03 gave the final
+DEFs of signoff_02 again). Against release 1.1 it changes the following.
+
+* `STATUS.QUEUE_EMPTY` now also needs the store port register, the intake
+  FIFO, the store bus register to the banks, the snoop input register, the
+  snoop FIFO and the `st_inv` output register empty, so that it can serve
+  as the block's idle indication. The BIST start keeps the condition of
+  release 1.1, and after a start the flag reads 0 while the frozen FIFO
+  holds transfers, until `rst_n` (Interface, section 9; Integration Notes,
+  section 12). The store bus register was added to the plan's terms because
+  without it the flag read 1 for one cycle after a store left an idle
+  intake (run record eco_bench_01).
+* The RTL and bench changes are the patches of `eco/queue_empty/`, which
+  `make eco-sources` applies to a copy under `build/stq_top_eco/src`. The
+  new bench cases fail on the 1.1 RTL and pass on the patched copy, and the
+  bench still has 12 runs (eco_bench_01).
+* The synthesis of the patched RTL differs from the 1.1 synthesis in
+  exactly one register, `u_apb.queue_empty_q`. The ECO's layout script
+  (`eco/queue_empty/layout.tcl`) builds its new input from 20 spare gates
+  of six groups on the 1.1 top's final database and routes the 44 touched
+  nets again. Every other wire is put back as it was in 1.1 (eco_01).
+* `signoff/stq_top_eco.toml` signs off the changed top with the top's
+  locked limits, a `[frozen]` table (ports, pins, pin order, outline,
+  placement, base layers, clock tree, and the layers V6, M7, V7, M8, V8 and
+  M9) and goals of 0 on cells added, removed, moved and resized.
+* `make handoff` delivers the bank and the changed top, with the ECO list
+  and the spare map of the used spares, and checks that the top's LEF is
+  that of release 1.1 (handoff_05).
+
+The changed path into the status register has +446.4 ps of setup slack
+and +53.9 ps of hold slack in every mode (+887.5 and +39.4 ps in 1.1, from
+the flow's extraction without OCV, signoff_03). The GDS comparison of the
+two tops finds M2 to M6 and V1 to V5 changed, 10 masks, each with its
+reason in `eco/queue_empty/layer_reasons.tsv`. M5 and M6 change because two
+existing nets that gained or lost a pin had M5 and M6 wire in 1.1 and were
+routed again.
+
+![The nets that the ECO changed, alone, over the routed top](runs/stq_top_eco_nets.png)
+
+The 44 nets of the ECO over the changed top of signoff_03, drawn by
+`make runs/stq_top_eco_nets.png`.
 
 ## Release 1.1
 
@@ -126,18 +178,16 @@ function is unchanged. Against release 1.0 it changes the following.
   and none of them stands either (signoff_02). The top's cell growth and
   the bus wire by layer are measured (cell_growth_01, ring_layers_01).
 
-It contains the levels, their hand-off views built by `make handoff` (run
-record handoff_04, with the spare cell maps), and the documents listed
-below with the run records under `runs/`. Release 1.1 is tagged `v1.1` and
-release 1.0 `v1.0`.
-
-To rebuild a release, clone the repository, check out its tag, make
-`build/` a link to an empty folder, and run `make -j2 signoff
-SIGNOFF_FLAGS=--record THREADS=4` and then `make handoff`. For `v1.1` this
-is the command of signoff_02. For `v1.0` (commit 9d480fb) it is the command
-of signoff_01, which gives the layouts of bank_route_05 and top_route_07.
-The thread count is part of the result: the layout tools give the same
-layout again at the same count.
+Releases 1.2, 1.1 and 1.0 are tagged `v1.2`, `v1.1` and `v1.0`. To rebuild
+a release, clone the repository, check out its tag, make `build/` a link to
+an empty folder, and run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4`
+and then `make handoff`. For `v1.2` this is the command of signoff_03, which
+builds both 1.1 levels and then the changed top. For `v1.1` it is the
+command of signoff_02, and for `v1.0` (commit 9d480fb) that of signoff_01,
+which gives the layouts of bank_route_05 and top_route_07. The thread count
+is part of the result: the layout tools give the same layout again at the
+same count. In release 1.2, `make signoff-top` still runs the 1.1 top's own
+sign-off.
 
 The following items are open or weak; none of them is a failing check.
 
@@ -148,11 +198,18 @@ The following items are open or weak; none of them is a failing check.
   supply off (run record top_grt_03). A fix must feed those straps from
   stacks beyond the register file's ends and be judged on IR drop too. It
   was not tried in this release.
-* Setup slack fell from +67.4 ps to +51.3 ps in the bank and from +46.4
-  ps to +28.0 ps at the top (+19.8 ps flat), with the spare cells, the edge
-  keep-out and the new placement. In a trial build the bank's worst path
-  crossed the west column of spare groups. How much each change cost was
-  not measured.
+* Setup slack fell in release 1.1 from +67.4 ps to +51.3 ps in the bank and
+  from +46.4 ps to +28.0 ps at the top (+27.6 ps on the changed top, +19.5
+  ps flat). Run record timing_loss_01 traced it. At the top the two worst
+  ring input ports now have repeater chains of 10 and 9 buffers on about
+  twice their span, which the timing repair after placement left
+  zig-zagging through the bands and the centre channel, and the repair
+  after global routing shrank the ring repeaters' drive by 22%. Restoring
+  their sizes in a probe gave back 13.9 of the 18.4 ps. In the bank the
+  same dispatch tag path lost slack through the new placement. A respin
+  should plan the ring repeater sites, keep the post-route sizing off them,
+  set the ring flops' clock latency at the mean, and hold the bank's
+  intake and dispatch together. No base layout changes in release 1.2.
 * The intake is held in the north band by moving its stray cells up after
   global placement. In one trial build the repair after placement then
   moved one intake flop a row below the band, and the floorplan check
@@ -177,6 +234,22 @@ The following items are open or weak; none of them is a failing check.
   the top's other vias.
 * The register files have typical timing views only, so paths through
   them, the timing views, power and IR drop are estimates.
+* The ECO changes M5, M6, V4 and V5 although its own new nets could stay
+  on M2 to M4: the buffered QN of `queue_empty` loses its branch to the
+  status NAND and the store port register's QN gains a load, and both had
+  M5 and M6 wire in 1.1. Trimming the lost branch and tapping the port
+  register behind its hold buffer would have kept those masks; neither was
+  tried (eco_01).
+* The ECO's layout script puts back every wire that the router moved and
+  routes the conflicting new wire again. On this database it settled in
+  four rounds; another edit may need more than its limit of twelve, and
+  the stage then stops with an error.
+* The store port register's term of `QUEUE_EMPTY` cannot be seen at any
+  port, since it only ever holds the flag at 0 within the specified lag
+  (eco_bench_01). It is proved by equivalence, not by the bench.
+* The `st_inv_valid` output's setup slack fell from +364.4 ps to +320.9 ps
+  (hand-off timing, func, slow), because its register's QN now also feeds
+  a spare in the north band (handoff_05).
 
 ## Using the repository
 
@@ -185,18 +258,20 @@ The test command, which continuous integration runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and coverage checks on
-both levels and the mutant check on the top, the bank's flow through global placement
-with its constraint, macro and supply checks, the equivalence proof of that
-netlist, the early sign-off of both levels and the floorplan check.
+the bank, its lock, design and bench checks on the 1.1 top, and its lock,
+design, bench, coverage and mutant checks on the changed top's patched copy;
+then the bank's flow through global placement with its constraint, macro and
+supply checks, the equivalence proof of that netlist, the early sign-off of
+both levels and the floorplan check.
 
 | Command | What it does |
 |---|---|
 | `make LEVEL=stq_bank gds` | synthesis, floorplan, placement, scan, clock tree, routing and GDS of a level (`stq_top` likewise, after its bank) |
-| `make handoff` | the hand-off views of both levels (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF, reports and the spare cell map) in `build/handoff/`, then the pin check of the views |
+| `make handoff` | the hand-off views of the bank and the changed top (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF, reports, the spare cell map with the used spares, and the ECO list) in `build/handoff/`, then the pin check of the views and the check that the top's LEF is that of release 1.1; `HANDOFF_LEVELS="stq_bank stq_top"` gives the 1.1 top's |
 | `make -j2 signoff` | both levels and the ECO top from a clean checkout to GDS, a whole sign-off run of the bank (beside the top's layout) and of the ECO top, then the own checks on the 1.1 top and on the ECO top; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make signoff-top` runs the 1.1 top's own sign-off |
 | `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists, flat timing in every mode, the floorplan and scan targets, the spare cells, signal metal against the edge keep-out and each scan chain's named end |
 | `make checks-eco` | the same checks on the top changed by the ECO (`make checks TOP_LEVEL=stq_top_eco`), with the spares against those the ECO uses |
-| `make check-handoff`, `make check-handoff-bad` | the pin check of the hand-off views, and the same check on a LEF with one pin renamed, where it must fail |
+| `make check-handoff`, `make check-handoff-bad` | the pin and LEF checks of the hand-off views, and the same checks on a LEF with one pin renamed and one pin moved, where they must fail |
 | `make checks-bad` | each own check on a faulty input, where it must fail, and the spare check of an ECO top on a good one, where it must pass |
 | `make figures` | OpenROAD's rule check of the top's final DEF with its marker classes, the cell growth by kind and the bus wire by layer (`FIGURES_BUILD` names another build) |
 | `make compare-layers`, `make compare-layers-bad` | the XOR of the top's GDS before and after the ECO, layer by layer, with the count of changed metal and via masks (`build/stq_top_eco/reports/layers_changed.tsv`), and the same comparison of the top's GDS with itself, with a copy altered on M4 and V3, and with a missing and a cut file |
