@@ -312,7 +312,9 @@ the top. One of the bank's, an inverted term of its in-flight register, is
 now caught by the barrier run, and so are three of the bank's survivors in a
 second draw (`--seed 2`), as run record mutants_01 describes. signoff_02,
 on the bench of release 1.1, caught 27 of 30 at both levels in the default
-draw. The other survivors of both draws change nothing at the top's ports
+draw, and signoff_03 caught 27 of 30 (18 of 20 in control logic) on the
+changed top with the bench of release 1.2, leaving the same top rows as
+signoff_02 (eco_bench_01 gives a second draw, 29 of 30). The other survivors of both draws change nothing at the top's ports
 with fault-free register file models, a zero-delay simulation and resets of
 the specified length. They are listed below by their draw and their row in
 `mutants/mutants.csv`, with the reason read from their cone.
