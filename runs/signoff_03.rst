@@ -70,11 +70,31 @@ all 52 chains shifted with the 1.1 chain lengths (567 to 568 flops), and
 
    PASS check_spares stq_top ECO: 531 spares kept their cells, 2.73 um farthest move, every place as in build/stq_top/results/6_final.def, 20 used, 511 untouched
 
+DRC windows
+===========
+
+drc ran on the default draw of windows (116 of 580) and passed. A second
+draw (``signoff run signoff/stq_top_eco.toml --only drc --seed 2`` on this
+build, own ``--out``) passed too. ``scripts/drc_window_cover.py`` measured
+how much of the 44 changed nets' wire lies in the windows:
+
+================== ========== ===================== =========================
+Draw               Windows    Changed nets inside   Changed wire inside
+================== ========== ===================== =========================
+default            116        35 of 44              507 of 868 um
+``--seed 2``       116        37 of 44              459 of 868 um
+both               232        37 of 44              567 of 868 um
+================== ========== ===================== =========================
+
+The nets that neither draw reaches are the short nets of group 4 beside the
+status register (its inverter, its NAND2 and its tie net) and four local
+nets of group 43 in the centre channel. The router's own check found 0
+violations on the whole layout.
+
 Not checked
 ===========
 
-drc ran on the default draw of windows (116 of 580). Whether those windows
-cover the changed nets was not measured; the trial eco_drc of eco_01 ran the
-same draw. The release runs (release_1.2) add a second draw. The 0.4 ps
-that the top's worst setup path lost was not traced; that path does not
-touch a changed net.
+The 0.4 ps that the top's worst setup path lost was not traced; that path
+does not touch a changed net. The changed path's slack was read in the
+flow's own session (``eco_paths.sh``), not from sign-off's reports, which
+list only the worst paths.
