@@ -49,6 +49,10 @@ timing_loss_01 trace bank     +51.3    0        --       --         --        --
 timing_loss_01 trace top      +28.0    0        --       --         --        --
 checks_03      checks ECO top +20.2    0        +12.3    --         --        7,470
 eco_01         ECO top        +16.3    0        +12.3    --         0         7,470
+signoff_03     sign-off bank  +51.3    0        +13.5    39         0         3,358
+signoff_03     sign-off ECO   +27.6    0        +11.9    169        0         7,470
+release_1.2    release bank   +51.3    0        +13.5    39         0         3,358
+release_1.2    release ECO    +27.6    0        +11.9    169        0         7,470
 handoff_05     hand-off ECO   --       --       --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
@@ -145,3 +149,11 @@ the repair after global routing, as the cause of the top's loss, and the
 placement-borne spread of the dispatch tag select as that of the bank. Two
 probes in scratch sessions put the downsized repeaters back to their sizes
 after the clock tree. No layout was made.
+
+signoff_03 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
+release 1.2, from a clean checkout of commit 0640891 and an empty build
+folder. It rebuilt both 1.1 levels with the final DEFs of signoff_02,
+applied the metal-only ECO of eco_01 to the top and signed off the bank and
+the changed top. The overflow of the changed top is that of the 1.1 top it
+starts from. release_1.2 gives the release runs and the hand-off on its
+build.
