@@ -484,12 +484,16 @@ The Niccolite-STQ Interface, section 11, gives the full protocol.
 10.1 Files
 ----------
 
-``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/stq_bank/`` and ``build/handoff/stq_top/``, and then
-runs the pin check of section 10.2. The views of release 1.1 are those of
-handoff_04, written from the layouts of signoff_02.
-The files of each level are listed below, with ``LEVEL`` for the level's
-name.
+``make handoff`` writes the views of the bank and of the changed top from
+their final databases into ``build/handoff/stq_bank/`` and
+``build/handoff/stq_top_eco/``, and then runs the pin check of section 10.2
+and the check that the changed top's LEF equals the 1.1 top's. The changed
+top's files keep the design name (``stq_top.gds``) and add the ECO list
+(``eco_list.txt`` and ``.tsv``), and its spare map has the column ``used``
+of section 11. The views of release 1.2 are those of release_1.2, written
+from the layouts of signoff_03; those of release 1.1 (handoff_04) come with
+``HANDOFF_LEVELS="stq_bank stq_top"``. The files of each level are listed
+below, with ``LEVEL`` for the design's name.
 
 =============================== ====== ================ ================================================
 File                            Level  Corner or mode   Use

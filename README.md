@@ -27,7 +27,10 @@ applied the ECO, ran the bank's whole sign-off run (SIGNOFF PASS, 28
 checks), then the changed top's (SIGNOFF PASS, 30 checks, frozen, drc and
 levels among them), and then the project's own checks on the 1.1 top and on
 the changed top, which all passed. It took 101 minutes and ended with status
-0 (run record signoff_03). The release runs are recorded in release_1.2.
+0 (run record signoff_03). The release runs (`signoff run signoff/NAME.toml
+--release`) on the same build then gave SIGNOFF PASS for the bank (29
+checks) and for the changed top (31 checks), lock, record and frozen among
+them (run record release_1.2).
 
 ## Targets and results
 
@@ -125,7 +128,8 @@ DEFs of signoff_02 again). Against release 1.1 it changes the following.
   M9) and goals of 0 on cells added, removed, moved and resized.
 * `make handoff` delivers the bank and the changed top, with the ECO list
   and the spare map of the used spares, and checks that the top's LEF is
-  that of release 1.1 (handoff_05).
+  that of release 1.1 (handoff_05, and release_1.2 on the build of
+  signoff_03).
 
 The changed path into the status register has +446.4 ps of setup slack
 and +53.9 ps of hold slack in every mode (+887.5 and +39.4 ps in 1.1, from
