@@ -110,7 +110,7 @@ DEFs of signoff_02 again). Against release 1.1 it changes the following.
   as the block's idle indication. The BIST start keeps the condition of
   release 1.1, and after a start the flag reads 0 while the frozen FIFO
   holds transfers, until `rst_n` (Interface, section 9; Integration Notes,
-  section 12). The store bus register was added to the plan's terms because
+  section 12). The store bus register was added to the terms first set out because
   without it the flag read 1 for one cycle after a store left an idle
   intake (run record eco_bench_01).
 * The RTL and bench changes are the patches of `eco/queue_empty/`, which
