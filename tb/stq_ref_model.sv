@@ -224,6 +224,14 @@ package stq_ref_model;
       foreach (inflight[i]) if (inflight[i].id == id) inflight[i].credit_cycle = cycle;
     endfunction
 
+    // transfers taken at the port whose credit has not come back
+    function int held_transfers();
+      int count;
+      count = 0;
+      foreach (owed[i]) if (owed[i] >= 0) count++;
+      return count;
+    endfunction
+
     function int credit_cycle_of(int id);
       foreach (pending[i])  if (pending[i].id == id)  return pending[i].credit_cycle;
       foreach (inflight[i]) if (inflight[i].id == id) return inflight[i].credit_cycle;

@@ -44,6 +44,7 @@ module stq_intake
   // BIST and status
   input  logic                          bist_request,
   output logic                          entries_free,
+  output logic                          intake_empty,
 
   // error events
   output logic                          overflow_event,
@@ -305,6 +306,12 @@ module stq_intake
     alloc_stamp  <= head_stamp;
     alloc_done   <= head_done || delivery_count == head_stamp;
   end
+
+  // Status copy of QUEUE_EMPTY only. The store bus register is counted
+  // because the entry credit that a pop takes reaches the top's empty flop
+  // one cycle late. Flops only, since the flag's register feeds a
+  // synchronizer.
+  assign intake_empty = !port_valid && entry_valid == '0 && bank_valid == '0;
 
   // ==========================================================================
   // Bank entry credits

@@ -22,7 +22,10 @@ module stq_snoop
 
   // port counts for barriers
   output logic [4:0]            snoop_stamp,
-  output logic [4:0]            delivery_count
+  output logic [4:0]            delivery_count,
+
+  // status
+  output logic                  snoop_empty
 );
 
   localparam int POINTER_WIDTH = $clog2(SNOOP_DEPTH);
@@ -131,6 +134,13 @@ module stq_snoop
   always_ff @(posedge output_clk) begin
     st_inv_addr <= entry_addr[read_pointer];
   end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  // Built from flops only, never from pop, which depends on st_inv_ready.
+
+  assign snoop_empty = !in_valid && count == '0 && !st_inv_valid;
 
   // ==========================================================================
   // Port counts

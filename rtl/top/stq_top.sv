@@ -175,6 +175,9 @@ module stq_top
   logic [4:0]                         err_event;
   logic                               entries_free;
   logic                               queue_empty;
+  logic                               intake_empty;
+  logic                               snoop_empty;
+  logic                               status_empty;
   logic                               bist_start_level;
   logic                               bist_request;
   logic                               bist_run;
@@ -219,6 +222,7 @@ module stq_top
     .bank_credit    (in_credit),
     .bist_request   (bist_request),
     .entries_free   (entries_free),
+    .intake_empty   (intake_empty),
     .overflow_event (err_event[0]),
     .bad_type_event (err_event[1])
   );
@@ -477,7 +481,8 @@ module stq_top
     .st_inv_addr    (st_inv_addr),
     .st_inv_ready   (st_inv_ready),
     .snoop_stamp    (snoop_stamp),
-    .delivery_count (delivery_count)
+    .delivery_count (delivery_count),
+    .snoop_empty    (snoop_empty)
   );
 
   // ==========================================================================
@@ -504,6 +509,10 @@ module stq_top
     end
   end
 
+  // The status copy also counts the intake and the snoop path. BIST start
+  // keeps the flop alone, because a BIST request freezes the intake FIFO.
+  assign status_empty = queue_empty && intake_empty && snoop_empty;
+
   stq_apb u_apb (
     .apb_pclk     (apb_pclk),
     .apb_rst_n    (apb_reset_n),
@@ -521,7 +530,7 @@ module stq_top
     .err_event    (err_event),
     .bist_running (bist_running),
     .bist_done    (bist_done),
-    .queue_empty  (queue_empty)
+    .queue_empty  (status_empty)
   );
 
   stq_tap u_tap (
