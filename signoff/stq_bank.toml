@@ -6,6 +6,24 @@
 include = "signoff/stq_bank.limits.toml"
 design  = "designs/stq_bank.json"
 
+# ----------------------------------------------------------------------------
+# Goals of release 1.3
+# ----------------------------------------------------------------------------
+
+# Release 1.2 had 3,358.4 um2 of cells, 34.5 mW of workload power and +51.3 ps of
+# setup slack. Area and power come down, and setup slack stays at 1.2's.
+[[goal]]
+figure = "cell_area_um2"
+max    = 3190
+
+[[goal]]
+figure = "power_mw"
+max    = 34.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0513
+
 [files]
 synth = "build/stq_bank/synth/stq_bank.v"
 def   = "build/stq_bank/results/6_final.def"

@@ -6,6 +6,24 @@
 include = "signoff/stq_top.limits.toml"
 design  = "design.json"
 
+# ----------------------------------------------------------------------------
+# Goals of release 1.3
+# ----------------------------------------------------------------------------
+
+# Release 1.2 had 7,469.6 um2 of cells, 187.3 mW of workload power and +27.6 ps of
+# setup slack. Area and power come down, and setup slack stays at 1.2's.
+[[goal]]
+figure = "cell_area_um2"
+max    = 6720
+
+[[goal]]
+figure = "power_mw"
+max    = 183.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0276
+
 [files]
 synth = "build/stq_top/synth/stq_top.v"
 def   = "build/stq_top/results/6_final.def"
