@@ -52,6 +52,19 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
     puts $file "reference $clock $label"
   }
 }
+
+# worst setup and hold of the ring link, into and out of the ring flops
+if {$level eq "stq_top"} {
+  foreach {label range} [list input [list -from [get_ports ring_*_in*]] output [list -to [get_ports ring_*_out*]]] {
+    foreach {check delay} {setup max hold min} {
+      set worst [lindex [find_timing_paths -path_delay $delay {*}$range -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$worst eq ""} {
+        utl::error FLW 995 "no ring link $label path found"
+      }
+      puts $file [format "ring_%s_%s_ps %.1f %s" $label $check [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
+    }
+  }
+}
 close $file
 
 # ----------------------------------------------------------------------------

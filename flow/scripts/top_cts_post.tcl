@@ -165,8 +165,13 @@ foreach bank $banks {
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] hold_delay_cells.tcl]
 repair_timing_helper
 detailed_placement
+source [file join [file dirname [info script]] top_intake_band.tcl]
+if {$::intake_moved} {
+  detailed_placement
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

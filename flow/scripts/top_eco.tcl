@@ -4,12 +4,14 @@
 # ============================================================================
 
 # The last few paths that miss after routing are repaired on the routed
-# database: the repair sees global-route wires, only the nets whose cells it
-# touched are routed again, and the fill is put back. Global-route wires read
-# the ring outputs up to 28 ps and the intake's port inputs up to 6 ps better
-# than the extracted ones, so the margins here are wider than the flow's.
+# database, on the extracted wires of its own routing: only the nets whose
+# cells the repair touched are routed again, and the fill is put back. In
+# release 1.2 this repair saw global-route wires, which read the ring
+# outputs up to 28 ps and the intake's port inputs up to 6 ps better than
+# the extracted ones, and so needed a hold margin of 15 ps, which took 933
+# hold buffers. On extracted wires the flow's own margins serve.
 set setup_margin 10
-set hold_margin  15
+set hold_margin  5
 
 # ----------------------------------------------------------------------------
 # Design at both corners
@@ -34,7 +36,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # ----------------------------------------------------------------------------
-# Repair on global-route wires
+# Repair on extracted wires
 # ----------------------------------------------------------------------------
 
 proc placement_of {block} {
@@ -45,10 +47,17 @@ proc placement_of {block} {
   return $cells
 }
 
+proc read_extracted_wires {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_REPORTS)/$name.spef
+  read_spef $::env(ECO_REPORTS)/$name.spef
+}
+
 remove_fillers
 source [file join [file dirname [info script]] top_route_pre.tcl]
+read_extracted_wires eco_before
 global_route -start_incremental
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -56,6 +65,10 @@ set before [placement_of $block]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+source [file join [file dirname [info script]] top_intake_band.tcl]
+if {$::intake_moved} {
+  detailed_placement
+}
 set after [placement_of $block]
 
 # Nets of new, resized or moved cells lose their wires.
@@ -78,9 +91,6 @@ dict for {name net} $touched {
 puts "top_eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
 # Routing and fill

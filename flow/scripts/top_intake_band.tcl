@@ -1,15 +1,18 @@
 # ============================================================================
 # top_intake_band.tcl
-# Intake cells back into the north band after global placement
+# Intake cells back into the north band
 # ============================================================================
 
 # The intake stands in the north band, above the bank row. Global placement
 # leaves a few of its bank-steering registers in the channels below the
-# band, close to the banks' store bus pins. Each such cell is moved straight
-# up to the band's lower edge, and detailed placement then finds it a legal
-# site there. A placement region held the intake too, but in the build that
-# tried it none of the tree's 1,344 clock buffers stood in the band, and the
-# leaf nets of the intake's 2,000 registers climbed into it from below.
+# band, close to the banks' store bus pins, and each repair that legalizes
+# may push a cell at the band's lower edge a row down. Each such cell is
+# moved straight up to the band's lower edge, and detailed placement then
+# finds it a legal site there. This runs after global placement and again
+# after every repair that can move intake cells. A placement region held the
+# intake too, but in the build that tried it none of the tree's 1,344 clock
+# buffers stood in the band, and the leaf nets of the intake's 2,000
+# registers climbed into it from below.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set row_uy 0
@@ -32,5 +35,6 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $band_ly
   lappend moved [$inst getName]
 }
+set ::intake_moved [llength $moved]
 puts "top_intake_band: [llength $moved] intake cells moved up to y\
   [expr {$band_ly / double($dbu)}] um [lrange $moved 0 4]"

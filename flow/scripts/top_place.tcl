@@ -1,6 +1,6 @@
 # ============================================================================
 # top_place.tcl
-# Ring flop region, intake keep-outs and bus layers
+# Ring plan, intake keep-outs and bus layers
 # ============================================================================
 
 # Sourced ahead of global placement, repair_design and the timing repair
@@ -61,6 +61,8 @@ if {[$block findRegion ring] eq "NULL"} {
   foreach {lx ux} $openings {
     [odb::dbBlockage_create $block $lx $ring_uy $ux $row_top] setSoft
   }
+
+  source [file join [file dirname [info script]] top_ring_plan.tcl]
 }
 
 # ----------------------------------------------------------------------------
@@ -68,24 +70,22 @@ if {[$block findRegion ring] eq "NULL"} {
 # ----------------------------------------------------------------------------
 
 # The ring link and the store bus cross the banks, where no buffer can
-# stand, so they keep to M6 and M7 as the floorplan plans them.
+# stand, so they keep to M6 and M7 as the floorplan plans them. The ring's
+# long nets run between its planned cells; the flops' QN nets are short.
 set long_nets {}
 foreach bterm [$block getBTerms] {
   if {[string match ring_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     lappend long_nets [$bterm getNet]
   }
 }
+foreach net [$block getNets] {
+  if {[string match ring_*_to_flop [$net getName]] || [string match ring_*_to_port [$net getName]]} {
+    lappend long_nets $net
+  }
+}
 foreach bank $banks {
   foreach iterm [$bank getITerms] {
     if {[string match in_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend long_nets [$iterm getNet]
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {![string match u_ring* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {D QN}} {
       lappend long_nets [$iterm getNet]
     }
   }

@@ -1,9 +1,9 @@
 # ============================================================================
 # top_place_post.tcl
-# Ring flop rows, scan chains and spares after global placement
+# Ring output buffers, scan chains and spares after global placement
 # ============================================================================
 
-source [file join [file dirname [info script]] top_ring_place.tcl]
+source [file join [file dirname [info script]] top_ring_hold.tcl]
 source [file join [file dirname [info script]] top_intake_band.tcl]
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] top_port_buffers.tcl]

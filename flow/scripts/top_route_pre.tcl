@@ -46,6 +46,9 @@ set_global_routing_layer_adjustment M7 0.15
 # buffers and overflowed the routes again, so those cures are off.
 set_signoff_parts -noise_cures 0
 
+# Hold is repaired with delay cells, setup without them.
+source [file join [file dirname [info script]] hold_delay_cells.tcl]
+
 # ----------------------------------------------------------------------------
 # SRAM pin approach
 # ----------------------------------------------------------------------------

@@ -78,16 +78,32 @@ export IO_PLACER_V                       = M5
 # Placement
 # ----------------------------------------------------------------------------
 
-# Once global placement has put the ring flops in their region and the pins
-# on their edges, each ring flop goes to the row of its bit and the chains
-# are stitched.
+# Before global placement each ring flop is fixed in the row of its bit,
+# with an output driver beside it and an input buffer at its input pin. Once
+# global placement stands, the output port buffers go back to their pins and
+# the chains are stitched.
 export PRE_GLOBAL_PLACE_TCL              = $(CURDIR)/flow/scripts/top_place.tcl
 export POST_GLOBAL_PLACE_TCL             = $(CURDIR)/flow/scripts/top_place_post.tcl
 export PLACE_DENSITY                     = 0.60
 export GPL_TIMING_DRIVEN                 = 1
+
+# Timing-driven global placement buffers and sizes the netlist at each of its
+# timing passes, and below an overflow of about 0.3 it keeps those changes:
+# in release 1.2 that kept 1,125 um2 of buffers (+20%), sized on a placement
+# that was still spreading. Each pass now only weighs the nets, and the
+# buffering and the timing repair after placement add what the final
+# placement needs.
+export GPL_KEEP_OVERFLOW                 = 0
 export GPL_ROUTABILITY_DRIVEN            = 1
 export PRE_RESIZE_TCL                    = $(CURDIR)/flow/scripts/top_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(CURDIR)/flow/scripts/top_place.tcl
+
+# The intake band script runs again after each repair that can move intake
+# cells, with legalization: after the buffering and sizing (the detailed
+# placement step follows), after the timing repair after placement, after
+# the tree's repair, at global route and in the ECO.
+export POST_RESIZE_TCL                   = $(CURDIR)/flow/scripts/top_intake_band.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(CURDIR)/flow/scripts/top_band_after_repair.tcl
 
 # The hook after global placement puts in the spare groups behind the
 # chains. A pitch of 23 um gives 59 groups of eight spares over both bands,
@@ -136,6 +152,7 @@ export HOLD_SLACK_MARGIN                 = 5
 # router's share of each layer, and the global route repairs setup and hold
 # again on its own wires.
 export PRE_GLOBAL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL             = $(CURDIR)/flow/scripts/top_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR           = 0
 
 # ----------------------------------------------------------------------------
