@@ -73,6 +73,29 @@ def ring_link_nets(design):
     return nets
 
 
+def ring_link_repeaters(design, synthesized):
+    """Repeaters added on the ring link, followed from its ports and flops."""
+    added = {name for name, (cell, *_) in design.components.items()
+             if name not in synthesized and REPEATER.match(cell)
+             and not any(re.search(pattern, name) for _, pattern in NAMED_KINDS[:5])}
+    pins_of = defaultdict(list)
+    for net in design.nets.values():
+        for instance, pin in net.pins:
+            if instance in added:
+                pins_of[instance].append(net.name)
+    ring_nets = ring_link_nets(design)
+    repeaters_on_ring = set()
+    grown = True
+    while grown:
+        grown = False
+        for instance, nets in pins_of.items():
+            if instance not in repeaters_on_ring and ring_nets & set(nets):
+                repeaters_on_ring.add(instance)
+                ring_nets.update(nets)
+                grown = True
+    return repeaters_on_ring
+
+
 def classify(name, cell, synthesized, repeaters_on_ring):
     if name in synthesized:
         return "synthesized, kept"
@@ -120,25 +143,7 @@ def main():
         print(f"FAIL cell_growth: {error}")
         return 1
 
-    # repeaters added on the ring link, followed from its ports and flops
-    added = {name for name, (cell, *_) in design.components.items()
-             if name not in synthesized and REPEATER.match(cell)
-             and not any(re.search(pattern, name) for _, pattern in NAMED_KINDS[:5])}
-    pins_of = defaultdict(list)
-    for net in design.nets.values():
-        for instance, pin in net.pins:
-            if instance in added:
-                pins_of[instance].append(net.name)
-    ring_nets = ring_link_nets(design)
-    repeaters_on_ring = set()
-    grown = True
-    while grown:
-        grown = False
-        for instance, nets in pins_of.items():
-            if instance not in repeaters_on_ring and ring_nets & set(nets):
-                repeaters_on_ring.add(instance)
-                ring_nets.update(nets)
-                grown = True
+    repeaters_on_ring = ring_link_repeaters(design, synthesized)
 
     count = defaultdict(int)
     area = defaultdict(float)

@@ -55,6 +55,7 @@ class Macro:
         self.width = None
         self.height = None
         self.pins = {}      # pin name -> [(layer, x1, y1, x2, y2)] in um
+        self.directions = {}  # pin name -> INPUT, OUTPUT or INOUT
 
 
 def read_lef_macros(paths):
@@ -80,6 +81,8 @@ def read_lef_macros(paths):
             elif words[0] == "PIN":
                 pin = words[1]
                 macro.pins.setdefault(pin, [])
+            elif words[0] == "DIRECTION" and pin is not None:
+                macro.directions[pin] = words[1]
             elif words[0] == "LAYER" and pin is not None:
                 layer = words[1]
             elif words[0] == "RECT" and pin is not None and layer is not None:

@@ -41,6 +41,48 @@ cell-growth:
 ring-layers:
 	python3 scripts/ring_layers.py $(FIGURES_BUILD) | tee $(FIGURES_BUILD)/stq_top/ring_layers.txt
 
+# ----------------------------------------------------------------------------
+# Workload power and repair cells by class
+# ----------------------------------------------------------------------------
+
+# make power-breakdown splits the sign-off power table of the bank and the
+# top by kind of cell, and make repair-classes sorts both levels' repair
+# cells by net class and stage. POWER_TOP names the top's sign-off level
+# (stq_top_eco on the build of release 1.2).
+POWER_TOP ?= stq_top
+
+.PHONY: power-breakdown repair-classes measure-bad
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(FIGURES_BUILD) stq_bank | tee $(FIGURES_BUILD)/stq_bank/power_breakdown.txt
+	python3 scripts/power_breakdown.py $(FIGURES_BUILD) $(POWER_TOP) | tee $(FIGURES_BUILD)/$(POWER_TOP)/power_breakdown.txt
+
+repair-classes:
+	python3 scripts/repair_classes.py $(FIGURES_BUILD) stq_bank | tee $(FIGURES_BUILD)/stq_bank/repair_classes.txt
+	python3 scripts/repair_classes.py $(FIGURES_BUILD) stq_top | tee $(FIGURES_BUILD)/stq_top/repair_classes.txt
+
+# The bank's power table cut short, with one line broken and missing, and
+# the bank's place.v missing; each run must fail.
+MEASURE_BAD := $(abspath build)/measure_bad
+MEASURE_SRC := $(abspath $(FIGURES_BUILD))
+
+measure-bad:
+	@rm -rf $(MEASURE_BAD) && mkdir -p $(MEASURE_BAD)/stq_bank $(MEASURE_BAD)/signoff/stq_bank/power
+	@for item in layout.env synth results cts.v logs; do \
+	  ln -s $(MEASURE_SRC)/stq_bank/$$item $(MEASURE_BAD)/stq_bank/$$item; done
+	@ln -s $(MEASURE_SRC)/signoff/stq_bank/report.json $(MEASURE_BAD)/signoff/stq_bank/report.json
+	@table=$(MEASURE_SRC)/signoff/stq_bank/power/instances.tsv; \
+	bad=$(MEASURE_BAD)/signoff/stq_bank/power/instances.tsv; \
+	status=0; \
+	expect_fail() { if python3 scripts/$$1.py $(MEASURE_BAD) stq_bank > $(MEASURE_BAD)/$$2.txt 2>&1 \
+	                   || ! grep -q '^FAIL' $(MEASURE_BAD)/$$2.txt; then echo "$$1 passed on $$2"; status=1; \
+	                else echo "$$1 failed as it must on $$2: $$(tail -n 1 $(MEASURE_BAD)/$$2.txt)"; fi; }; \
+	head -n $$(( $$(wc -l < $$table) * 3 / 4 )) $$table > $$bad; expect_fail power_breakdown table_cut; \
+	sed '100s/\t[^\t]*$$/\tnan?/' $$table > $$bad; expect_fail power_breakdown table_broken; \
+	rm -f $$bad; expect_fail power_breakdown table_missing; \
+	expect_fail repair_classes place_missing; \
+	exit $$status
+
 # faulty inputs: the final DEF cut in its NETS section, then the marker
 # report cut inside a marker
 BAD_BUILD := $(FIGURES_BUILD)/figures_bad
