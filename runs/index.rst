@@ -54,6 +54,8 @@ signoff_03     sign-off ECO   +27.6    0        +11.9    169        0         7,
 release_1.2    release bank   +51.3    0        +13.5    39         0         3,358
 release_1.2    release ECO    +27.6    0        +11.9    169        0         7,470
 handoff_05     hand-off ECO   --       --       --       --         --        --
+base_13_01     final bank     +51.3    0        +13.5    39         0         3,358
+base_13_01     final top      +27.6    0        +11.9    169        0         7,470
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -157,3 +159,11 @@ applied the metal-only ECO of eco_01 to the top and signed off the bank and
 the changed top. The overflow of the changed top is that of the 1.1 top it
 starts from. release_1.2 gives the release runs and the hand-off on its
 build.
+
+base_13_01 measures the base of release 1.3 on the signoff_03 build, whose
+figures it repeats: the cell growth of both levels, the sustained-store
+workload power split by kind of cell from sign-off's power table, and the
+setup repair cells, ring link repeaters and hold buffers by net class and
+stage. It gives each lever of the release its expected area and power, and
+finds the top's area and power targets within reach only at the upper end
+of the levers and the bank's out of reach by them. No layout was made.

@@ -29,6 +29,7 @@ HEADER    = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "tota
 REGISTER  = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL  = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 BANK_CELL = "stq_bank"
 
 KINDS = ("clock tree", "registers", "ring link", "register files", "register files, fixed figure",
@@ -150,11 +151,21 @@ def main():
 
     cells = defaultdict(int)
     power = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    by_threshold = defaultdict(float)
+    ring_parts = defaultdict(lambda: [0, 0.0])
     for name, (cell, *values) in table.items():
         kind = kind_of(name, cell, ring_cells)
         cells[kind] += 1
         for index, value in enumerate(values):
             power[kind][index] += 1e3 * value
+        threshold = THRESHOLD.search(cell)
+        if threshold:
+            by_threshold[kind, threshold.group(1)] += 1e3 * values[3]
+        if kind == "ring link":
+            part = "flops" if name.startswith("u_ring") else \
+                   "port buffers" if re.search(pattern_of("port buffers"), name) else "repeaters"
+            ring_parts[part][0] += 1
+            ring_parts[part][1] += 1e3 * values[3]
 
     # bank and register file figures that the report adds to the macro power
     table_macro_mw = power["register files"][3] + power["banks"][3]
@@ -184,6 +195,15 @@ def main():
     print(f"{'sign-off report':<30} {'':>7} {figures['internal_power_mw']:>9.3f} "
           f"{figures['switching_power_mw']:>9.3f} {figures['leakage_power_mw']:>8.3f} "
           f"{figures['power_mw']:>9.3f}   (macro_power_mw {figures['macro_power_mw']:.3f})")
+    if ring_parts:
+        print("ring link: " + ", ".join(f"{part} {number:,} cells {mw:.3f} mW"
+                                        for part, (number, mw) in sorted(ring_parts.items())))
+
+    # standard cell power by threshold voltage (cell name ends _SL, _L, _R)
+    print(f"{'Kind, total mW by threshold':<30} {'SLVT':>9} {'LVT':>9} {'RVT':>9}")
+    for kind in KINDS:
+        if any(by_threshold[kind, flavour] for flavour in ("SL", "L", "R")):
+            print(f"{kind:<30} " + " ".join(f"{by_threshold[kind, flavour]:>9.3f}" for flavour in ("SL", "L", "R")))
     if banks:
         print(f"banks: {len(banks)} times stq_bank power_mw {bank_mw:.3f}; "
               f"fixed figure of {cells['register files']} register files {fixed_mw:.3f} mW")
