@@ -153,9 +153,31 @@ all                                7,937   682.6     7,755       126         56
 
 All 1,152 cells of the test control class are on the ``scan_en`` tree,
 which the flow constraints already hold to the 6 ns shift budget, so they
-are its fanout tree to about 11,000 scan flops and not a setup fix. The
-2,863 ring link repeaters all count as ring (343.0 um2, 2,627 at
-placement). The hold buffers of both levels are given below.
+most likely form its fanout tree to about 11,000 scan flops rather than a
+setup fix. The 2,863 ring link repeaters all count as ring (343.0 um2,
+2,627 at placement).
+
+The placement column covers three steps. A probe in a scratch session of
+the layout tool listed the instances of the top's databases after global
+placement (``3_3_place_gp.odb``) and after resizing
+(``3_4_place_resized.odb``), and sorted the cells of the placement column
+by the first of them that holds each. Most of the buffering stands from
+the timing-driven global placement, whose log gives 1,125.3 um2 (20.4%) of
+repair in its two rounds, and not from the setup repair after placement.
+
+================================== ================== ================== ==================
+Top, placement column              Global placement   Resizing           Repair after
+                                                                         placement
+================================== ================== ================== ==================
+setup repair                       6,049 (521.6 um2)  0                  1,706 (145.6 um2)
+of it store bus                    1,477 (116.0 um2)  0                  316 (24.7 um2)
+of it dispatch bus                 652 (51.8 um2)     0                  140 (10.6 um2)
+of it internal                     1,797 (163.5 um2)  0                  811 (69.3 um2)
+of it scan enable tree             952 (93.4 um2)     0                  200 (20.3 um2)
+ring link repeaters                2,376 (302.5 um2)  97 (8.6 um2)       154 (14.3 um2)
+================================== ================== ================== ==================
+
+The hold buffers of both levels are given below.
 
 ================================== ======= ========= =========== =========== ===========
 Top, hold buffers                  Cells   Area      Placement   Clock tree  After the
@@ -219,9 +241,10 @@ Ring link (top)                  230 to 270   1.0 to    2,863 repeaters, 803 por
                                                         of switching with the detours
 Setup repair (top)               100 to 140   0.3 to    store bus 140.6 and dispatch bus 62.5 um2
                                               0.5       cut by half at their ends' placement, and a
-                                                        fifth of the internal 246.6 um2; the
-                                                        power is their share of 4.38 mW less the
-                                                        wire, which stays
+                                                        fifth of the internal 246.6 um2, most of
+                                                        it from the timing-driven global
+                                                        placement; the power is their share of
+                                                        4.38 mW less the wire, which stays
 Hold buffers, top                115 to 155   0.3 to    389.7 um2 without the register file inputs
                                               0.4       cut by 30 to 40%, mostly in the scan shift
                                                         link (145.3) and the store bus
@@ -241,6 +264,11 @@ Vt swap and downsizing           top 110 to   top 0.6   top registers' 4.38 mW o
 Overflow relief (top)            0            0         moves wires off the M6 column of the third
                                                         register file, and no cell goes
 ================================ ============ ========= =============================================
+
+Since 2,376 of the ring repeaters and 6,049 of the setup repair cells
+stand from the timing-driven global placement, the ring's held nets must be
+kept from that step's repair too, and the setup repair lever works mainly on
+that step.
 
 The targets are set against these estimates below. The bank's saving counts
 four times in the top's power, since the top's macro power holds the bank's
