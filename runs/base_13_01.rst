@@ -103,8 +103,16 @@ sum                          44,726   30.055    12.238    0.559    187.345   100
 sign-off report                       30.055    12.238    0.559    187.345
 ============================ ======== ========= ========= ======== ========= =======
 
-The ring link holds the 576 ring flops (1.160 mW), 803 port buffers on ring
-ports (1.008 mW) and the 2,863 repeaters (4.907 mW, of it 3.503 mW switching).
+The script splits the ring link into its parts, given below.
+
+=================== ======== ========= ========= =========
+Ring link (mW)      Cells    Internal  Switching Total
+=================== ======== ========= ========= =========
+ring flops          576      0.975     0.184     1.160
+ring port buffers   803      0.244     0.764     1.008
+repeaters           2,863    1.403     3.503     4.907
+=================== ======== ========= ========= =========
+
 The clock tree holds the ICG cells, and its 2.838 mW equals sign-off's
 ``clock_power_mw``. The bank's table follows.
 
@@ -225,9 +233,10 @@ traced.
 
 The expected gains are estimates from the tables above and have not been
 run. Cell areas are LEF sizes (BUFx4f 0.117 um2, BUFx6f 0.146 um2, BUFx2
-0.073 um2), and the threshold ratios are means of the internal power tables
-of the TT SEQ and INVBUF libraries (RVT against LVT: SDFHx1 14.9% lower,
-BUFx2 to BUFx12f 20% lower).
+0.073 um2). The threshold ratios come from a scratch probe that took the
+mean of every internal power table of a cell in the kit's TT SEQ and INVBUF
+libraries (RVT against LVT: SDFHx1 14.9% lower, BUFx2 to BUFx12f 20%
+lower).
 
 ================================ ============ ========= =============================================
 Lever                            Area (um2)   Power mW  Reasoning

@@ -152,7 +152,7 @@ def main():
     cells = defaultdict(int)
     power = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
     by_threshold = defaultdict(float)
-    ring_parts = defaultdict(lambda: [0, 0.0])
+    ring_parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     for name, (cell, *values) in table.items():
         kind = kind_of(name, cell, ring_cells)
         cells[kind] += 1
@@ -165,7 +165,9 @@ def main():
             part = "flops" if name.startswith("u_ring") else \
                    "port buffers" if re.search(pattern_of("port buffers"), name) else "repeaters"
             ring_parts[part][0] += 1
-            ring_parts[part][1] += 1e3 * values[3]
+            ring_parts[part][1] += 1e3 * values[0]
+            ring_parts[part][2] += 1e3 * values[1]
+            ring_parts[part][3] += 1e3 * values[3]
 
     # bank and register file figures that the report adds to the macro power
     table_macro_mw = power["register files"][3] + power["banks"][3]
@@ -195,9 +197,8 @@ def main():
     print(f"{'sign-off report':<30} {'':>7} {figures['internal_power_mw']:>9.3f} "
           f"{figures['switching_power_mw']:>9.3f} {figures['leakage_power_mw']:>8.3f} "
           f"{figures['power_mw']:>9.3f}   (macro_power_mw {figures['macro_power_mw']:.3f})")
-    if ring_parts:
-        print("ring link: " + ", ".join(f"{part} {number:,} cells {mw:.3f} mW"
-                                        for part, (number, mw) in sorted(ring_parts.items())))
+    for part, (number, internal, switching, part_total) in sorted(ring_parts.items()):
+        print(f"ring link, {part:<19} {number:>7,} {internal:>9.3f} {switching:>9.3f} {'':>8} {part_total:>9.3f}")
 
     # standard cell power by threshold voltage (cell name ends _SL, _L, _R)
     print(f"{'Kind, total mW by threshold':<30} {'SLVT':>9} {'LVT':>9} {'RVT':>9}")
