@@ -176,6 +176,13 @@ def main():
     fixed_mw = figures["macro_power_mw"] - table_macro_mw - power["banks"][3]
     power["register files, fixed figure"][3] = fixed_mw
 
+    # A bank report newer or older than the top's run shows as a negative rest.
+    if fixed_mw < -1e-3:
+        print(f"FAIL power_breakdown: macro_power_mw {figures['macro_power_mw']:.3f} is below the table's "
+              f"macros and {len(banks)} banks at {bank_mw:.3f} mW, so the bank report is not the one "
+              f"that the top's run used")
+        return 1
+
     total = sum(power[kind][3] for kind in KINDS)
     print(f"{level}: workload power by kind, from {signoff_dir}/power/instances.tsv "
           f"({len(table):,} instances)")
