@@ -312,7 +312,6 @@ stops at the first logic cell, so a cell ahead of logic is classed by the
 ends that it reaches through buffers and inverters alone. The power is
 sign-off's typical corner run with its register file models, so the
 register file figures are estimates. The split between the repair after
-global routing and the ECO rests on the stage logs alone, and which step
-built the ``scan_en`` tree's cells was not traced. The hold slack that each
+global routing and the ECO rests on the stage logs alone. The hold slack that each
 hold buffer leaves on extracted wires was not measured, so the hold lever's
 30 to 40% is a judgement, as are the planned ring drivers' sizes.
