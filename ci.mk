@@ -4,15 +4,15 @@
 # ============================================================================
 
 # make ci runs the steps below in this order and stops at the first failure.
-# CI_MUTANTS=0 leaves the mutants out of the changed top's bench run while
-# the bench does not pass yet.
+# CI_MUTANTS=0 leaves the mutants out of the top's bench run while the bench
+# does not pass yet.
 CI_MUTANTS ?= 1
 CI_JOBS    ?= 12
 
 CI_DIR  := build/ci
 CI_BANK := $(CI_DIR)/stq_bank
 
-CI_STEPS := bench-bank bench-top bench-eco \
+CI_STEPS := bench-bank bench-top \
             place-bank checks-bank \
             proof-bank \
             early-bank early-top \
@@ -76,22 +76,14 @@ endef
 CI_COMMA        := ,
 # Coverage is judged from the RTL freeze on.
 CI_BENCH_CHECKS := lock,design,bench,coverage
-CI_TOP_CHECKS   := lock,design,bench
-CI_ECO_CHECKS   := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(CI_COMMA)mutants)
+CI_TOP_CHECKS   := $(CI_BENCH_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(CI_COMMA)mutants)
 
 ci-bench-bank:
 	$(call ci_signoff,signoff/stq_bank.toml,$(CI_DIR)/signoff/stq_bank,--only $(CI_BENCH_CHECKS))
 
-# The released top keeps its design and bench checks on the frozen sources.
-# Its coverage and mutants run on the changed top instead, which is the
-# design that ships from release 1.2 on.
 ci-bench-top:
-	$(call ci_signoff,signoff/stq_top.toml,$(CI_DIR)/signoff/stq_top,--only $(CI_TOP_CHECKS))
-
-ci-bench-eco:
 	$(if $(filter 1,$(CI_MUTANTS)),,@echo "mutants left out: CI_MUTANTS=$(CI_MUTANTS)")
-	$(MAKE) --no-print-directory eco-sources
-	$(call ci_signoff,signoff/stq_top_eco.toml,$(CI_DIR)/signoff/stq_top_eco,--only $(CI_ECO_CHECKS))
+	$(call ci_signoff,signoff/stq_top.toml,$(CI_DIR)/signoff/stq_top,--only $(CI_TOP_CHECKS))
 
 # ----------------------------------------------------------------------------
 # Bank flow to global placement, its checks and its proof

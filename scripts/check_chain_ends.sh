@@ -13,7 +13,6 @@ if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   exit 2
 fi
 level=$1
-module=$level
 ends=${2:-build/$level/reports/scan_chain_ends.tsv}
 bank_netlist=build/stq_bank/results/6_final.v
 case $level in
@@ -22,9 +21,8 @@ case $level in
     chains=0:7
     own=0:7
     ;;
-  stq_top|stq_top_eco)
-    module=stq_top
-    netlists="build/$level/results/6_final.v $bank_netlist"
+  stq_top)
+    netlists="build/stq_top/results/6_final.v $bank_netlist"
     chains=0:51
     own=32:51
     ;;
@@ -38,7 +36,7 @@ need_file $netlists "$ends"
 # The trace of the final netlists, judged on the named ends alone.
 work=build/checks/chain_ends/$level
 mkdir -p "$work"
-python3 scripts/scan_chains.py --level $module --chains $chains --own $own \
+python3 scripts/scan_chains.py --level $level --chains $chains --own $own \
   --models "$KIT_MODELS/*.v" "rtl/models/*.sv" --ends "$ends" --plusargs "$work/chains.plusargs" \
   $netlists > "$work/trace.log" 2>&1
 trace_status=$?

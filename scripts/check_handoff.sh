@@ -13,7 +13,7 @@ if [ $# -lt 1 ] || [ $# -gt 2 ]; then
 fi
 level=$1
 handoff=build/handoff/$level
-lef=${2:-}
+lef=${2:-$handoff/$level.lef}
 name="check_handoff $level"
 out=build/checks/handoff/$level
 corners="slow typical fast"
@@ -31,17 +31,11 @@ fail() {
 [ -f "build/$level/rtl.list" ] || fail "build/$level/rtl.list is missing"
 . "build/$level/layout.env"
 
-# A level made by an ECO keeps the design name of the level that it changes,
-# and so do its views.
-design=${DESIGN_NAME:-}
-[ -n "$design" ] || fail "build/$level/layout.env sets no DESIGN_NAME"
-[ -n "$lef" ] || lef=$handoff/$design.lef
-
 libs=""
 for corner in $corners; do
-  libs="$libs $handoff/${design}_$corner.lib"
+  libs="$libs $handoff/${level}_$corner.lib"
 done
-for file in "$lef" $libs "$handoff/$design.def"; do
+for file in "$lef" $libs "$handoff/$level.def"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 
@@ -54,7 +48,7 @@ done
 for file in "$PLATFORM_DIR"/lef/fakeregfile_*.lef; do
   kit_lefs="$kit_lefs $file"
 done
-if [ "$design" = stq_top ]; then
+if [ "$level" = stq_top ]; then
   kit_lefs="$kit_lefs build/handoff/stq_bank/stq_bank.lef"
 fi
 for file in $kit_lefs; do
@@ -76,16 +70,16 @@ for file in "$PLATFORM_DIR"/lib/NLDM/fakeregfile_*.lib $SLOW_LIB_FILES; do
     *_SEQ_*.lib | */fakeregfile_*.lib) cell_libs="$cell_libs $file" ;;
   esac
 done
-yosys -q -p "read_liberty -lib $cell_libs; read_slang $(cat build/$level/rtl.list) --top $design; \
-  hierarchy -top $design; blackbox $design; write_json $out/rtl_ports.json" \
+yosys -q -p "read_liberty -lib $cell_libs; read_slang $(cat build/$level/rtl.list) --top $level; \
+  hierarchy -top $level; blackbox $level; write_json $out/rtl_ports.json" \
   > "$out/rtl.log" 2>&1 || { tail -5 "$out/rtl.log"; fail "the RTL of $level does not elaborate"; }
 
 # ----------------------------------------------------------------------------
 # Views in a fresh session
 # ----------------------------------------------------------------------------
 
-CHECK_LEVEL=$design CHECK_RTL_PORTS=$out/rtl_ports.json CHECK_KIT_LEFS="$kit_lefs" \
-CHECK_LEF=$lef CHECK_LIBS="$libs" CHECK_DEF=$handoff/$design.def CHECK_OUT=$out \
+CHECK_LEVEL=$level CHECK_RTL_PORTS=$out/rtl_ports.json CHECK_KIT_LEFS="$kit_lefs" \
+CHECK_LEF=$lef CHECK_LIBS="$libs" CHECK_DEF=$handoff/$level.def CHECK_OUT=$out \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_handoff.tcl > "$out/check.log" 2>&1
 status=$?
 grep '^mismatch ' "$out/check.log" | sed 's/^mismatch /  /'

@@ -10,7 +10,7 @@ SLVT_MAX_PCT=35
 HOLD_BELOW_PCT=10
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: [CHECK_LOGS=FOLDERS] $0 LEVEL [DEF]" >&2
+  echo "usage: [CHECK_LOGS=FOLDER] $0 LEVEL [DEF]" >&2
   exit 2
 fi
 level=$1
@@ -57,14 +57,9 @@ done
 # ----------------------------------------------------------------------------
 
 # The repair reports each round as "Inserted N hold buffers" and names the
-# buffers hold<N>, which is what the DEF is searched for. A level that starts
-# from another's database names both log folders in CHECK_LOGS.
-log_files=""
-for folder in $logs; do
-  [ -d "$folder" ] || fail "$folder is missing"
-  log_files="$log_files $folder/*.log"
-done
-repairs=$(grep -H 'RSZ-0032\] Inserted [0-9]* hold buffers' $log_files 2>/dev/null \
+# buffers hold<N>, which is what the DEF is searched for.
+[ -d "$logs" ] || fail "$logs is missing"
+repairs=$(grep -H 'RSZ-0032\] Inserted [0-9]* hold buffers' "$logs"/*.log 2>/dev/null \
   | sed -n 's|^.*/\([^/]*\)\.log:.*Inserted \([0-9]*\) hold buffers.*|\1 \2|p')
 inserted=$(echo "$repairs" | awk '{ total += $2 } END { print total + 0 }')
 repairs=$(echo "$repairs" | awk 'NF { printf "%s%s %s", separator, $1, $2; separator = ", " }')

@@ -9,62 +9,21 @@
 
 include tools/sim.mk
 
-# ----------------------------------------------------------------------------
-# Top level read by the checks
-# ----------------------------------------------------------------------------
-
-# TOP_LEVEL=stq_top_eco (make checks-eco) runs every check on the top changed
-# by the metal-only ECO, with the same bank. Its results go to a folder of
-# their own and its case names carry the prefix eco_, so that the two tops'
-# results stand side by side.
-TOP_LEVEL ?= stq_top
-TOP_BUILD := build/$(TOP_LEVEL)
-ECO_TOP   := stq_top_eco
-
-ifeq ($(TOP_LEVEL),stq_top)
-CHECKS_DIR  := build/checks
-CASE_PREFIX :=
-else
-CHECKS_DIR  := build/checks/$(TOP_LEVEL)
-CASE_PREFIX := $(patsubst stq_top_%,%,$(TOP_LEVEL))_
-endif
+CHECKS_DIR := build/checks
 
 BANK_SYNTH_NETLIST := build/stq_bank/synth/stq_bank.v
-TOP_SYNTH_NETLIST  := $(TOP_BUILD)/synth/stq_top.v
+TOP_SYNTH_NETLIST  := build/stq_top/synth/stq_top.v
 BANK_FINAL_NETLIST := build/stq_bank/results/6_final.v
-TOP_FINAL_NETLIST  := $(TOP_BUILD)/results/6_final.v
-TOP_FINAL_DEF      := $(TOP_BUILD)/results/6_final.def
-
-# The ECO top starts from the final database of the top it changes. Its hold
-# buffers are counted against the logs of both, its floorplan targets are
-# judged on the floorplan DEF of the top it changes and its placement targets
-# on its own final DEF. Its RTL reset case runs the patched copy of the RTL,
-# and its spares are checked against the list of those that the ECO uses.
-BASE_BUILD := build/$(or $(ECO_BASE_$(TOP_LEVEL)),$(TOP_LEVEL))
-
-ifeq ($(TOP_LEVEL),stq_top)
-TOP_VT_HOLD    := scripts/check_vt_hold.sh stq_top
-TOP_RESET_RTL  := scripts/sim_reset_x.sh rtl
-TOP_FLOORPLAN  := scripts/check_floorplan.sh stq_top
-TOP_SPARES     := python3 scripts/check_spares.py stq_top
-TOP_EDGE_METAL := scripts/check_edge_metal.sh stq_top
-else
-TOP_VT_HOLD    := CHECK_LOGS="$(BASE_BUILD)/logs $(TOP_BUILD)/logs" scripts/check_vt_hold.sh $(TOP_LEVEL)
-TOP_RESET_RTL  := SIM_RTL_LIST=$(TOP_BUILD)/rtl.list scripts/sim_reset_x.sh rtl $(CASE_PREFIX)rtl
-TOP_FLOORPLAN  := CHECK_BUILD=$(TOP_BUILD) scripts/check_floorplan.sh stq_top $(TOP_FINAL_DEF) $(BASE_BUILD)/floorplan.def
-TOP_SPARES     := python3 scripts/check_spares.py stq_top $(TOP_FINAL_DEF) --used $(TOP_BUILD)/reports/eco_spares.tsv \
-                    --base $(BASE_BUILD)/results/6_final.def
-TOP_EDGE_METAL := CHECK_BUILD=$(TOP_BUILD) scripts/check_edge_metal.sh stq_top
-endif
+TOP_FINAL_NETLIST  := build/stq_top/results/6_final.v
 
 MBIST_MAX_CYCLES := 20000
 
-.PHONY: checks checks-eco check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
+.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
         check-flat-timing check-floorplan check-spares check-handoff check-handoff-bad \
         check-edge-metal check-chain-ends
 
 # run_cases COUNT,COMMANDS runs all cases of a target before it fails, and
-# keeps their lines in CHECKS_DIR/<target>.txt. A case that ends without a
+# keeps their lines in build/checks/<target>.txt. A case that ends without a
 # PASS line fails.
 define run_cases
 	@mkdir -p $(CHECKS_DIR)
@@ -87,9 +46,6 @@ checks:
 	echo "==== own checks"; cat $(CHECKS_DIR)/summary.txt; \
 	exit $$status
 
-checks-eco:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks TOP_LEVEL=$(ECO_TOP)
-
 # ----------------------------------------------------------------------------
 # Checks on the present build
 # ----------------------------------------------------------------------------
@@ -97,22 +53,22 @@ checks-eco:
 check-vt-hold:
 	$(call run_cases,2, \
 	  scripts/check_vt_hold.sh stq_bank; \
-	  $(TOP_VT_HOLD))
+	  scripts/check_vt_hold.sh stq_top)
 
 sim-reset-x:
 	$(call run_cases,3, \
-	  $(TOP_RESET_RTL); \
-	  scripts/sim_reset_x.sh $(TOP_SYNTH_NETLIST) $(BANK_SYNTH_NETLIST) $(CASE_PREFIX)synthesized; \
-	  scripts/sim_reset_x.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(CASE_PREFIX)final)
+	  scripts/sim_reset_x.sh rtl; \
+	  scripts/sim_reset_x.sh $(TOP_SYNTH_NETLIST) $(BANK_SYNTH_NETLIST) synthesized; \
+	  scripts/sim_reset_x.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
 
 sim-mbist-netlist:
 	$(call run_cases,1, \
-	  scripts/sim_mbist_netlist.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(MBIST_MAX_CYCLES) $(CASE_PREFIX)final)
+	  scripts/sim_mbist_netlist.sh $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(MBIST_MAX_CYCLES) final)
 
 sim-scan-shift:
 	$(call run_cases,2, \
 	  scripts/sim_scan_shift.sh stq_bank $(BANK_FINAL_NETLIST) final; \
-	  scripts/sim_scan_shift.sh $(TOP_LEVEL) $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+	  scripts/sim_scan_shift.sh stq_top $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
 
 # run_scripts COUNT,COMMANDS runs scripts that judge by their exit status,
 # and passes when all COUNT of them end with 0.
@@ -125,43 +81,34 @@ endef
 
 check-flat-timing:
 	$(call run_scripts,1, \
-	  FLAT_LEVEL=$(TOP_LEVEL) scripts/flat_timing.sh; echo "exit $$?")
+	  scripts/flat_timing.sh; echo "exit $$?")
 
 check-floorplan:
 	$(call run_scripts,2, \
 	  scripts/check_floorplan.sh stq_bank; echo "exit $$?"; \
-	  $(TOP_FLOORPLAN); echo "exit $$?")
+	  scripts/check_floorplan.sh stq_top; echo "exit $$?")
 
-# Spare cells of each final layout against the map of their insertion. The
-# ECO's top is checked against the same map and against the top that it
-# started from: the spares of its used list may carry new connections, and
-# every other spare must be as it was.
+# Spare cells of each final layout against the map of their insertion.
 check-spares:
 	$(call run_cases,2, \
 	  python3 scripts/check_spares.py stq_bank; \
-	  $(TOP_SPARES))
+	  python3 scripts/check_spares.py stq_top)
 
 check-edge-metal:
 	$(call run_cases,2, \
 	  scripts/check_edge_metal.sh stq_bank; \
-	  $(TOP_EDGE_METAL))
+	  scripts/check_edge_metal.sh stq_top)
 
 check-chain-ends:
 	$(call run_cases,2, \
 	  scripts/check_chain_ends.sh stq_bank; \
-	  scripts/check_chain_ends.sh $(TOP_LEVEL))
+	  scripts/check_chain_ends.sh stq_top)
 
 # Pins of the hand-off views of every level in HANDOFF_LEVELS, after make
-# handoff has written them. A level made by a metal-only ECO must hand off
-# the LEF of the level that it changes, byte for byte.
-HANDOFF_ECO_LEVELS = $(foreach level,$(HANDOFF_LEVELS),$(if $(ECO_BASE_$(level)),$(level)))
-handoff_lef        = $(or $(SOURCE_LEVEL_$(1)),$(1)).lef
-same_lef           = scripts/check_same_lef.sh $(1) $(2) build/$(ECO_BASE_$(1))/abstract/$(call handoff_lef,$(1))
-
+# handoff has written them.
 check-handoff:
-	$(call run_cases,$(words $(HANDOFF_LEVELS) $(HANDOFF_ECO_LEVELS)), \
-	  for level in $(HANDOFF_LEVELS); do scripts/check_handoff.sh $$level; done \
-	  $(foreach level,$(HANDOFF_ECO_LEVELS),; $(call same_lef,$(level),build/handoff/$(level)/$(call handoff_lef,$(level)))))
+	$(call run_cases,$(words $(HANDOFF_LEVELS)), \
+	  for level in $(HANDOFF_LEVELS); do scripts/check_handoff.sh $$level; done)
 
 # ----------------------------------------------------------------------------
 # Each check on a faulty input
@@ -178,28 +125,6 @@ $(BAD_DIR)/stq_bank_spare_resized.def $(BAD_DIR)/stq_bank_spare_moved.def: $(BAD
 	@mkdir -p $(BAD_DIR)
 	python3 scripts/make_bad_inputs.py $* $< $@
 
-# An ECO top made from the top's final DEF: one spare reconnected and listed
-# as used, then that spare moved one site, resized or deleted, a second
-# spare reconnected without being listed, and a list that names a buffer of
-# the design.
-TOP_FINAL_DEF := build/stq_top/results/6_final.def
-
-$(BAD_DIR)/stq_top_eco_used.def: $(TOP_FINAL_DEF)
-	@mkdir -p $(BAD_DIR)
-	python3 scripts/make_bad_inputs.py eco_used $< $@
-
-ECO_BAD_DEFS := $(addprefix $(BAD_DIR)/stq_top_,eco_used_moved.def eco_used_resized.def \
-                  eco_used_removed.def eco_unlisted.def)
-
-$(ECO_BAD_DEFS): $(BAD_DIR)/stq_top_%.def: $(BAD_DIR)/stq_top_eco_used.def
-	python3 scripts/make_bad_inputs.py $* $< $@
-
-$(BAD_DIR)/stq_top_eco_used.tsv $(BAD_DIR)/stq_top_eco_used_moved.tsv: $(BAD_DIR)/%.tsv: $(BAD_DIR)/%.def
-	python3 scripts/make_bad_inputs.py eco_used_list $< $@
-
-$(BAD_DIR)/stq_top_eco_not_spare.tsv: $(BAD_DIR)/stq_top_eco_used.def
-	python3 scripts/make_bad_inputs.py eco_not_spare_list $< $@
-
 $(BAD_DIR)/stq_top_unreset_output.v: $(TOP_SYNTH_NETLIST)
 	@mkdir -p $(BAD_DIR)
 	python3 scripts/make_bad_inputs.py unreset_output $< $@
@@ -210,7 +135,7 @@ $(BAD_DIR)/stq_bank_scan_cut.v $(BAD_DIR)/stq_bank_scan_enable.v: $(BAD_DIR)/stq
 
 # the top's latest stitched netlist, whose chain crossing clk and apb_pclk
 # holds its first latch
-TOP_SCAN_NETLIST := $(firstword $(wildcard $(TOP_FINAL_NETLIST) $(TOP_BUILD)/cts.v) $(TOP_FINAL_NETLIST))
+TOP_SCAN_NETLIST := $(firstword $(wildcard $(TOP_FINAL_NETLIST) build/stq_top/cts.v) $(TOP_FINAL_NETLIST))
 
 $(BAD_DIR)/stq_top_scan_no_lockup.v: $(TOP_SCAN_NETLIST)
 	@mkdir -p $(BAD_DIR)
@@ -219,6 +144,29 @@ $(BAD_DIR)/stq_top_scan_no_lockup.v: $(TOP_SCAN_NETLIST)
 $(BAD_DIR)/stq_bank_edge_wire.def: $(BAD_DEF)
 	@mkdir -p $(BAD_DIR)
 	python3 scripts/make_bad_inputs.py edge_wire $< $@
+
+# A metal-only change made on the top's final DEF: one spare reconnected and
+# listed as used, then that spare moved one site, resized or deleted, a
+# second spare reconnected without being listed, and a list that names a
+# buffer of the design. The spare check's --used option judges such a change
+# against the DEF that it started from.
+TOP_FINAL_DEF := build/stq_top/results/6_final.def
+
+$(BAD_DIR)/stq_top_spare_used.def: $(TOP_FINAL_DEF)
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py spare_used $< $@
+
+USED_BAD_DEFS := $(addprefix $(BAD_DIR)/stq_top_,spare_used_moved.def spare_used_resized.def \
+                   spare_used_removed.def spare_unlisted.def)
+
+$(USED_BAD_DEFS): $(BAD_DIR)/stq_top_%.def: $(BAD_DIR)/stq_top_spare_used.def
+	python3 scripts/make_bad_inputs.py $* $< $@
+
+$(BAD_DIR)/stq_top_spare_used.tsv $(BAD_DIR)/stq_top_spare_used_moved.tsv: $(BAD_DIR)/%.tsv: $(BAD_DIR)/%.def
+	python3 scripts/make_bad_inputs.py spare_used_list $< $@
+
+$(BAD_DIR)/stq_top_not_spare.tsv: $(BAD_DIR)/stq_top_spare_used.def
+	python3 scripts/make_bad_inputs.py not_spare_list $< $@
 
 BANK_CHAIN_ENDS := build/stq_bank/reports/scan_chain_ends.tsv
 
@@ -229,19 +177,8 @@ $(BAD_DIR)/stq_bank_chain_end.tsv: $(BANK_CHAIN_ENDS)
 BAD_INPUTS := $(addprefix $(BAD_DIR)/,stq_bank_slvt.def stq_bank_hold.def stq_top_unreset_output.v \
                 stq_bank_scan_cut.v stq_bank_scan_enable.v stq_top_scan_no_lockup.v \
                 stq_bank_spare_resized.def stq_bank_spare_moved.def stq_bank_edge_wire.def \
-                stq_bank_chain_end.tsv stq_top_eco_used.def stq_top_eco_used.tsv \
-                stq_top_eco_used_moved.tsv stq_top_eco_not_spare.tsv) $(ECO_BAD_DEFS)
-
-# The ECO top's own chain-end table with one end named wrong, for the
-# chain-end check's ECO level.
-ifneq ($(TOP_LEVEL),stq_top)
-$(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv: $(TOP_BUILD)/reports/scan_chain_ends.tsv
-	@mkdir -p $(BAD_DIR)
-	python3 scripts/make_bad_inputs.py chain_end $< $@
-
-BAD_INPUTS += $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv
-TOP_BAD_CASES = $(call expect_failure,scripts/check_chain_ends.sh $(TOP_LEVEL) $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv,chain end of $(TOP_LEVEL) named elsewhere)
-endif
+                stq_bank_chain_end.tsv stq_top_spare_used.def stq_top_spare_used.tsv \
+                stq_top_spare_used_moved.tsv stq_top_not_spare.tsv) $(USED_BAD_DEFS)
 
 # A case passes here only when its check prints FAIL and exits non-zero.
 define expect_failure
@@ -254,7 +191,8 @@ define expect_failure
 	fi;
 endef
 
-# The ECO's own spare check also runs once on a good input, which must pass.
+# The spare check with a used list also runs once on a good input, which
+# must pass.
 define expect_pass
 	if $(1) > $(BAD_DIR)/case.txt 2>&1 && grep -q '^PASS' $(BAD_DIR)/case.txt; then \
 	  echo "SEEN $(2): $$(grep '^PASS' $(BAD_DIR)/case.txt | tail -1)"; \
@@ -263,52 +201,41 @@ define expect_pass
 	fi;
 endef
 
-ECO_SPARES = python3 scripts/check_spares.py stq_top $(BAD_DIR)/stq_top_$(1).def \
-               --used $(BAD_DIR)/stq_top_$(2).tsv --base $(TOP_FINAL_DEF)
+USED_SPARES = python3 scripts/check_spares.py stq_top $(BAD_DIR)/stq_top_$(1).def \
+                --used $(BAD_DIR)/stq_top_$(2).tsv --base $(TOP_FINAL_DEF)
 
 checks-bad: $(BAD_INPUTS)
 	@{ \
 	$(call expect_failure,scripts/check_vt_hold.sh stq_bank $(BAD_DIR)/stq_bank_slvt.def,SLVT cells) \
 	$(call expect_failure,scripts/check_vt_hold.sh stq_bank $(BAD_DIR)/stq_bank_hold.def,hold buffers) \
-	$(call expect_failure,scripts/sim_reset_x.sh $(BAD_DIR)/stq_top_unreset_output.v $(BANK_SYNTH_NETLIST) $(CASE_PREFIX)bad_unreset_output,unreset output) \
-	$(call expect_failure,scripts/sim_mbist_netlist.sh $(TOP_SYNTH_NETLIST) $(BANK_FINAL_NETLIST) 100 $(CASE_PREFIX)bad_limit_100,BIST limit of 100 cycles) \
+	$(call expect_failure,scripts/sim_reset_x.sh $(BAD_DIR)/stq_top_unreset_output.v $(BANK_SYNTH_NETLIST) bad_unreset_output,unreset output) \
+	$(call expect_failure,scripts/sim_mbist_netlist.sh $(TOP_SYNTH_NETLIST) $(BANK_FINAL_NETLIST) 100 bad_limit_100,BIST limit of 100 cycles) \
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_bank $(BAD_DIR)/stq_bank_scan_cut.v bad_scan_cut,cut chain link) \
 	$(call expect_failure,scripts/sim_scan_shift.sh stq_bank $(BAD_DIR)/stq_bank_scan_enable.v bad_scan_enable,flop without scan_en) \
-	$(call expect_failure,scripts/sim_scan_shift.sh $(TOP_LEVEL) $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
+	$(call expect_failure,scripts/sim_scan_shift.sh stq_top $(BAD_DIR)/stq_top_scan_no_lockup.v $(BANK_FINAL_NETLIST) bad_scan_no_lockup,crossing without lockup latch) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_resized.def,resized spare flop) \
 	$(call expect_failure,python3 scripts/check_spares.py stq_bank $(BAD_DIR)/stq_bank_spare_moved.def,moved spare flop) \
-	$(call expect_pass,$(call ECO_SPARES,eco_used,eco_used),ECO spare reconnected and listed) \
-	$(call expect_failure,$(call ECO_SPARES,eco_used_moved,eco_used_moved),used spare moved one site) \
-	$(call expect_failure,$(call ECO_SPARES,eco_used_resized,eco_used),used spare resized) \
-	$(call expect_failure,$(call ECO_SPARES,eco_used_removed,eco_used),used spare deleted) \
-	$(call expect_failure,$(call ECO_SPARES,eco_unlisted,eco_used),spare reconnected but not listed) \
-	$(call expect_failure,$(call ECO_SPARES,eco_used,eco_not_spare),buffer listed as a used spare) \
+	$(call expect_pass,$(call USED_SPARES,spare_used,spare_used),spare reconnected and listed) \
+	$(call expect_failure,$(call USED_SPARES,spare_used_moved,spare_used_moved),used spare moved one site) \
+	$(call expect_failure,$(call USED_SPARES,spare_used_resized,spare_used),used spare resized) \
+	$(call expect_failure,$(call USED_SPARES,spare_used_removed,spare_used),used spare deleted) \
+	$(call expect_failure,$(call USED_SPARES,spare_unlisted,spare_used),spare reconnected but not listed) \
+	$(call expect_failure,$(call USED_SPARES,spare_used,not_spare),buffer listed as a used spare) \
 	$(call expect_failure,scripts/check_edge_metal.sh stq_bank $(BAD_DIR)/stq_bank_edge_wire.def,wire inside the edge keep-out) \
 	$(call expect_failure,scripts/check_chain_ends.sh stq_bank $(BAD_DIR)/stq_bank_chain_end.tsv,chain end named elsewhere) \
-	$(TOP_BAD_CASES) \
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/checks-bad.txt
 
-# The hand-off check on the handed-off top's LEF with one pin renamed, and
-# for a top made by an ECO the LEF check on a copy with one pin moved. They
-# stand apart from checks-bad because they need the hand-off views.
-HANDOFF_TOP        := $(lastword $(filter-out stq_bank,$(HANDOFF_LEVELS)))
-HANDOFF_LEF        := build/handoff/$(HANDOFF_TOP)/$(call handoff_lef,$(HANDOFF_TOP))
-HANDOFF_BAD_INPUTS := $(BAD_DIR)/$(HANDOFF_TOP)_pin_renamed.lef
-HANDOFF_BAD_CASES   =
+# The hand-off check on the top's LEF with one pin renamed. It stands apart
+# from checks-bad because it needs the hand-off views.
+HANDOFF_LEF := build/handoff/stq_top/stq_top.lef
 
-ifneq ($(ECO_BASE_$(HANDOFF_TOP)),)
-HANDOFF_BAD_INPUTS += $(BAD_DIR)/$(HANDOFF_TOP)_pin_moved.lef
-HANDOFF_BAD_CASES   = $(call expect_failure,$(call same_lef,$(HANDOFF_TOP),$(BAD_DIR)/$(HANDOFF_TOP)_pin_moved.lef),LEF pin moved one track)
-endif
-
-$(HANDOFF_BAD_INPUTS): $(BAD_DIR)/$(HANDOFF_TOP)_%.lef: $(HANDOFF_LEF)
+$(BAD_DIR)/stq_top_pin_renamed.lef: $(HANDOFF_LEF)
 	@mkdir -p $(BAD_DIR)
-	python3 scripts/make_bad_inputs.py $* $< $@
+	python3 scripts/make_bad_inputs.py pin_renamed $< $@
 
-check-handoff-bad: $(HANDOFF_BAD_INPUTS)
+check-handoff-bad: $(BAD_DIR)/stq_top_pin_renamed.lef
 	@{ \
-	$(call expect_failure,scripts/check_handoff.sh $(HANDOFF_TOP) $(BAD_DIR)/$(HANDOFF_TOP)_pin_renamed.lef,renamed LEF pin) \
-	$(HANDOFF_BAD_CASES) \
+	$(call expect_failure,scripts/check_handoff.sh stq_top $(BAD_DIR)/stq_top_pin_renamed.lef,renamed LEF pin) \
 	} | tee $(CHECKS_DIR)/check-handoff-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/check-handoff-bad.txt

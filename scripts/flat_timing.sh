@@ -9,22 +9,20 @@ set -u
 usage() {
   echo "usage: $0 [OUT_FOLDER]" >&2
   echo "  FLAT_TOP_NETLIST, FLAT_BANK_NETLIST, FLAT_TOP_SPEF and FLAT_BANK_SPEF" >&2
-  echo "  name other inputs, the final ones of both levels by default," >&2
-  echo "  FLAT_LEVEL the top level whose build is read (stq_top by default, or" >&2
-  echo "  stq_top_eco), and FLAT_MODES some of the modes, all four by default" >&2
+  echo "  name other inputs, the final ones of both levels by default, and" >&2
+  echo "  FLAT_MODES some of the modes, all four by default" >&2
   exit 2
 }
 [ $# -le 1 ] || usage
 
-top_build=build/${FLAT_LEVEL:-stq_top}
-out=${1:-$top_build/flat_timing}
+out=${1:-build/stq_top/flat_timing}
 modes=${FLAT_MODES:-func shift capture mbist}
 corners="slow fast"
 skew_limit_ps=100
 
-export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top_build/results/6_final.v}
+export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/stq_top/results/6_final.v}
 export FLAT_BANK_NETLIST=${FLAT_BANK_NETLIST:-build/stq_bank/results/6_final.v}
-export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top_build/results/6_final.spef}
+export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/stq_top/results/6_final.spef}
 export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-build/stq_bank/results/6_final.spef}
 
 # ----------------------------------------------------------------------------
@@ -33,7 +31,7 @@ export FLAT_BANK_SPEF=${FLAT_BANK_SPEF:-build/stq_bank/results/6_final.spef}
 
 status=0
 for file in "$FLAT_TOP_NETLIST" "$FLAT_BANK_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_BANK_SPEF" \
-            $top_build/layout.env build/stq_bank/layout.env; do
+            build/stq_top/layout.env build/stq_bank/layout.env; do
   if [ ! -s "$file" ]; then
     echo "FAIL input $file is missing or empty"
     status=1
@@ -43,7 +41,7 @@ done
 
 # Cell libraries of both levels, each corner's own, and the SRAM views.
 libraries() {
-  { ( . $top_build/layout.env; eval echo \$$1 ); ( . build/stq_bank/layout.env; eval echo \$$1 ); } \
+  { ( . build/stq_top/layout.env; eval echo \$$1 ); ( . build/stq_bank/layout.env; eval echo \$$1 ); } \
     | tr ' ' '\n' | grep -v -e '^$' -e 'stq_bank_' | sort -u | tr '\n' ' '
 }
 

@@ -34,54 +34,11 @@ def scan_flop(text, index):
     return flops[index]
 
 
-# A 0.2 um square on M4 (40/0) in the top cell and one on V3 (35/0) in the
-# bank's cell, each 0.5 um inside the lower left corner of its cell, where
-# the edge keep-out leaves both layers empty. The bank's square stands once
-# in every placed bank.
-ALTERED_LAYERS = [(40, 0, None), (35, 0, "stq_bank")]
-
-
-def alter_layers(source, target):
-    # klayout is imported here alone, so that the text faults need only a
-    # plain python3.
-    import klayout.db as db
-
-    layout = db.Layout()
-    layout.read(source)
-    top = layout.top_cell()
-    step = round(0.5 / layout.dbu)
-    side = round(0.2 / layout.dbu)
-    for layer, datatype, cell_name in ALTERED_LAYERS:
-        cell = layout.cell(cell_name) if cell_name else top
-        if cell is None:
-            sys.exit(f"no cell {cell_name} in the GDS")
-        corner = cell.bbox().p1
-        square = db.Box(corner.x + step, corner.y + step, corner.x + step + side, corner.y + step + side)
-        index = layout.layer(layer, datatype)
-        places = [db.ICplxTrans()]
-        if cell is not top:
-            instances = top.begin_instances_rec()
-            instances.targets = [cell.cell_index()]
-            places = []
-            while not instances.at_end():
-                places.append(instances.trans() * instances.inst_trans())
-                instances.next()
-        if not places:
-            sys.exit(f"{cell_name} is not placed in the GDS")
-        for place in places:
-            spot = square.transformed(place)
-            if not db.Region(top.begin_shapes_rec_overlapping(index, spot)).is_empty():
-                sys.exit(f"layer {layer}/{datatype} is not empty at {spot}")
-        cell.shapes(index).insert(square)
-    layout.write(target)
-    return 0
-
-
-# Spares that the faulty ECO layouts take: the first is listed as used, the
-# second is connected without being listed.
-ECO_SPARE = "spare_g010_nand2"
-ECO_UNLISTED = "spare_g011_nor2"
-ECO_USED_HEADER = "instance\tcell\tx_um\ty_um\tfunction\n"
+# Spares that the faulty metal-only changes take: the first is listed as
+# used, the second is connected without being listed.
+USED_SPARE = "spare_g010_nand2"
+UNLISTED_SPARE = "spare_g011_nor2"
+USED_HEADER = "instance\tcell\tx_um\ty_um\tfunction\n"
 
 
 def reconnect(text, instance, pin):
@@ -106,27 +63,24 @@ def spare_component(text, instance):
 
 
 def used_list(text, instance):
-    """The ECO's table of used spares, with the one spare of a DEF."""
+    """The table of used spares, with the one spare of a DEF."""
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     begin, end, match = spare_component(text, instance)
     net = re.search(rf"^\s*-\s+(\S+)[^;]*?\(\s*{instance}\s+A\s*\)", text[text.index("\nNETS "):], re.M)
-    return (ECO_USED_HEADER + f"{instance}\t{match.group(1)}\t{int(match.group(2)) / units:.3f}\t"
+    return (USED_HEADER + f"{instance}\t{match.group(1)}\t{int(match.group(2)) / units:.3f}\t"
             f"{int(match.group(3)) / units:.3f}\tNAND2 of {net.group(1)} and a tie\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
-                                          "scan_no_lockup", "pin_renamed", "pin_moved", "spare_resized",
-                                          "spare_moved", "edge_wire", "chain_end", "layers_altered",
-                                          "eco_used", "eco_used_moved", "eco_used_resized",
-                                          "eco_used_removed", "eco_unlisted", "eco_used_list",
-                                          "eco_not_spare_list"])
+                                          "scan_no_lockup", "pin_renamed", "spare_resized",
+                                          "spare_moved", "edge_wire", "chain_end", "spare_used",
+                                          "spare_used_moved", "spare_used_resized", "spare_used_removed",
+                                          "spare_unlisted", "spare_used_list", "not_spare_list"])
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
-    if arguments.fault == "layers_altered":
-        return alter_layers(arguments.source, arguments.target)
     text = read(arguments.source)
 
     # every RVT cell of the DEF becomes its SLVT twin
@@ -200,19 +154,6 @@ def main():
         if count != 2:
             sys.exit(f"fab_req_ready stands in {count} PIN and END lines, not 2")
 
-    # the shape of one LEF pin moved one M5 track east: fab_req_ready by 0.048 um
-    elif arguments.fault == "pin_moved":
-        pin = re.search(r"^  PIN fab_req_ready\n(.*?)^  END fab_req_ready\n", text, re.M | re.S)
-        if pin is None:
-            sys.exit("no pin fab_req_ready in the LEF")
-        shape = re.search(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*;", pin.group(1))
-        if shape is None:
-            sys.exit("fab_req_ready has no RECT in the LEF")
-        x0, y0, x1, y1 = (float(value) for value in shape.groups())
-        moved = f"RECT  {x0 + 0.048:g} {y0:g} {x1 + 0.048:g} {y1:g} ;"
-        begin = pin.start(1) + shape.start()
-        text = text[:begin] + moved + text[pin.start(1) + shape.end():]
-
     # the first spare flop of the DEF resized
     elif arguments.fault == "spare_resized":
         start, end = components(text)
@@ -232,45 +173,45 @@ def main():
             sys.exit("no placed spare flop in the DEF")
         text = text[:start] + part + text[end:]
 
-    # one spare input of the top reconnected, as an ECO does
-    elif arguments.fault == "eco_used":
-        text = reconnect(text, ECO_SPARE, "A")
+    # one spare input of the top reconnected, as a metal-only change does
+    elif arguments.fault == "spare_used":
+        text = reconnect(text, USED_SPARE, "A")
 
     # the used spare moved one site east
-    elif arguments.fault == "eco_used_moved":
-        begin, end, match = spare_component(text, ECO_SPARE)
+    elif arguments.fault == "spare_used_moved":
+        begin, end, match = spare_component(text, USED_SPARE)
         line = match.group(0).replace(f"( {match.group(2)} ", f"( {int(match.group(2)) + 54} ", 1)
         text = text[:begin] + line + text[end:]
 
     # the used spare resized from x1 to x2
-    elif arguments.fault == "eco_used_resized":
-        begin, end, match = spare_component(text, ECO_SPARE)
+    elif arguments.fault == "spare_used_resized":
+        begin, end, match = spare_component(text, USED_SPARE)
         line = match.group(0).replace("NAND2x1_", "NAND2x2_", 1)
         text = text[:begin] + line + text[end:]
 
     # the used spare deleted with its connections
-    elif arguments.fault == "eco_used_removed":
-        begin, end, match = spare_component(text, ECO_SPARE)
+    elif arguments.fault == "spare_used_removed":
+        begin, end, match = spare_component(text, USED_SPARE)
         text = text[:begin] + text[end + 1:]
-        text = re.sub(rf"\(\s*{ECO_SPARE}\s+\S+\s*\)\s?", "", text)
+        text = re.sub(rf"\(\s*{USED_SPARE}\s+\S+\s*\)\s?", "", text)
 
     # a second spare reconnected but left off the used list
-    elif arguments.fault == "eco_unlisted":
-        text = reconnect(text, ECO_UNLISTED, "A")
+    elif arguments.fault == "spare_unlisted":
+        text = reconnect(text, UNLISTED_SPARE, "A")
 
-    # the table of used spares for a DEF with ECO_SPARE reconnected
-    elif arguments.fault == "eco_used_list":
-        text = used_list(text, ECO_SPARE)
+    # the table of used spares for a DEF with USED_SPARE reconnected
+    elif arguments.fault == "spare_used_list":
+        text = used_list(text, USED_SPARE)
 
     # the same table with an instance that is not a spare added
-    elif arguments.fault == "eco_not_spare_list":
+    elif arguments.fault == "not_spare_list":
         start, end = components(text)
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         other = re.search(r"^\s*-\s+((?!spare_)\S+)\s+(BUF\S+)\s+\+\s+PLACED\s+\(\s*(\d+)\s+(\d+)\s*\)",
                           text[start:end], re.M)
         if other is None:
             sys.exit("no placed buffer in the DEF")
-        text = used_list(text, ECO_SPARE) + (f"{other.group(1)}\t{other.group(2)}\t"
+        text = used_list(text, USED_SPARE) + (f"{other.group(1)}\t{other.group(2)}\t"
                                                f"{int(other.group(3)) / units:.3f}\t"
                                                f"{int(other.group(4)) / units:.3f}\trepeater\n")
 

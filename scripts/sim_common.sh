@@ -53,14 +53,8 @@ cell_models() {
   echo tb/stq_netlist_cells.sv
 }
 
-# RTL sources in the order of design.json, package first, or those of the
-# list that SIM_RTL_LIST names (the patched copy of an ECO level).
+# RTL sources in the order of design.json, package first.
 rtl_sources() {
-  if [ -n "${SIM_RTL_LIST:-}" ]; then
-    need_file "$SIM_RTL_LIST"
-    tr ' ' '\n' < "$SIM_RTL_LIST" | grep -v '^$'
-    return
-  fi
   need_file design.json
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
     || fail "design.json has no file list"

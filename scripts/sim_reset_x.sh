@@ -8,14 +8,12 @@ set -u
 CHECK_NAME=sim_reset_x
 . scripts/sim_common.sh
 
-if [ $# -ge 1 ] && [ $# -le 2 ] && [ "$1" = rtl ]; then
-  mode=rtl
-  name=${2:-rtl}
+if [ $# -eq 1 ] && [ "$1" = rtl ]; then
+  name=rtl
 elif [ $# -eq 2 ] || [ $# -eq 3 ]; then
-  mode=netlist
   name=${3:-netlist}
 else
-  echo "usage: [SIM_RTL_LIST=FILE] $0 rtl [NAME] | $0 TOP_NETLIST BANK_NETLIST [NAME]" >&2
+  echo "usage: $0 rtl | $0 TOP_NETLIST BANK_NETLIST [NAME]" >&2
   exit 2
 fi
 
@@ -31,9 +29,9 @@ list=$work/files.f
 
 # RTL runs the kit's clock gate model too, since stq_clock_gate instantiates
 # the cell.
-if [ $mode = rtl ]; then
+if [ $name = rtl ]; then
   { cell_models; echo $MACRO_MODELS; rtl_sources; } > "$list"
-  sources="RTL${SIM_RTL_LIST:+ of $SIM_RTL_LIST}"
+  sources="RTL"
 else
   netlist_copy "$1" "$work/stq_top.v"
   netlist_copy "$2" "$work/stq_bank.v"

@@ -10,11 +10,10 @@ CHECK_NAME=sim_scan_shift
 
 if [ $# -lt 1 ] || [ $# -gt 4 ]; then
   echo "usage: [SCAN_MAP=FILE] $0 stq_bank [BANK_NETLIST [NAME]]" >&2
-  echo "       [SCAN_MAP=FILE] $0 stq_top|stq_top_eco [TOP_NETLIST [BANK_NETLIST [NAME]]]" >&2
+  echo "       [SCAN_MAP=FILE] $0 stq_top [TOP_NETLIST [BANK_NETLIST [NAME]]]" >&2
   exit 2
 fi
 level=$1
-module=$level
 bank_netlist=build/stq_bank/results/6_final.v
 case $level in
   stq_bank)
@@ -25,9 +24,8 @@ case $level in
     end_latch=0:7
     define=""
     ;;
-  stq_top|stq_top_eco)
-    module=stq_top
-    top_netlist=${2:-build/$level/results/6_final.v}
+  stq_top)
+    top_netlist=${2:-build/stq_top/results/6_final.v}
     bank_netlist=${3:-$bank_netlist}
     name=${4:-final}
     chains=0:51
@@ -55,7 +53,7 @@ netlist_copy "$bank_netlist" "$work/stq_bank.v"
 netlists="$bank_netlist"
 copies="$work/stq_bank.v"
 sources=$bank_netlist
-if [ $module = stq_top ]; then
+if [ $level = stq_top ]; then
   netlist_copy "$top_netlist" "$work/stq_top.v"
   netlists="$top_netlist $netlists"
   copies="$work/stq_top.v $copies"
@@ -80,7 +78,7 @@ fi
 # ----------------------------------------------------------------------------
 
 plusargs=$work/chains.plusargs
-python3 scripts/scan_chains.py --level $module --chains $chains --own $own --end-latch $end_latch \
+python3 scripts/scan_chains.py --level $level --chains $chains --own $own --end-latch $end_latch \
   --models "$KIT_MODELS/*.v" "rtl/models/*.sv" $map_option --plusargs "$plusargs" \
   $netlists > "$work/trace.log" 2>&1
 trace_status=$?
