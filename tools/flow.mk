@@ -14,8 +14,7 @@
 #   EQCHECK_WALL_S     time budget of the proof in seconds (1800)
 #   ABSTRACT_FROM      stage whose database gives the views: final or place
 #   HANDOFF_MODES      modes whose constraints are handed off
-#   HANDOFF_USED_<level>     an ECO's list of the spares that it used
-#   HANDOFF_REPORTS_<level>  reports of build/<level>/reports handed off too
+#   HANDOFF_USED       a metal-only change's list of the spares that it used
 #
 # Each level reads flow/<level>/config.mk and constraints/<level>/flow.sdc,
 # and writes to build/<level>/.
@@ -27,14 +26,11 @@ THREADS           ?= 4
 EQCHECK_WALL_S    ?= 1800
 EQCHECK_CONSTANTS ?= $(PROOF_CONSTANTS)
 
-# A level changed by an ECO takes the settings and constraints of the level
-# it starts from (SOURCE_LEVEL_<level>), and its own RTL.
-SOURCE_LEVEL := $(or $(SOURCE_LEVEL_$(LEVEL)),$(LEVEL))
 BUILD       := build/$(LEVEL)
-FLOW_CONFIG := $(CURDIR)/flow/$(SOURCE_LEVEL)/config.mk
-FLOW_SDC    := constraints/$(SOURCE_LEVEL)/flow.sdc
+FLOW_CONFIG := $(CURDIR)/flow/$(LEVEL)/config.mk
+FLOW_SDC    := constraints/$(LEVEL)/flow.sdc
 LEVEL_RTL   := $(RTL_$(LEVEL))
-LEVEL_SDC   := $(filter-out %/abstract.sdc,$(wildcard constraints/$(SOURCE_LEVEL)/*.sdc))
+LEVEL_SDC   := $(filter-out %/abstract.sdc,$(wildcard constraints/$(LEVEL)/*.sdc))
 
 GATESYN  ?= gatesyn
 LAYPNR   ?= $(shell command -v laypnr)
@@ -167,7 +163,7 @@ $(foreach block,$(BLOCKS_$(LEVEL)),$(eval $(call block_view,$(block))))
 # ----------------------------------------------------------------------------
 
 SYNTH_DIR := $(BUILD)/synth
-NETLIST   := $(SYNTH_DIR)/$(SOURCE_LEVEL).v
+NETLIST   := $(SYNTH_DIR)/$(LEVEL).v
 
 # The file list is kept in a file, so that an added or removed source also
 # starts synthesis again.
@@ -181,7 +177,7 @@ $(NETLIST): $(call stamps,$(LEVEL_RTL) $(LEVEL_SDC) tools/synth.tcl) $(RTL_LIST)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	. $(LAYOUT_ENV) && \
-	SYNTH_TOP=$(SOURCE_LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
 	SYNTH_RTL="$(LEVEL_RTL)" SYNTH_BLACKBOXES="$(BLOCKS_$(LEVEL))" \
 	SYNTH_SDC=$(FLOW_SDC) \
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -286,7 +282,6 @@ FINAL_V    := $(RESULTS)/6_final.v
 FINAL_GDS  := $(RESULTS)/6_final.gds
 FINAL_SPEF := $(RESULTS)/6_final.spef
 
-ifeq ($(ECO_START_$(LEVEL)),)
 $(FINAL_DEF): $(ROUTE_ODB) $(FINAL_ENV) $(call stamps,$(FINAL_HOOKS))
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/6_*
 	if [ -n "$(LAYOUT_ECO_TCL)" ]; then \
@@ -305,9 +300,6 @@ $(FINAL_DEF): $(ROUTE_ODB) $(FINAL_ENV) $(call stamps,$(FINAL_HOOKS))
 	. $(LAYOUT_ENV) && QT_QPA_PLATFORM=offscreen \
 	  VIEW_DEF=$(RESULTS)/6_final.def VIEW_IMAGE=$(BUILD)/final.png \
 	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1
-else
-include tools/eco.mk
-endif
 
 $(FINAL_V) $(FINAL_GDS) $(FINAL_SPEF): $(FINAL_DEF)
 
@@ -325,8 +317,8 @@ ABSTRACT_FROM  ?= final
 TYPICAL_LIBS = export TYPICAL_LIB_FILES="$$(echo $$SLOW_LIB_FILES \
                  | sed 's/_SS_/_TT_/g; s/_slow\.lib/_typical.lib/g')"
 ABSTRACT_DIR   := $(BUILD)/abstract
-ABSTRACT_VIEWS := $(ABSTRACT_DIR)/$(SOURCE_LEVEL).lef $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_slow.lib \
-                  $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_typical.lib $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_fast.lib
+ABSTRACT_VIEWS := $(ABSTRACT_DIR)/$(LEVEL).lef $(ABSTRACT_DIR)/$(LEVEL)_slow.lib \
+                  $(ABSTRACT_DIR)/$(LEVEL)_typical.lib $(ABSTRACT_DIR)/$(LEVEL)_fast.lib
 
 ifeq ($(ABSTRACT_FROM),place)
 ABSTRACT_INPUT := $(PLACE_DEF)
@@ -336,18 +328,18 @@ ABSTRACT_INPUT := $(FINAL_DEF)
 ABSTRACT_ENV   := ABSTRACT_ODB=$(RESULTS)/6_final.odb ABSTRACT_SPEF=$(FINAL_SPEF)
 endif
 
-$(ABSTRACT_DIR)/$(SOURCE_LEVEL).lef: $(ABSTRACT_INPUT) $(call stamps,constraints/$(SOURCE_LEVEL)/abstract.sdc flow/scripts/abstract.tcl)
+$(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_INPUT) $(call stamps,constraints/$(LEVEL)/abstract.sdc flow/scripts/abstract.tcl)
 	rm -rf $(ABSTRACT_DIR)
 	mkdir -p $(ABSTRACT_DIR)
 	. $(LAYOUT_ENV) && $(TYPICAL_LIBS) && \
 	for corner in slow typical fast; do \
-	  $(ABSTRACT_ENV) ABSTRACT_SDC=constraints/$(SOURCE_LEVEL)/abstract.sdc \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=$(SOURCE_LEVEL) \
+	  $(ABSTRACT_ENV) ABSTRACT_SDC=constraints/$(LEVEL)/abstract.sdc \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(ABSTRACT_DIR) ABSTRACT_NAME=$(LEVEL) \
 	    $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/abstract.tcl \
 	    > $(ABSTRACT_DIR)/$$corner.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
 	done
 
-$(ABSTRACT_DIR)/$(SOURCE_LEVEL)_slow.lib $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_typical.lib $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_fast.lib: $(ABSTRACT_DIR)/$(SOURCE_LEVEL).lef
+$(ABSTRACT_DIR)/$(LEVEL)_slow.lib $(ABSTRACT_DIR)/$(LEVEL)_typical.lib $(ABSTRACT_DIR)/$(LEVEL)_fast.lib: $(ABSTRACT_DIR)/$(LEVEL).lef
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -362,28 +354,27 @@ $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_slow.lib $(ABSTRACT_DIR)/$(SOURCE_LEVEL)_typical
 HANDOFF_MODES   ?= func shift capture mbist
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_DIR     := build/handoff/$(LEVEL)
-HANDOFF_REPORTS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REPORTS_$(LEVEL)))
 HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc)
 HANDOFF_TIMING  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_DIR)/timing/$(mode)_$(corner).txt))
-HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,$(SOURCE_LEVEL).gds $(SOURCE_LEVEL).def $(SOURCE_LEVEL).spef \
-                     $(SOURCE_LEVEL).v $(SOURCE_LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv \
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/,$(LEVEL).gds $(LEVEL).def $(LEVEL).spef \
+                     $(LEVEL).v $(LEVEL)_physical.v $(notdir $(ABSTRACT_VIEWS)) scan_chains.tsv \
                      spare_cells.tsv) \
-                   $(HANDOFF_SDCS) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)
-LEVEL_CONSTRAINTS := $(wildcard constraints/$(SOURCE_LEVEL)/*)
+                   $(HANDOFF_SDCS) $(HANDOFF_TIMING)
+LEVEL_CONSTRAINTS := $(wildcard constraints/$(LEVEL)/*)
 
 .PHONY: handoff-level
 handoff-level: $(HANDOFF_DIR)/MANIFEST
 
-$(HANDOFF_DIR)/$(SOURCE_LEVEL).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(LEVEL).gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(SOURCE_LEVEL).def: $(FINAL_DEF)
+$(HANDOFF_DIR)/$(LEVEL).def: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS)/6_final.def $@
 
-$(HANDOFF_DIR)/$(SOURCE_LEVEL).spef: $(FINAL_SPEF)
+$(HANDOFF_DIR)/$(LEVEL).spef: $(FINAL_SPEF)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -392,9 +383,9 @@ $(HANDOFF_DIR)/scan_chains.tsv: $(FINAL_DEF)
 	cp $(BUILD)/reports/scan_chains.tsv $@
 
 # spare_cells.txt beside the map counts the spares by cell. HANDOFF_USED
-# names an ECO's list of the spares it used, whose function the map then
-# gives in a column of its own, and the level's HANDOFF_USED_<level> sets it.
-HANDOFF_USED ?= $(HANDOFF_USED_$(LEVEL))
+# names a metal-only change's list of the spares it used, whose function the
+# map then gives in a column of its own.
+HANDOFF_USED ?=
 
 $(HANDOFF_DIR)/spare_cells.tsv: $(FINAL_DEF) flow/scripts/handoff_spares.tcl $(HANDOFF_USED)
 	mkdir -p $(HANDOFF_DIR)
@@ -407,17 +398,13 @@ $(addprefix $(HANDOFF_DIR)/,$(notdir $(ABSTRACT_VIEWS))): $(HANDOFF_DIR)/%: $(AB
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_REPORTS): $(HANDOFF_DIR)/%: $(BUILD)/reports/%
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(SOURCE_LEVEL).v $(HANDOFF_DIR)/$(SOURCE_LEVEL)_physical.v &: $(FINAL_DEF) flow/scripts/handoff_netlist.tcl
+$(HANDOFF_DIR)/$(LEVEL).v $(HANDOFF_DIR)/$(LEVEL)_physical.v &: $(FINAL_DEF) flow/scripts/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_DIR)
 	. $(LAYOUT_ENV) && \
-	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_NAME=$(SOURCE_LEVEL) HANDOFF_OUT=$(HANDOFF_DIR) \
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_NAME=$(LEVEL) HANDOFF_OUT=$(HANDOFF_DIR) \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_netlist.tcl \
 	  > $(BUILD)/logs/handoff_netlist.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_netlist.log; exit 1; }
-	tail -1 $(HANDOFF_DIR)/$(SOURCE_LEVEL)_netlist.txt
+	tail -1 $(HANDOFF_DIR)/$(LEVEL)_netlist.txt
 
 # One session a mode, with both corners and the extracted wires, so that the
 # reference register of the port budgets is chosen as in sign-off.
@@ -425,7 +412,7 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/constraints/%.sdc: $(FINAL_DEF) $(LEVEL_CONSTRAI
 	mkdir -p $(HANDOFF_DIR)/constraints
 	. $(LAYOUT_ENV) && \
 	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$* \
-	HANDOFF_SDC=constraints/$(SOURCE_LEVEL)/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/constraints \
+	HANDOFF_SDC=constraints/$(LEVEL)/$*.sdc HANDOFF_OUT=$(HANDOFF_DIR)/constraints \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_sdc.tcl \
 	  > $(BUILD)/logs/handoff_$*.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }
 	cat $(HANDOFF_DIR)/constraints/$*.summary.txt
@@ -437,7 +424,7 @@ $(HANDOFF_TIMING): $(HANDOFF_DIR)/timing/%.txt: $(FINAL_DEF) $(LEVEL_CONSTRAINTS
 	. $(LAYOUT_ENV) && $(TYPICAL_LIBS) && \
 	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(FINAL_SPEF) HANDOFF_BLOCKS="$(BLOCKS_$(LEVEL))" \
 	HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(lastword $(subst _, ,$*)) \
-	HANDOFF_SDC=constraints/$(SOURCE_LEVEL)/$(firstword $(subst _, ,$*)).sdc HANDOFF_OUT=$@.part \
+	HANDOFF_SDC=constraints/$(LEVEL)/$(firstword $(subst _, ,$*)).sdc HANDOFF_OUT=$@.part \
 	  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/scripts/handoff_timing.tcl \
 	  > $(BUILD)/logs/handoff_timing_$*.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_timing_$*.log; exit 1; }
 	mv $@.part $@
@@ -472,7 +459,7 @@ EQCHECK_PASS    := $(EQCHECK_DIR)/eqcheck.pass
 $(EQCHECK_PASS): $(EQCHECK_NETLIST) $(call stamps,$(LEVEL_RTL)) $(SYNTH_ENV)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
-	. $(LAYOUT_ENV) && $(GATESYN) ref --top $(SOURCE_LEVEL) --remove-port scan_out \
+	. $(LAYOUT_ENV) && $(GATESYN) ref --top $(LEVEL) --remove-port scan_out \
 	  $$(for lib in $$SLOW_LIB_FILES; do echo --lib $$lib; done) \
 	  $(foreach block,$(BLOCKS_$(LEVEL)),--blackbox $(block)) \
 	  -o $(EQCHECK_DIR)/in/reference.v --findings $(EQCHECK_DIR)/in/findings.txt \
@@ -484,8 +471,8 @@ $(EQCHECK_PASS): $(EQCHECK_NETLIST) $(call stamps,$(LEVEL_RTL)) $(SYNTH_ENV)
 	  echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(SOURCE_LEVEL)'"; \
-	  echo "verilog_design2_top: '$(SOURCE_LEVEL)'"; \
+	  echo "verilog_design1_top: '$(LEVEL)'"; \
+	  echo "verilog_design2_top: '$(LEVEL)'"; \
 	  echo "liberty_files: [$$(echo $$SLOW_LIB_FILES | sed 's/ /, /g')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
