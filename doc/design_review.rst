@@ -395,4 +395,6 @@ those of the second review. Each held for the plan as first written.
      - minor
      - CI runs the changed top's coverage and mutants on the patched copy in
        place of those of the 1.1 top.
-     - ``make ci`` from a fresh clone (step ``ci-bench-eco``), eco_bench_01
+     - ``make ci`` from a fresh clone (step ``ci-bench-eco`` in release 1.2,
+       and ``ci-bench-top`` on the top since the change is in the RTL),
+       eco_bench_01

@@ -484,16 +484,15 @@ The Niccolite-STQ Interface, section 11, gives the full protocol.
 10.1 Files
 ----------
 
-``make handoff`` writes the views of the bank and of the changed top from
-their final databases into ``build/handoff/stq_bank/`` and
-``build/handoff/stq_top_eco/``, and then runs the pin check of section 10.2
-and the check that the changed top's LEF equals the 1.1 top's. The changed
-top's files keep the design name (``stq_top.gds``) and add the ECO list
-(``eco_list.txt`` and ``.tsv``), and its spare map has the column ``used``
-of section 11. The views of release 1.2 are those of release_1.2, written
-from the layouts of signoff_03; those of release 1.1 (handoff_04) come with
-``HANDOFF_LEVELS="stq_bank stq_top"``. The files of each level are listed
-below, with ``LEVEL`` for the design's name.
+``make handoff`` writes the views of the bank and of the top from their
+final databases into ``build/handoff/stq_bank/`` and
+``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
+The views of release 1.2 are those of release_1.2, written from the layouts
+of signoff_03 at that release's commit. There the changed top was a level
+of its own (``stq_top_eco``), whose views added the ECO list (``eco_list.txt``
+and ``.tsv``) and a spare map with the column ``used`` of section 11, and
+whose LEF was checked to equal the 1.1 top's. The files of each level are
+listed below, with ``LEVEL`` for the design's name.
 
 =============================== ====== ================ ================================================
 File                            Level  Corner or mode   Use
@@ -618,18 +617,29 @@ include it. The ECO's record must therefore list every flop that it takes.
 Its clock pin joins a leaf net of the clock tree, whose load and skew then
 change and must be timed again.
 
-Once an ECO has written the changed top (``build/stq_top_eco``),
-``make check-spares`` checks it as a third case, against the insertion map
-of the top, the ECO's list of used spares (``eco_spares.tsv``) and the
-final DEF of the top that the ECO started from. A listed spare may carry
-new connections, but it must keep exactly the cell, place and orientation
-that it had before the ECO, and at least one of its pins must have left
-the tie net. Every spare that is not listed must keep its cell, place and
+The spare check also judges a layout changed by an ECO, given the ECO's
+list of used spares and the final DEF that the ECO started from
+(``scripts/check_spares.py --used LIST --base DEF``). In release 1.2 it
+checked the changed top in this way. A listed spare may carry new
+connections, but it must keep exactly the cell, place and orientation that
+it had before the ECO, and at least one of its pins must have left the tie
+net. Every spare that is not listed must keep its cell, place and
 connections. A listed instance that is no spare, or that is missing from
-the layout, fails the check. The hand-off map of the changed top has a
-column ``used`` with the function of each used spare, or ``-``, and
-``spare_cells.txt`` counts the used spares of each cell. Without a used
-list the map has the columns given in section 10.1.
+the layout, fails the check. ``make checks-bad`` runs this form on faulty
+copies of the top's final DEF. Given the same list (``make LEVEL=stq_top
+handoff-level HANDOFF_USED=LIST``), the hand-off map has a column ``used``
+with the function of each used spare, or ``-``, and ``spare_cells.txt``
+counts the used spares of each cell. Without a used list the map has the columns given
+in section 10.1.
+
+A later metal-only change should first try to reconnect only the branches
+that change, so that it changes fewer masks. A net that loses a load has
+only that branch trimmed, and a new load is tapped from the net behind an
+existing buffer near it, so that the whole net is not routed again. A net
+routed on M5 and M6 then keeps its wire there, and the change's own new
+nets can stay on the lower layers near the spares. Release 1.2 changed 10 masks (M2 to M6 and V1 to V5)
+where its own nets could have kept M5, M6, V4 and V5, because two existing
+nets that had M5 and M6 wire were routed whole (section 12.2).
 
 12. Release 1.2 change
 ======================
@@ -676,9 +686,14 @@ QN nets of the 17 flops, the buffered QN of ``queue_empty`` and the tie
 nets of the six groups. The masks M2 to M6 and V1 to V5 change, and M1, M7,
 M8, M9 and V6 to V8 do not. The two nets that had M5 and M6 wire in 1.1
 and lost or gained a pin were routed again, which is why M5 and M6 change.
-The LEF is unchanged. The hand-off's ECO list (``eco_list.txt``) gives every
-spare used with its place and function, every changed net and every changed
-layer with its reason, and the spare map marks the used spares.
+The ECO's own new nets can stay on M2 to M4, so trimming the branch that the
+buffered QN of ``queue_empty`` lost and tapping the store port register's QN
+behind its existing hold buffer could have kept M5, M6, V4 and V5 as in 1.1.
+Neither was tried (run record eco_01), and section 11 gives this as the
+first step of a later ECO. The LEF is unchanged. The hand-off's ECO list of
+release 1.2 (``eco_list.txt``) gives every spare used with its place and
+function, every changed net and every changed layer with its reason, and the
+spare map marks the used spares.
 
 13. Known limits
 ================

@@ -96,6 +96,40 @@ it with 0 violations.
 The register files have typical timing views only, so every figure that rests
 on them is an estimate with a 10% derate.
 
+## Releases
+
+Each release is signed off at the commit below. The tags are named in the
+table too, but a copy of the repository may come without them, so the
+commit is what identifies a release.
+
+| Release | Tag | Commit | Change | Record run |
+|---|---|---|---|---|
+| 1.0 | `v1.0` | 9d480fb | first sign-off of both levels | signoff_01, bank_route_05, top_route_07 |
+| 1.1 | `v1.1` | 28dd5f2 | respin of both levels: spare cells, edge keep-out, chain ends, line buffer supply | signoff_02, release_1.1 |
+| 1.2 | `v1.2` | e8da828 | metal-only ECO on the routed 1.1 top for `STATUS.QUEUE_EMPTY` | signoff_03, release_1.2 |
+| 1.3 | | to come | area and power respin of both levels from the 1.2 function | |
+
+An old release is rebuilt from its own commit, with no lock folder beside
+the clone. The lock that sign-off compares the project with now holds the
+bench of release 1.3 (the bench as patched by release 1.2), so the lock
+check of an older commit, whose bench differs, fails beside it. The steps
+are the same for every release.
+
+1. Clone the repository into a folder that has no lock folder beside it,
+   and check out the release's commit (`git checkout 9d480fb`, `28dd5f2` or
+   `e8da828`).
+2. Make `build/` a link to an empty folder.
+3. Run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4`, then
+   `make handoff`.
+
+For 1.0 this is the command of signoff_01, which gives the layouts of
+bank_route_05 and top_route_07. For 1.1 it is the command of signoff_02. For
+1.2 it is the command of signoff_03: it builds both 1.1 levels, makes the
+changed top from the patches in that commit's `eco/` folder, and signs off
+the bank and the changed top. At that commit `make signoff-top` runs the 1.1
+top's own sign-off. The thread count is part of the result, because the
+layout tools give the same layout again only at the same count.
+
 ## Release 1.2
 
 Release 1.2 is the first functional change after release 1.1, made as a
@@ -113,10 +147,10 @@ DEFs of signoff_02 again). Against release 1.1 it changes the following.
   section 12). The store bus register was added to the terms first set out because
   without it the flag read 1 for one cycle after a store left an idle
   intake (run record eco_bench_01).
-* The RTL and bench changes are the patches of `eco/queue_empty/`, which
-  `make eco-sources` applies to a copy under `build/stq_top_eco/src`. The
-  new bench cases fail on the 1.1 RTL and pass on the patched copy, and the
-  bench still has 12 runs (eco_bench_01).
+* At commit e8da828 the RTL and bench changes are the patches of
+  `eco/queue_empty/`, which `make eco-sources` applies to a copy under
+  `build/stq_top_eco/src`. The new bench cases fail on the 1.1 RTL and pass
+  on the patched copy, and the bench still has 12 runs (eco_bench_01).
 * The synthesis of the patched RTL differs from the 1.1 synthesis in
   exactly one register, `u_apb.queue_empty_q`. The ECO's layout script
   (`eco/queue_empty/layout.tcl`) builds its new input from 20 spare gates
@@ -142,7 +176,12 @@ routed again.
 ![The nets that the ECO changed, alone, over the routed top](runs/stq_top_eco_nets.png)
 
 The 44 nets of the ECO over the changed top of signoff_03, drawn by
-`make runs/stq_top_eco_nets.png`.
+`make runs/stq_top_eco_nets.png` at commit e8da828.
+
+The ECO level's files that this section names (`eco/`,
+`signoff/stq_top_eco.toml`, the changed top's make and CI steps) stand at
+commit e8da828. Commit 4ce6675 folded both patches into `rtl/` and `tb/` as
+the source of release 1.3, and main no longer holds the ECO level.
 
 ## Release 1.1
 
@@ -182,16 +221,7 @@ function is unchanged. Against release 1.0 it changes the following.
   and none of them stands either (signoff_02). The top's cell growth and
   the bus wire by layer are measured (cell_growth_01, ring_layers_01).
 
-Releases 1.2, 1.1 and 1.0 are tagged `v1.2`, `v1.1` and `v1.0`. To rebuild
-a release, clone the repository, check out its tag, make `build/` a link to
-an empty folder, and run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4`
-and then `make handoff`. For `v1.2` this is the command of signoff_03, which
-builds both 1.1 levels and then the changed top. For `v1.1` it is the
-command of signoff_02, and for `v1.0` (commit 9d480fb) that of signoff_01,
-which gives the layouts of bank_route_05 and top_route_07. The thread count
-is part of the result: the layout tools give the same layout again at the
-same count. In release 1.2, `make signoff-top` still runs the 1.1 top's own
-sign-off.
+## Open items
 
 The following items are open or weak; none of them is a failing check.
 
@@ -244,10 +274,9 @@ The following items are open or weak; none of them is a failing check.
   M5 and M6 wire in 1.1. Trimming the lost branch and tapping the port
   register behind its hold buffer would have kept those masks; neither was
   tried (eco_01).
-* The ECO's layout script puts back every wire that the router moved and
-  routes the conflicting new wire again. On this database it settled in
-  four rounds; another edit may need more than its limit of twelve, and
-  the stage then stops with an error.
+* The ECO's layout script of release 1.2 put back every wire that the
+  router moved and routed the conflicting new wire again. On that database
+  it settled in four rounds, against its limit of twelve.
 * The store port register's term of `QUEUE_EMPTY` cannot be seen at any
   port, since it only ever holds the flag at 0 within the specified lag
   (eco_bench_01). It is proved by equivalence, not by the bench.
@@ -262,24 +291,20 @@ The test command, which continuous integration runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and coverage checks on
-the bank, its lock, design and bench checks on the 1.1 top, and its lock,
-design, bench, coverage and mutant checks on the changed top's patched copy;
-then the bank's flow through global placement with its constraint, macro and
-supply checks, the equivalence proof of that netlist, the early sign-off of
-both levels and the floorplan check.
+the bank, and its lock, design, bench, coverage and mutant checks on the
+top; then the bank's flow through global placement with its constraint,
+macro and supply checks, the equivalence proof of that netlist, the early
+sign-off of both levels and the floorplan check.
 
 | Command | What it does |
 |---|---|
 | `make LEVEL=stq_bank gds` | synthesis, floorplan, placement, scan, clock tree, routing and GDS of a level (`stq_top` likewise, after its bank) |
-| `make handoff` | the hand-off views of the bank and the changed top (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF, reports, the spare cell map with the used spares, and the ECO list) in `build/handoff/`, then the pin check of the views and the check that the top's LEF is that of release 1.1; `HANDOFF_LEVELS="stq_bank stq_top"` gives the 1.1 top's |
-| `make -j2 signoff` | both levels and the ECO top from a clean checkout to GDS, a whole sign-off run of the bank (beside the top's layout) and of the ECO top, then the own checks on the 1.1 top and on the ECO top; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `make signoff-top` runs the 1.1 top's own sign-off |
+| `make handoff` | the hand-off views of the bank and the top (GDS, netlists, constraints by mode, LEF, Liberty per corner, SPEF, scan chain order, the spare cell map) in `build/handoff/`, then the pin check of the views |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, a whole sign-off run of the bank (beside the top's layout) and then of the top, then the own checks; it fails when any of them fails, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the own checks: SLVT share, hold buffers, four-state reset, TAP-to-BIST and scan shift simulations on the final netlists, flat timing in every mode, the floorplan and scan targets, the spare cells, signal metal against the edge keep-out and each scan chain's named end |
-| `make checks-eco` | the same checks on the top changed by the ECO (`make checks TOP_LEVEL=stq_top_eco`), with the spares against those the ECO uses |
-| `make check-handoff`, `make check-handoff-bad` | the pin and LEF checks of the hand-off views, and the same checks on a LEF with one pin renamed and one pin moved, where they must fail |
-| `make checks-bad` | each own check on a faulty input, where it must fail, and the spare check of an ECO top on a good one, where it must pass |
+| `make check-handoff`, `make check-handoff-bad` | the pin check of the hand-off views, and the same check on the top's LEF with one pin renamed, where it must fail |
+| `make checks-bad` | each own check on a faulty input, where it must fail, and the spare check with a list of used spares (`--used`, for a later metal-only change) on faulty copies of the top's final DEF and once on a good one, where it must pass |
 | `make figures` | OpenROAD's rule check of the top's final DEF with its marker classes, the cell growth by kind and the bus wire by layer (`FIGURES_BUILD` names another build) |
-| `make compare-layers`, `make compare-layers-bad` | the XOR of the top's GDS before and after the ECO, layer by layer, with the count of changed metal and via masks (`build/stq_top_eco/reports/layers_changed.tsv`), and the same comparison of the top's GDS with itself, with a copy altered on M4 and V3, and with a missing and a cut file |
-| `make eco-list`, `make eco-list-bad` | the ECO list of used spares, changed nets and changed layers with their reasons, and the same on the tables of `tests/cases/eco_list`, three of them faulty |
 | `scripts/flat_timing.sh` | flat setup, hold and skew across the hierarchy in every mode |
 | `make model` | the two Murphi models of the ordering rules (outside CI) |
 
