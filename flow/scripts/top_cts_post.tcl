@@ -162,6 +162,42 @@ foreach bank $banks {
 }
 
 # ----------------------------------------------------------------------------
+# Ring flops at the mean register arrival
+# ----------------------------------------------------------------------------
+
+# Both sides of the ring link take their port budgets from the mean clock
+# arrival at the registers. The tree builder hangs the ring flops in the
+# centre channel on BUFx4 leaves of about 18 flops each, which reached them
+# 22 ps after that mean at the slow corner, and hold repair then put two
+# buffers on each input. Their leaf buffers are made larger until the ring
+# flops' mean arrival is within 5 ps of the registers' mean.
+set ring_clock_pins [get_pins -hierarchical u_ring*/CLK]
+set leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc mean_arrival_of {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+for {set round 0} {$round < 3} {incr round} {
+  set late [expr {[mean_arrival_of $ring_clock_pins slow] - [mean_clock_arrival clk slow]}]
+  utl::info FLW 977 [format "ring flops %.1f ps after the mean register arrival at slow" $late]
+  if {$late < 5.0} break
+  set leaves {}
+  foreach pin $ring_clock_pins {
+    lappend leaves [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  }
+  foreach leaf [lsort -unique $leaves] {
+    set size [lsearch -exact $leaf_sizes [get_property $leaf ref_name]]
+    if {$size >= 0 && $size < [llength $leaf_sizes] - 1} {
+      replace_cell $leaf [lindex $leaf_sizes [expr {$size + 1}]]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
 

@@ -63,6 +63,7 @@ if {[$block findRegion ring] eq "NULL"} {
   }
 
   source [file join [file dirname [info script]] top_ring_plan.tcl]
+  source [file join [file dirname [info script]] top_bus_drivers.tcl]
 }
 
 # ----------------------------------------------------------------------------
