@@ -1,11 +1,12 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan and scan targets of a placed level
+# Floorplan, scan and ring targets of a level
 # ============================================================================
 
-# Run by check_floorplan.sh, once on the floorplan DEF and once on the placed
-# DEF. Every rule prints PASS, FAIL or SKIP with its figure; the session exits
-# with 1 on any FAIL, and on any error, since a check that cannot run fails.
+# Run by check_floorplan.sh on the floorplan DEF, on the placed DEF and, at
+# the top, on the final DEF. Every rule prints PASS, FAIL or SKIP with its
+# figure; the session exits with 1 on any FAIL, and on any error, since a
+# check that cannot run fails.
 
 set level  $env(CHECK_LEVEL)
 set stage  $env(CHECK_STAGE)
@@ -96,6 +97,8 @@ set targets {
     }
     chain_length 600
     chain_balance 0.02
+    ring_bits    288
+    ring_wire    1.2
   }
   stq_bank {
     utilization  {target 0.54 tolerance 0.02}
@@ -422,18 +425,6 @@ if {$stage eq "place"} {
       [format "%d flops, %d outside the centre channel x %.3f to %.3f, y %.3f to %.3f" $flops [llength $astray] \
         [um $centre_lx] [um $centre_ux] [um $ring_ly] [um $ring_uy]]
 
-    # intake in the north band
-    set intake 0
-    set astray {}
-    foreach inst [std_cells] {
-      if {![string match u_intake* [$inst getName]]} continue
-      incr intake
-      if {[[$inst getBBox] yMin] < $row_uy} {
-        lappend astray [$inst getName]
-      }
-    }
-    check [expr {$intake > 0 && ![llength $astray]}] intake_band \
-      "$intake intake cells, [llength $astray] below the north band [lrange $astray 0 2]"
   }
 
   # ----------------------------------------------------------------------------
@@ -619,6 +610,340 @@ if {$stage eq "place"} {
       [format "%d to %d flops, %.1f%% apart (at most %.0f%%)" $shortest $longest [expr {100 * $spread}] \
         [expr {100 * [dict get $target chain_balance]}]]
   }
+}
+
+# ============================================================================
+# Final stage: ring paths and held ring cells
+# ============================================================================
+
+if {$level eq "stq_top" && $stage eq "final"} {
+
+  # buffers and inverters
+  proc repeater {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set inputs  [lmap term [$inst getITerms] {expr {[$term isInputSignal]  ? $term : [continue]}}]
+    set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+    expr {[llength $inputs] == 1 && [llength $outputs] == 1}
+  }
+
+  proc driver_of {net} {
+    lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0
+  }
+
+  proc input_net {inst} {
+    set input [lindex [lmap term [$inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    $input getNet
+  }
+
+  proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+
+  proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+  }
+
+  # Routed wire of a net in dbu, summed over the segments between successive
+  # points of each path; vias and patches add none. A wire read from DEF
+  # holds every NEW as a path of its own, so a branch opcode means a wire
+  # that this sum would misread, and the check stops there.
+  set decoder [odb::dbWireDecoder]
+  proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    $::decoder begin $wire
+    set length 0
+    set last {}
+    while {[set op [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op == $::odb::dbWireDecoder_PATH} {
+        set last {}
+      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$::decoder getPoint] x y
+        if {[llength $last]} {
+          incr length [distance $last [list $x $y]]
+        }
+        set last [list $x $y]
+      } elseif {$op in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+        error "[$net getName]: wire opcode $op is not read by the ring rule"
+      }
+    }
+    return $length
+  }
+
+  # Input path: from the flop's D back through repeaters to the input port.
+  proc input_path {flop port} {
+    set net [[$flop findITerm D] getNet]
+    set nets  {}
+    set cells {}
+    while {$net ne "NULL" && [llength $nets] < 50} {
+      lappend nets $net
+      if {[$port getNet] eq $net} {
+        return [list $nets $cells]
+      }
+      set driver [driver_of $net]
+      if {$driver eq "" || ![repeater [$driver getInst]]} break
+      lappend cells [$driver getInst]
+      set net [input_net [$driver getInst]]
+    }
+    return {}
+  }
+
+  # Output path: from the output port back through repeaters to the cell
+  # that the flop's QN drives. The QN net also carries the scan chain and is
+  # left out.
+  proc output_path {flop port} {
+    set net [$port getNet]
+    set nets  {}
+    set cells {}
+    while {$net ne "NULL" && [llength $nets] < 50} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![repeater [$driver getInst]]} break
+      lappend nets $net
+      lappend cells [$driver getInst]
+      set net [input_net [$driver getInst]]
+      if {$net eq "NULL"} break
+      set source [driver_of $net]
+      if {$source ne "" && [$source getInst] eq $flop} {
+        return [list $nets $cells]
+      }
+    }
+    return {}
+  }
+
+  # ----------------------------------------------------------------------------
+  # Ring path wire against span
+  # ----------------------------------------------------------------------------
+
+  set ring_flops [dict create]
+  foreach inst [std_cells] {
+    if {[regexp {^u_ring\.(eastbound|westbound)_out\\?\[(\d+)\\?\]} [$inst getName] -> direction bit]
+        && [[$inst getMaster] isSequential]} {
+      dict set ring_flops $direction $bit $inst
+    }
+  }
+
+  # A path's wire is the routed length of every net on it, and its cells
+  # are its buffers and inverters, the port buffer among them. Each path
+  # gets a row in the table that CHECK_RING_TABLE names.
+  set limit    [dict get $target ring_wire]
+  set bits     [dict get $target ring_bits]
+  set roles    [dict create]
+  set traced   0
+  set broken   {}
+  set unrouted {}
+  set paths    [open $env(CHECK_RING_TABLE) w]
+  puts $paths "path\tcells\twire_um\tspan_um\tratio"
+  foreach side {input output} {
+    set worst($side) {0.0 "" 0 0}
+    set over($side)  {}
+    set cells($side) [dict create]
+  }
+  foreach direction {eastbound westbound} {
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      if {![dict exists $ring_flops $direction $bit]} {
+        lappend broken "u_ring.${direction}_out\[$bit\] missing"
+        continue
+      }
+      set flop [dict get $ring_flops $direction $bit]
+      foreach side {input output} {
+        set name "ring_${direction}_[expr {$side eq "input" ? "in" : "out"}]\[$bit\]"
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} {
+          lappend broken "$name has no port"
+          continue
+        }
+        set path [${side}_path $flop $port]
+        if {![llength $path]} {
+          lappend broken "$name not through repeaters alone"
+          continue
+        }
+        incr traced
+        lassign $path nets path_cells
+        if {$side eq "input"} {
+          set ends [list [centre [$port getBBox]] [centre [[$flop findITerm D] getBBox]]]
+        } else {
+          set ends [list [centre [[driver_of [lindex $nets end]] getBBox]] [centre [$port getBBox]]]
+        }
+        set wire 0
+        foreach net $nets {
+          set length [routed_length $net]
+          if {$length eq ""} {
+            lappend unrouted [$net getName]
+            set length 0
+          }
+          incr wire $length
+        }
+        set span  [expr {max([distance {*}$ends], 1)}]
+        set ratio [expr {double($wire) / $span}]
+        puts $paths [format "%s\t%d\t%.3f\t%.3f\t%.3f" $name [llength $path_cells] [um $wire] [um $span] $ratio]
+        dict incr cells($side) [llength $path_cells]
+        if {$ratio > [lindex $worst($side) 0]} {
+          set worst($side) [list $ratio $name $wire $span]
+        }
+        if {$ratio > $limit} {
+          lappend over($side) [format "%s %.2f" $name $ratio]
+        }
+        foreach cell $path_cells {
+          dict set roles [$cell getName] [list $side $direction $bit]
+        }
+      }
+    }
+  }
+  close $paths
+
+  check [expr {$traced == 2 * 2 * $bits && ![llength $unrouted]}] ring_paths \
+    "$traced of [expr {2 * 2 * $bits}] paths traced, [llength $broken] broken\
+     ([join [lrange $broken 0 2] {, }]), [llength $unrouted] nets without wire ([join [lrange $unrouted 0 2] {, }])"
+  foreach side {input output} {
+    lassign $worst($side) ratio name wire span
+    set spread [join [lmap count [lsort -integer [dict keys $cells($side)]] {
+      format "%d:%d" $count [dict get $cells($side) $count]}] " "]
+    check [expr {![llength $over($side)] && [dict size $cells($side)]}] ring_${side}_wire \
+      [format "%s paths: worst %.2f at %s (%.1f um of wire over %.1f um), %d over %.1f (%s), cells:paths %s" \
+        $side $ratio $name [um $wire] [um $span] [llength $over($side)] $limit [join [lrange $over($side) 0 2] {, }] $spread]
+  }
+
+  # ----------------------------------------------------------------------------
+  # Held ring cells
+  # ----------------------------------------------------------------------------
+
+  # Each planned cell is named for its bit (ring_input_<direction>_<bit>,
+  # ring_output_<direction>_<bit>); a cell of another name takes its bit and
+  # side from the ring path it stands on.
+  set plan $env(CHECK_RING_PLAN)
+  set rows {}
+  set unparsed {}
+  if {[file exists $plan]} {
+    set lines [split [string trimright [read [set channel [open $plan]]] "\n"] "\n"]
+    close $channel
+    if {[lindex $lines 0] ne "cell\tmaster\tx_um\ty_um\torient\tnet"} {
+      lappend unparsed "header '[lindex $lines 0]'"
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+      incr number
+      set fields [split $line "\t"]
+      if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 2]]
+          || ![string is double -strict [lindex $fields 3]]} {
+        lappend unparsed "line $number"
+        continue
+      }
+      lappend rows $fields
+    }
+  }
+  if {![file exists $plan]} {
+    result FAIL ring_plan "$plan is missing: the layout writes its planned ring cells there"
+  } else {
+    check [expr {![llength $unparsed] && [llength $rows]}] ring_plan \
+      "[llength $rows] planned cells in $plan, [llength $unparsed] unparsed ([join [lrange $unparsed 0 2] {, }])"
+  }
+
+  # The table may give the orientation as DEF writes it or as the database
+  # names it.
+  set def_orients {
+    N N  S S  W W  E E  FN FN  FS FS  FW FW  FE FE
+    R0 N  R180 S  R90 W  R270 E  MY FN  MX FS  MXR90 FW  MYR90 FE
+  }
+  foreach row $rows {
+    if {![dict exists $def_orients [lindex $row 4]]} {
+      error "$plan: [lindex $row 0] has no orientation '[lindex $row 4]'"
+    }
+  }
+
+  set planned  [dict create]
+  set missing  {}
+  set resized  {}
+  set moved    {}
+  set cut      {}
+  set unknown  {}
+  foreach row $rows {
+    lassign $row name master x y orient net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized "$name [[$inst getMaster] getName]"
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set inst_orient [dict get $def_orients [$inst getOrient]]
+    if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu) || $inst_orient ne [dict get $def_orients $orient]} {
+      lappend moved [format "%s at %.3f %.3f %s" $name [um $inst_x] [um $inst_y] $inst_orient]
+    }
+
+    if {[regexp {^ring_(input|output)_(eastbound|westbound)_(\d+)$} $name -> side direction bit]} {
+      set role [list $side $direction $bit]
+    } elseif {[dict exists $roles $name]} {
+      set role [dict get $roles $name]
+    } else {
+      lappend unknown $name
+      continue
+    }
+    lassign $role side direction bit
+    dict incr planned "$side $direction $bit"
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [driver_of $net] eq "" || [[driver_of $net] getInst] ne $inst} {
+      lappend cut "$name does not drive $net_name"
+      continue
+    }
+    # planned load: the flop's D, or the output port and its buffer
+    if {$side eq "input"} {
+      set flop [expr {[dict exists $ring_flops $direction $bit] ? [dict get $ring_flops $direction $bit] : ""}]
+      set reached [expr {$flop ne "" && [[$flop findITerm D] getNet] eq $net}]
+    } else {
+      set port [$block findBTerm "ring_${direction}_out\[$bit\]"]
+      set reached 0
+      if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+        set buffer [driver_of [$port getNet]]
+        set reached [expr {[$port getNet] eq $net ||
+                           ($buffer ne "" && [repeater [$buffer getInst]] && [input_net [$buffer getInst]] eq $net)}]
+      }
+    }
+    if {!$reached} {
+      lappend cut "$net_name of $name misses its $side load"
+    }
+  }
+  check [expr {[llength $rows] && ![llength $missing] && ![llength $resized] && ![llength $moved]}] ring_held_cells \
+    "[llength $rows] planned, [llength $missing] missing ([join [lrange $missing 0 2] {, }]), [llength $resized]\
+     resized ([join [lrange $resized 0 2] {, }]), [llength $moved] moved ([join [lrange $moved 0 2] {, }])"
+  set uncovered {}
+  foreach side {input output} {
+    foreach direction {eastbound westbound} {
+      for {set bit 0} {$bit < $bits} {incr bit} {
+        if {![dict exists $planned "$side $direction $bit"] || [dict get $planned "$side $direction $bit"] != 1} {
+          lappend uncovered "ring_${direction}_[expr {$side eq "input" ? "in" : "out"}]\[$bit\]"
+        }
+      }
+    }
+  }
+  check [expr {![llength $uncovered]}] ring_plan_bits \
+    "[expr {2 * 2 * $bits - [llength $uncovered]}] of [expr {2 * 2 * $bits}] ring paths with exactly one planned cell,\
+     [llength $uncovered] without ([join [lrange $uncovered 0 2] {, }])"
+  check [expr {[llength $rows] && ![llength $cut] && ![llength $unknown]}] ring_held_nets \
+    "[llength $rows] planned, [llength $cut] not to their loads ([join [lrange $cut 0 2] {, }]), [llength $unknown]\
+     on no ring path ([join [lrange $unknown 0 2] {, }])"
+}
+
+# ============================================================================
+# Placement and final stages: intake band
+# ============================================================================
+
+# The repairs after the clock tree and after global routing can move intake
+# cells, so the band is judged on the routed DEF as well.
+if {$level eq "stq_top" && $stage in {place final}} {
+  set intake 0
+  set astray {}
+  foreach inst [std_cells] {
+    if {![string match u_intake* [$inst getName]]} continue
+    incr intake
+    if {[[$inst getBBox] yMin] < $row_uy} {
+      lappend astray [$inst getName]
+    }
+  }
+  check [expr {$intake > 0 && ![llength $astray]}] intake_band \
+    "$intake intake cells, [llength $astray] below the north band [lrange $astray 0 2]"
 }
 
 puts [format "%s %s: %d failed, %d skipped" $level $stage $failures $skips]
