@@ -61,7 +61,7 @@ MBIST_MAX_CYCLES := 20000
 
 .PHONY: checks checks-eco check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
         check-flat-timing check-floorplan check-spares check-handoff check-handoff-bad \
-        check-edge-metal check-chain-ends
+        check-edge-metal check-chain-ends check-floorplan-bad
 
 # run_cases COUNT,COMMANDS runs all cases of a target before it fails, and
 # keeps their lines in CHECKS_DIR/<target>.txt. A case that ends without a
@@ -243,6 +243,33 @@ BAD_INPUTS += $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv
 TOP_BAD_CASES = $(call expect_failure,scripts/check_chain_ends.sh $(TOP_LEVEL) $(BAD_DIR)/$(TOP_LEVEL)_chain_end.tsv,chain end of $(TOP_LEVEL) named elsewhere)
 endif
 
+# Faults of the top's ring and intake for the floorplan check's final stage:
+# one ring input path detoured, one planned ring cell resized and one moved,
+# and one intake cell below the north band, each made from the top's final
+# DEF. FLOORPLAN_BAD_BUILD names the top build to start from and
+# FLOORPLAN_BAD_PLAN its table of planned ring cells. A layout made before
+# the ring plan has no such table, and takes the stand-in that
+# make_bad_inputs.py writes from its final DEF
+# (FLOORPLAN_BAD_PLAN=$(BAD_DIR)/stq_top_ring_plan_standin.tsv).
+FLOORPLAN_BAD_BUILD ?= $(TOP_BUILD)
+FLOORPLAN_BAD_PLAN  ?= $(FLOORPLAN_BAD_BUILD)/reports/ring_plan.tsv
+FLOORPLAN_BAD_DEFS  := $(addprefix $(BAD_DIR)/stq_top_,ring_detour.def intake_moved.def)
+FLOORPLAN_HELD_DEFS := $(addprefix $(BAD_DIR)/stq_top_,ring_held_resized.def ring_held_moved.def)
+
+$(BAD_DIR)/stq_top_ring_plan_standin.tsv: $(FLOORPLAN_BAD_BUILD)/final.def
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py ring_plan_standin $< $@
+
+$(FLOORPLAN_BAD_DEFS): $(BAD_DIR)/stq_top_%.def: $(FLOORPLAN_BAD_BUILD)/final.def
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py $* $< $@
+
+$(FLOORPLAN_HELD_DEFS): $(BAD_DIR)/stq_top_%.def: $(FLOORPLAN_BAD_BUILD)/final.def $(FLOORPLAN_BAD_PLAN)
+	@mkdir -p $(BAD_DIR)
+	python3 scripts/make_bad_inputs.py $* $< $@ --plan $(FLOORPLAN_BAD_PLAN)
+
+BAD_INPUTS += $(FLOORPLAN_BAD_DEFS) $(FLOORPLAN_HELD_DEFS)
+
 # A case passes here only when its check prints FAIL and exits non-zero.
 define expect_failure
 	if $(1) > $(BAD_DIR)/case.txt 2>&1; then \
@@ -262,6 +289,34 @@ define expect_pass
 	  echo "NOT SEEN $(2): $$(grep '^FAIL' $(BAD_DIR)/case.txt | tail -1)"; \
 	fi;
 endef
+
+# A case of one rule passes only when the check exits non-zero with a FAIL
+# line that matches the pattern, since a layout can fail other rules too.
+define expect_failure_of
+	if $(1) > $(BAD_DIR)/case.txt 2>&1; then \
+	  echo "NOT SEEN $(3): the check passed"; \
+	elif grep -q -E '$(strip $(2))' $(BAD_DIR)/case.txt; then \
+	  echo "SEEN $(3): $$(grep -E '$(strip $(2))' $(BAD_DIR)/case.txt | tail -1)"; \
+	else \
+	  echo "NOT SEEN $(3): no FAIL line of its rule"; \
+	fi;
+endef
+
+FLOORPLAN_FINAL = CHECK_BUILD=$(FLOORPLAN_BAD_BUILD) CHECK_STAGES=final CHECK_RING_PLAN=$(FLOORPLAN_BAD_PLAN) \
+                  CHECK_RING_TABLE=$(BAD_DIR)/stq_top_$(1)_ring_paths.tsv \
+                  scripts/check_floorplan.sh stq_top $(FLOORPLAN_BAD_BUILD)/place.def \
+                  $(FLOORPLAN_BAD_BUILD)/floorplan.def $(2)
+
+FLOORPLAN_BAD_CASES = \
+	$(call expect_pass,$(call FLOORPLAN_FINAL,final,$(FLOORPLAN_BAD_BUILD)/final.def),final top as routed) \
+	$(call expect_failure_of,$(call FLOORPLAN_FINAL,ring_detour,$(BAD_DIR)/stq_top_ring_detour.def), \
+	  ^FAIL ring_input_wire .*ring_eastbound_in\[2\] [0-9.]+,ring input path detoured 50 um) \
+	$(call expect_failure_of,$(call FLOORPLAN_FINAL,ring_held_resized,$(BAD_DIR)/stq_top_ring_held_resized.def), \
+	  ^FAIL ring_held_cells .* 1 resized,planned ring cell resized) \
+	$(call expect_failure_of,$(call FLOORPLAN_FINAL,ring_held_moved,$(BAD_DIR)/stq_top_ring_held_moved.def), \
+	  ^FAIL ring_held_cells .* 1 moved,planned ring cell moved 20 sites) \
+	$(call expect_failure_of,$(call FLOORPLAN_FINAL,intake_moved,$(BAD_DIR)/stq_top_intake_moved.def), \
+	  ^FAIL intake_band .* 1 below,intake cell below the north band)
 
 ECO_SPARES = python3 scripts/check_spares.py stq_top $(BAD_DIR)/stq_top_$(1).def \
                --used $(BAD_DIR)/stq_top_$(2).tsv --base $(TOP_FINAL_DEF)
@@ -285,9 +340,18 @@ checks-bad: $(BAD_INPUTS)
 	$(call expect_failure,$(call ECO_SPARES,eco_used,eco_not_spare),buffer listed as a used spare) \
 	$(call expect_failure,scripts/check_edge_metal.sh stq_bank $(BAD_DIR)/stq_bank_edge_wire.def,wire inside the edge keep-out) \
 	$(call expect_failure,scripts/check_chain_ends.sh stq_bank $(BAD_DIR)/stq_bank_chain_end.tsv,chain end named elsewhere) \
+	$(FLOORPLAN_BAD_CASES) \
 	$(TOP_BAD_CASES) \
 	} | tee $(CHECKS_DIR)/checks-bad.txt; \
 	! grep -q '^NOT SEEN' $(CHECKS_DIR)/checks-bad.txt
+
+# The floorplan check's final-stage cases alone, for a top build that has
+# no bank or netlists beside it.
+check-floorplan-bad: $(FLOORPLAN_BAD_DEFS) $(FLOORPLAN_HELD_DEFS)
+	@{ \
+	$(FLOORPLAN_BAD_CASES) \
+	} | tee $(CHECKS_DIR)/check-floorplan-bad.txt; \
+	! grep -q '^NOT SEEN' $(CHECKS_DIR)/check-floorplan-bad.txt
 
 # The hand-off check on the handed-off top's LEF with one pin renamed, and
 # for a top made by an ECO the LEF check on a copy with one pin moved. They

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -114,6 +115,88 @@ def used_list(text, instance):
             f"{int(match.group(3)) / units:.3f}\tNAND2 of {net.group(1)} and a tie\n")
 
 
+# Faults of the top's ring and intake on its final DEF. The detoured path is
+# the input of ring_eastbound bit 2, whose flop's D net gets a jog of
+# RING_DETOUR_UM north and back in place of its first M6 run.
+RING_PLAN_HEADER = "cell\tmaster\tx_um\ty_um\torient\tnet\n"
+RING_DETOUR_PIN  = r"( u_ring.eastbound_out\[2\]$_DFF_P_ D )"
+RING_DETOUR_UM   = 25
+RING_FLOP        = re.compile(r"^u_ring\.(eastbound|westbound)_out\[(\d+)\]")
+DRIVES = {"BUF": ["2", "3", "4", "4f", "5", "6f", "8", "10", "12", "12f", "16f", "24"],
+          "INV": ["1", "2", "3", "4", "5", "6", "8", "11", "13"]}
+
+
+def ring_plan_standin(source):
+    """A table of planned ring cells for a layout made before the plan. The
+    1.2 layout has repeaters between each port buffer and its flop, so the
+    table takes for each bit the cell that drives the flop's D and the cell
+    that drives the output port's buffer, each with the net that reaches
+    that load, as the planned cells' long nets do."""
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from def_reader import read_def
+
+    design = read_def(source)
+    net_of = {}
+    port_nets = {}
+    for net in design.nets.values():
+        for instance, pin in net.pins:
+            net_of[(instance, pin)] = net
+            if instance == "PIN":
+                port_nets[pin] = net
+    flops = {}
+    for name, (cell, *_) in design.components.items():
+        match = RING_FLOP.match(name)
+        if match and cell.startswith("SDF"):
+            flops[(match.group(1), int(match.group(2)))] = name
+
+    def driver(net):
+        drivers = [instance for instance, pin in net.pins if pin in ("Y", "QN")]
+        if len(drivers) != 1:
+            sys.exit(f"net {net.name} has {len(drivers)} drivers")
+        return drivers[0]
+
+    def row(cell, net):
+        if "[" in cell:
+            sys.exit(f"{cell}: a planned cell must not be a bus bit")
+        master, x, y, orient = design.components[cell]
+        return (f"{cell}\t{master}\t{x / design.units:.3f}\t{y / design.units:.3f}\t{orient}\t{net.name}\n")
+
+    rows = [RING_PLAN_HEADER]
+    for direction in ("eastbound", "westbound"):
+        bits = sorted(bit for side, bit in flops if side == direction)
+        for bit in bits:
+            flop = flops[(direction, bit)]
+            rows.append(row(driver(net_of[(flop, "D")]), net_of[(flop, "D")]))
+            port_net = port_nets.get(f"ring_{direction}_out[{bit}]")
+            if port_net is None:
+                sys.exit(f"ring_{direction}_out[{bit}] is on no net")
+            buffer = driver(port_net)
+            inner = net_of[(buffer, "A")]
+            if driver(inner) == flop:
+                rows.append(row(buffer, port_net))
+            else:
+                rows.append(row(driver(inner), inner))
+    if len(rows) == 1:
+        sys.exit("no ring flop in the DEF")
+    return "".join(rows)
+
+
+def planned_cell(plan, index):
+    lines = read(plan).splitlines()
+    if lines[0] + "\n" != RING_PLAN_HEADER or len(lines) <= index + 1:
+        sys.exit(f"{plan}: no row {index + 1} under the planned ring cells' header")
+    return lines[index + 1].split("\t")[0]
+
+
+def component_line(text, instance):
+    start, end = components(text)
+    match = re.search(rf"^\s*-\s+{re.escape(instance)}\s+(\S+)\s+[^;\n]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*$",
+                      text[start:end], re.M)
+    if match is None:
+        sys.exit(f"{instance} is not placed in the DEF")
+    return start + match.start(), start + match.end(), match
+
+
 def main():
     parser = argparse.ArgumentParser(description="write one faulty copy of a build product")
     parser.add_argument("fault", choices=["slvt", "hold", "unreset_output", "scan_cut", "scan_enable",
@@ -121,12 +204,19 @@ def main():
                                           "spare_moved", "edge_wire", "chain_end", "layers_altered",
                                           "eco_used", "eco_used_moved", "eco_used_resized",
                                           "eco_used_removed", "eco_unlisted", "eco_used_list",
-                                          "eco_not_spare_list"])
+                                          "eco_not_spare_list", "ring_plan_standin", "ring_detour",
+                                          "ring_held_resized", "ring_held_moved", "intake_moved"])
     parser.add_argument("source")
     parser.add_argument("target")
+    parser.add_argument("--plan", help="table of planned ring cells, for the held-cell faults")
     arguments = parser.parse_args()
     if arguments.fault == "layers_altered":
         return alter_layers(arguments.source, arguments.target)
+    if arguments.fault == "ring_plan_standin":
+        write(arguments.target, ring_plan_standin(arguments.source))
+        return 0
+    if arguments.fault in ("ring_held_resized", "ring_held_moved") and not arguments.plan:
+        sys.exit(f"{arguments.fault} needs --plan")
     text = read(arguments.source)
 
     # every RVT cell of the DEF becomes its SLVT twin
@@ -273,6 +363,57 @@ def main():
         text = used_list(text, ECO_SPARE) + (f"{other.group(1)}\t{other.group(2)}\t"
                                                f"{int(other.group(3)) / units:.3f}\t"
                                                f"{int(other.group(4)) / units:.3f}\trepeater\n")
+
+    # the first M6 run of one ring flop's D net jogged north and back on M7
+    elif arguments.fault == "ring_detour":
+        pin = text.find(RING_DETOUR_PIN, text.index("\nNETS "))
+        if pin < 0:
+            sys.exit(f"{RING_DETOUR_PIN} is on no net")
+        begin = text.rfind("\n    - ", 0, pin)
+        end = text.index(";", pin)
+        run = re.compile(r"(ROUTED|NEW) M6 \( (\d+) (\d+) \) \( (\d+) \* \)")
+        match = run.search(text, begin, end)
+        if match is None:
+            sys.exit(f"the net of {RING_DETOUR_PIN} has no M6 run")
+        x1, y, x2 = int(match.group(2)), int(match.group(3)), int(match.group(4))
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        north = y + RING_DETOUR_UM * units
+        jog = (f"{match.group(1)} M7 ( {x1} {y} ) ( * {north} )\n"
+               f"      NEW M6 ( {x1} {north} ) ( {x2} * )\n"
+               f"      NEW M7 ( {x2} {north} ) ( * {y} )")
+        text = text[:match.start()] + jog + text[match.end():]
+
+    # the first planned ring cell one drive step larger
+    elif arguments.fault == "ring_held_resized":
+        instance = planned_cell(arguments.plan, 0)
+        begin, end, match = component_line(text, instance)
+        cell = re.match(r"(BUF|INV)x(\w+?)_(ASAP7_75t_\w+)$", match.group(1))
+        if cell is None or cell.group(2) not in DRIVES[cell.group(1)]:
+            sys.exit(f"{instance} is a {match.group(1)}, not a buffer or inverter")
+        drives = DRIVES[cell.group(1)]
+        step = drives.index(cell.group(2)) + 1
+        larger = f"{cell.group(1)}x{drives[step if step < len(drives) else step - 2]}_{cell.group(3)}"
+        line = match.group(0).replace(f" {match.group(1)} ", f" {larger} ", 1)
+        text = text[:begin] + line + text[end:]
+
+    # the second planned ring cell moved 20 sites east
+    elif arguments.fault == "ring_held_moved":
+        instance = planned_cell(arguments.plan, 1)
+        begin, end, match = component_line(text, instance)
+        line = match.group(0).replace(f"( {match.group(2)} ", f"( {int(match.group(2)) + 20 * 54} ", 1)
+        text = text[:begin] + line + text[end:]
+
+    # the first intake cell moved to the middle of the die's height, in the bank row
+    elif arguments.fault == "intake_moved":
+        start, end = components(text)
+        intake = re.search(r"^\s*-\s+(u_intake\S*)\s", text[start:end], re.M)
+        if intake is None:
+            sys.exit("no intake cell in the DEF")
+        begin, end, match = component_line(text, intake.group(1))
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+        middle = (int(die.group(2)) + int(die.group(4))) // 2 // 270 * 270
+        line = match.group(0).replace(f" {match.group(3)} )", f" {middle} )", 1)
+        text = text[:begin] + line + text[end:]
 
     write(arguments.target, text)
     return 0
