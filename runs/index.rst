@@ -54,6 +54,7 @@ signoff_03     sign-off ECO   +27.6    0        +11.9    169        0         7,
 release_1.2    release bank   +51.3    0        +13.5    39         0         3,358
 release_1.2    release ECO    +27.6    0        +11.9    169        0         7,470
 handoff_05     hand-off ECO   --       --       --       --         --        --
+checks_04      final layout   --       --       --       --         --        --
 ============== ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -149,6 +150,10 @@ the repair after global routing, as the cause of the top's loss, and the
 placement-borne spread of the dispatch tag select as that of the bank. Two
 probes in scratch sessions put the downsized repeaters back to their sizes
 after the clock tree. No layout was made.
+
+checks_04 runs the floorplan check's final stage, with the ring path wire
+against its span, the held ring cells and the intake band, on the final DEF
+of the top that signoff_03 built, and its faulty copies.
 
 signoff_03 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
 release 1.2, from a clean checkout of commit 0640891 and an empty build
