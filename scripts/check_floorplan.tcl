@@ -813,10 +813,12 @@ if {$level eq "stq_top" && $stage eq "final"} {
   # side from the ring path it stands on.
   set plan $env(CHECK_RING_PLAN)
   set rows {}
-  set unparsed {}
-  if {[file exists $plan]} {
+  if {![file exists $plan]} {
+    result FAIL ring_plan "$plan is missing: the layout writes its planned ring cells there"
+  } else {
     set lines [split [string trimright [read [set channel [open $plan]]] "\n"] "\n"]
     close $channel
+    set unparsed {}
     if {[lindex $lines 0] ne "cell\tmaster\tx_um\ty_um\torient\tnet"} {
       lappend unparsed "header '[lindex $lines 0]'"
     }
@@ -831,10 +833,6 @@ if {$level eq "stq_top" && $stage eq "final"} {
       }
       lappend rows $fields
     }
-  }
-  if {![file exists $plan]} {
-    result FAIL ring_plan "$plan is missing: the layout writes its planned ring cells there"
-  } else {
     check [expr {![llength $unparsed] && [llength $rows]}] ring_plan \
       "[llength $rows] planned cells in $plan, [llength $unparsed] unparsed ([join [lrange $unparsed 0 2] {, }])"
   }
