@@ -11,7 +11,7 @@ out), sums the routed segments of the path's nets and holds that wire to
 ring cells of ``reports/ring_plan.tsv`` for master, place, orientation and
 the net to their load, and judges the intake band once more after routing.
 
-The stage was run on the scripts of commit 785aa6f against the build of
+The stage was run on the scripts of commit bbfcdfe against the build of
 signoff_03: the top that the ECO starts from (final DEF MD5 2158aa15...)
 and the top changed by the ECO. Neither was made with the ring plan, so
 they have no table of planned cells. For the top that the ECO starts from,
