@@ -87,6 +87,17 @@ which two rows name another net and one row adds the port buffer of
 1,153 cells not driving their listed nets, ring_held_cells with 1 moved,
 and ring_plan_bits with ``ring_eastbound_in[0]`` planned twice.
 
+A second probe renamed three cells and their nets in a copy of the DEF to
+the plan's names: the cell on the D of ``ring_eastbound_in[0]`` to
+``ring_input_eastbound_0`` (net ``ring_eastbound_0_to_flop``), the cell
+ahead of that bit's output port buffer to ``ring_output_eastbound_0``
+(``ring_eastbound_0_to_port``), and the port buffer of bit 0 to
+``ring_input_eastbound_1``. The check took each cell's bit from its name,
+passed the first two and failed the third::
+
+  FAIL ring_held_nets    3 planned, 1 not to their loads (ring_eastbound_1_to_flop of
+                         ring_input_eastbound_1 misses its input load), 0 on no ring path ()
+
 3 Failed or not checked
 =======================
 
@@ -98,10 +109,10 @@ lower, and the case must pass on the 1.3 build.
 The held-cell rules ran on a stand-in table. In 1.2 each port buffer has
 repeaters between it and its flop, so the table takes for each bit the cell
 that drives the flop's D and the cell that drives the output port's
-buffer, each with the net that reaches that load. The cells of the plan's
-names (``ring_input_<direction>_<bit>``, ``ring_output_<direction>_<bit>``),
-whose bit the check takes from the name, were read on no layout, and no
-layout writes the table yet.
+buffer, each with the net that reaches that load. The plan's names
+(``ring_input_<direction>_<bit>``, ``ring_output_<direction>_<bit>``) were
+read only on three renamed cells of the probe above, and no layout writes
+the table yet.
 
 ``make checks-bad`` as a whole was not run, since this build folder holds
 no bank or netlists. ``make check-floorplan`` was not run either, only
