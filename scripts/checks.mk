@@ -188,7 +188,7 @@ BAD_INPUTS := $(addprefix $(BAD_DIR)/,stq_bank_slvt.def stq_bank_hold.def stq_to
 # the ring plan has no such table, and takes the stand-in that
 # make_bad_inputs.py writes from its final DEF
 # (FLOORPLAN_BAD_PLAN=$(BAD_DIR)/stq_top_ring_plan_standin.tsv).
-FLOORPLAN_BAD_BUILD ?= $(TOP_BUILD)
+FLOORPLAN_BAD_BUILD ?= build/stq_top
 FLOORPLAN_BAD_PLAN  ?= $(FLOORPLAN_BAD_BUILD)/reports/ring_plan.tsv
 FLOORPLAN_BAD_DEFS  := $(addprefix $(BAD_DIR)/stq_top_,ring_detour.def intake_moved.def)
 FLOORPLAN_HELD_DEFS := $(addprefix $(BAD_DIR)/stq_top_,ring_held_resized.def ring_held_moved.def)
