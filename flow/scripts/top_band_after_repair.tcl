@@ -3,8 +3,5 @@
 # Intake band again after the repair after placement
 # ============================================================================
 
-source [file join [file dirname [info script]] top_intake_band.tcl]
-if {$::intake_moved} {
-  detailed_placement
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] top_band_legal.tcl]
+estimate_parasitics -placement

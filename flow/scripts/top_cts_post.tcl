@@ -204,10 +204,7 @@ for {set round 0} {$round < 3} {incr round} {
 source [file join [file dirname [info script]] hold_delay_cells.tcl]
 repair_timing_helper
 detailed_placement
-source [file join [file dirname [info script]] top_intake_band.tcl]
-if {$::intake_moved} {
-  detailed_placement
-}
+source [file join [file dirname [info script]] top_band_legal.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

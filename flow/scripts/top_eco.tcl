@@ -9,9 +9,17 @@
 # release 1.2 this repair saw global-route wires, which read the ring
 # outputs up to 28 ps and the intake's port inputs up to 6 ps better than
 # the extracted ones, and so needed a hold margin of 15 ps, which took 933
-# hold buffers. On extracted wires the flow's own margins serve.
+# hold buffers. On extracted wires a hold margin of 2 ps left +8.7 ps at
+# sign-off's fast corner in the first trial.
 set setup_margin 10
-set hold_margin  5
+set hold_margin  2
+
+# Power is recovered after the repair, by smaller cells and higher
+# thresholds on the paths that keep this much setup slack on the flow's
+# extraction, which sign-off read 13 ps better in the first trial. The ring
+# link's cells are held meanwhile, so that its paths keep their slack. Hold
+# is mended again behind it.
+set power_margin 30
 
 # ----------------------------------------------------------------------------
 # Design at both corners
@@ -47,6 +55,37 @@ proc placement_of {block} {
   return $cells
 }
 
+# Every cell on a ring link path, from each ring port to its flop and from
+# each flop to its port, the flop included.
+proc ring_path_cells {block} {
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![string match ring_* [$bterm getName]]} continue
+    set front [list [$bterm getNet]]
+    while {[llength $front]} {
+      set net   [lindex $front 0]
+      set front [lrange $front 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $cells} continue
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential]} {
+          lappend cells [$inst getName]
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} continue
+        lappend cells [$inst getName]
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend front [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 proc read_extracted_wires {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -62,13 +101,37 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set before [placement_of $block]
+
+# The store bus nets are held from the repairs before routing, behind their
+# INVx8 drivers. On extracted wires a few of the longest reach the banks'
+# pins with up to 0.44 ns of slew against their 0.32 ns limit, so the nets
+# are freed here and the repair buffers those that miss. Routed nets are not
+# cut for length alone.
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "stq_bank"} continue
+  foreach iterm [$bank getITerms] {
+    if {[string match in_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      unset_dont_touch [get_nets [[$iterm getNet] getName]]
+    }
+  }
+}
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-source [file join [file dirname [info script]] top_intake_band.tcl]
-if {$::intake_moved} {
-  detailed_placement
+set ring_cells [ring_path_cells $block]
+foreach name $ring_cells {
+  set_dont_touch [get_cells $name]
 }
+repair_timing -recover_power 100 -setup_margin $power_margin
+foreach name $ring_cells {
+  if {![string match ring_* $name] && ![string match output* $name]} {
+    unset_dont_touch [get_cells $name]
+  }
+}
+report_worst_slack -max -digits 1
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+source [file join [file dirname [info script]] top_band_legal.tcl]
 set after [placement_of $block]
 
 # Nets of new, resized or moved cells lose their wires.

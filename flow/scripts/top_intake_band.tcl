@@ -24,17 +24,19 @@ foreach inst [$block getInsts] {
 if {!$row_uy} {
   error "top_intake_band: no bank found"
 }
-# clear of the banks' halo
+# clear of the banks' halo, and a few rows deeper on a second try
 set band_ly [expr {$row_uy + round(1.08 * $dbu)}]
+set depth   [expr {[info exists ::intake_band_depth] ? $::intake_band_depth : 0}]
+set target  [expr {$band_ly + $depth * round(0.27 * $dbu)}]
 
 set moved {}
 foreach inst [$block getInsts] {
   if {![string match u_intake* [$inst getName]] || ![[$inst getMaster] isCore]} continue
   if {[[$inst getBBox] yMin] >= $band_ly} continue
   lassign [$inst getLocation] x y
-  $inst setLocation $x $band_ly
+  $inst setLocation $x $target
   lappend moved [$inst getName]
 }
 set ::intake_moved [llength $moved]
 puts "top_intake_band: [llength $moved] intake cells moved up to y\
-  [expr {$band_ly / double($dbu)}] um [lrange $moved 0 4]"
+  [expr {$target / double($dbu)}] um [lrange $moved 0 4]"

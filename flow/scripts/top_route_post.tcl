@@ -6,8 +6,5 @@
 # Cells moved here get their nets routed again by the incremental global
 # route, which also renews the guides that detailed routing reads.
 global_route -start_incremental
-source [file join [file dirname [info script]] top_intake_band.tcl]
-if {$::intake_moved} {
-  detailed_placement
-}
+source [file join [file dirname [info script]] top_band_legal.tcl]
 global_route -end_incremental

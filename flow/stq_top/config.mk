@@ -138,11 +138,13 @@ export SKIP_CTS_REPAIR_TIMING            = 1
 # unset SDC_FILE by then.
 export TREE_SDC_FILE                     = $(CURDIR)/constraints/stq_top/flow.sdc
 
-# Margins in ps, at both corners. The hold margin is small because most hold
-# repair is on the scan paths between neighbouring flops, whose short wires
-# change little from placement to extraction.
+# Margins in ps, at both corners. The repairs after the tree and at global
+# route mend hold misses only: with a margin of 0 or more the repair also
+# pads every end that meets hold narrowly, which took some 1,500 buffers at
+# global route alone. The ECO stage repairs hold on extracted wires with a
+# margin of 5 ps.
 export SETUP_SLACK_MARGIN                = 10
-export HOLD_SLACK_MARGIN                 = 5
+export HOLD_SLACK_MARGIN                 = -1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -151,7 +153,7 @@ export HOLD_SLACK_MARGIN                 = 5
 # Signals on M2 to M7, set under Routing layers. The hook sets the global
 # router's share of each layer, and the global route repairs setup and hold
 # again on its own wires.
-export PRE_GLOBAL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL             = $(CURDIR)/flow/scripts/top_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR           = 0
 
