@@ -113,7 +113,20 @@ estimate_parasitics -placement
 # Setup and hold repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# The platform's bar on *xp* cells also bars the delay cells. Only the hold
+# repair may take them: one HB4xp67 gives the delay of about three BUFx2 in
+# 0.10 um2 against 0.22, and at a fraction of their power. The repair here
+# takes the tree's own margin, since the flow's HOLD_SLACK_MARGIN is that of
+# the global route.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_R]
+set route_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+set ::env(HOLD_SLACK_MARGIN) $route_hold_margin
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
