@@ -26,8 +26,9 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # The platform sets this list after the design does, hence override. Flops
 # without a scan twin are barred (DFFHQx4, DFFLQx4, DFFASRHQNx1), so that each
-# flop can be swapped for SDFH or SDFL once the floorplan stands. Flops are
-# LVT only, like the clock buffers.
+# flop can be swapped for SDFH or SDFL once the floorplan stands. Synthesis
+# maps flops to LVT only, like the clock buffers, and the repair after
+# placement takes most of them to RVT.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4* DFFLQx4* DFFASRHQNx1* \
                                  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
@@ -74,8 +75,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/bank_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/spare_cells.tcl
 export SPARE_PITCH           = 15
 
-# The timing repair after placement bars no cells of its own.
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/dont_use.tcl
+# The timing repair after placement bars no cells of its own. The hook after
+# it takes out the hold buffers that stand on the ideal clock.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = flow/scripts/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/bank_place_repair_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -93,10 +96,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # unset SDC_FILE by then.
 export TREE_SDC_FILE = constraints/stq_bank/flow.sdc
 
-# Margins in ps, at both corners. The hold margin covers the few ps by which
-# flat timing of the top reads a block's hold worse than the block alone.
-export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN  = 15
+# Margins in ps, at both corners. Setup and hold are closed on extracted
+# wires after routing (ECO_TCL), so the stages before keep small margins on
+# their estimates, and the global route mends only hold that misses by more
+# than 10 ps. The last hold margin covers the few ps by which flat timing of
+# the top reads a block's hold worse than the block alone. The repair there
+# ended at 12 to 13 ps of hold in every trial build.
+export SETUP_SLACK_MARGIN     = 5
+export TREE_HOLD_SLACK_MARGIN = 2
+export HOLD_SLACK_MARGIN      = -10
+export ECO_HOLD_SLACK_MARGIN  = 6
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -107,3 +116,14 @@ export HOLD_SLACK_MARGIN  = 15
 # each routing layer along the die edges, pins aside.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/edge_keepout.tcl
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Power recovery and the last setup and hold repair, on extracted wires. This
+# extraction read the worst path 11 to 15 ps slower than sign-off did in the
+# trial builds, so the setup margin stands for about 58 ps there, 7 ps over
+# the 1.2 bank.
+export ECO_TCL                = $(CURDIR)/flow/scripts/bank_eco.tcl
+export ECO_SETUP_SLACK_MARGIN = 47
