@@ -63,10 +63,11 @@ set before [placement_of $block]
 # Power recovery
 # ----------------------------------------------------------------------------
 
-# The floor is the 1.2 bank's sign-off slack of 51.3 ps, read on this
-# extraction, which took the worst path 11 to 13 ps slower than sign-off in
-# the trial builds. The setup repair below mends what ends under its margin.
-set ::power_recovery_setup_floor 52.0
+# The floor is the 1.2 bank's sign-off slack of 51.3 ps plus 7 ps, read on
+# this extraction, which took the worst path 11 to 15 ps slower than
+# sign-off in the trial builds. The new wires of the cells that move cost up
+# to 12 ps more, and the setup repair below mends what ends under its margin.
+set ::power_recovery_setup_floor 58.0
 set ::power_recovery_max_slew    240.0
 set ::power_recovery_hold_floor  [expr {$hold_margin + 5.0}]
 set ::power_recovery_resize      1

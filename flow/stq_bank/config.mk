@@ -86,8 +86,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/bank_place_repair_post.t
 
 # LVT buffers only. The skew bound keeps the tree builder from spending skew
 # on data paths, which would reach the port registers and the top's budget.
+# A slew bound of 45 ps drove most leaves with BUFx12f. At 60 ps the leaves
+# take BUFx4 and BUFx8, which cut the tree's workload power by 0.36 mW, and
+# the clock pins still see 42 ps at the typical corner, where sign-off
+# allows 60. RVT buffers needed half as many cells again and drew more.
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                -max_skew 30 -max_slew 45
+                                -max_skew 30 -max_slew 60
 export PRE_CTS_TCL            = flow/scripts/bank_cts_pre.tcl
 export POST_CTS_TCL           = flow/scripts/bank_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -101,7 +105,7 @@ export TREE_SDC_FILE = constraints/stq_bank/flow.sdc
 # their estimates, and the global route mends only hold that misses by more
 # than 10 ps. The last hold margin covers the few ps by which flat timing of
 # the top reads a block's hold worse than the block alone. The repair there
-# ended at 12 to 13 ps of hold in every trial build.
+# ended at 12 to 14 ps of hold in every trial build.
 export SETUP_SLACK_MARGIN     = 5
 export TREE_HOLD_SLACK_MARGIN = 2
 export HOLD_SLACK_MARGIN      = -10
@@ -123,7 +127,7 @@ export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/edge_keepout.tcl
 
 # Power recovery and the last setup and hold repair, on extracted wires. This
 # extraction read the worst path 11 to 15 ps slower than sign-off did in the
-# trial builds, so the setup margin stands for about 58 ps there, 7 ps over
-# the 1.2 bank.
+# trial builds, so the setup margin stands for at least 61 ps there, 10 ps
+# over the 1.2 bank.
 export ECO_TCL                = $(CURDIR)/flow/scripts/bank_eco.tcl
-export ECO_SETUP_SLACK_MARGIN = 47
+export ECO_SETUP_SLACK_MARGIN = 50
