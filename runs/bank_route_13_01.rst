@@ -1,6 +1,6 @@
-=====================================================================
+=============================================================================
 bank_route_13_01: hold buffers of the 1.2 bank and delay cells after the tree
-=====================================================================
+=============================================================================
 
 The 1.2 bank (signoff_03) holds 2,617 hold buffers, 223.6 um2 or 6.7% of its
 cell area, all BUFx2 and BUFx4 in RVT. The repair after placement put in 51,
@@ -33,9 +33,8 @@ join a flop's QN to the next flop's SI with no logic between, so any leaf
 skew over the clock-to-output shows as a hold miss. The register files
 want 50 ps of hold on every input. None of these is a wire effect: the
 paths are short by design, and the repair could only add delay with the
-buffers it was allowed. The first row of the file is the one whose class
-was read first: a buffer between an input port and a register file pin
-counts as a register file pin.
+buffers it was allowed. A buffer between an input port and a register file
+pin counts as a register file pin.
 
 The platform's bar on ``*xp*`` cells also bars the delay cells HB1xp67 to
 HB4xp67 (0.058 to 0.102 um2). In flow/scripts/bank_cts_post.tcl the repair

@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 bank_route_13_02: setup and hold closed on extracted wires, power recovery
-=====================================================================
+==========================================================================
 
 Trial 1 of bank_route_13_01 still took 540 BUFx2 and BUFx4 from the repair
 after global routing, whose step bars the delay cells, and the last hold

@@ -60,6 +60,9 @@ bank_route_13_02 sign-off sub   +49.9    0        +11.8    31         0         
 bank_route_13_02 sign-off sub   +61.6    0        +10.9    38         0         3,199
 bank_route_13_02 sign-off sub   +55.3    0        +12.1    46         0         3,192
 bank_route_13_02 sign-off sub   +53.4    0        +11.8    9          0         3,186
+bank_route_13_03 sign-off sub   +63.2    0        +12.3    28         0         3,230
+bank_route_13_03 sign-off sub   +53.5    0        +12.5    9          0         3,175
+bank_route_13_03 sign-off sub   +57.4    0        +11.7    9          0         3,176
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -169,5 +172,7 @@ another in one build folder and judged by sign-off subsets on copies of its fina
 and netlist. The row of bank_route_13_01 is its trial 1, with the flow's own
 slack on extracted wires. The rows of bank_route_13_02 are its trials 2, 4,
 6, 9 and 11, in that order, with sign-off's slack from subsets of timing,
-power and placement (trial 11 also routing and ir). Their DRC column counts
-the router's violations after the ECO stage.
+power and placement (trial 11 also routing and ir), and those of
+bank_route_13_03 its trials 7, 12 and 13. Trial 13, at commit 7415981, also
+passed routing, ir, structure, grid, macros and equiv. The DRC column of
+these rows counts the router's violations after the ECO stage.
