@@ -12,9 +12,10 @@ paths under 47 ps, the hold repair with the delay cells at 6 ps, and the
 routing of every net whose cells were added, resized or moved. The global
 route keeps its own repair for setup but mends only hold that misses by
 more than 10 ps. The hold buffers that the floorplan and placement repairs
-put on the ideal clock (92 BUFx2) are taken out after placement
-(flow/scripts/bank_place_repair_post.tcl), since the tree changes every
-hold path and its own repair pads them with delay cells.
+put on the ideal clock (88 BUFx2 stood after placement in trial 11) are
+taken out after placement (flow/scripts/bank_place_repair_post.tcl), since
+the tree changes every hold path and its own repair pads them with delay
+cells.
 
 Each trial below is a full build (``make LEVEL=stq_bank gds abstract``) and
 a sign-off subset of timing, power and placement on a copy of its final
@@ -76,15 +77,15 @@ placement) or left out. The hold buffers' share fell from 0.479 to 0.103 mW.
 
 Hold buffers by stage in trial 11 (``check_vt_hold``):
 
-=========================== ==========
+=========================== ========================================
 Stage                       Inserted
-=========================== ==========
-floorplan, placement        92, taken out after placement
+=========================== ========================================
+floorplan, placement        92, of which 88 stood and were taken out
 after the tree              641
 global route                9
 ECO on extracted wires      425
 final                       1,075 (80.0 um2, 2.5% of cell area)
-=========================== ==========
+=========================== ========================================
 
 Between trials the hold repair of the ECO ended at 11.7 to 12.8 ps on its
 extraction whether its margin was 3, 6, 8 or 10 ps (a scratch run of the

@@ -5,20 +5,22 @@
 
 # The caller has both corners loaded, with extracted parasitics, and sets
 # these before sourcing (times in the SDC's unit):
-#   power_recovery_setup_floor  least slow-corner setup slack left on a cell
-#   power_recovery_hold_floor   least fast-corner hold slack left on a cell
-#   power_recovery_max_slew     most slew left at a changed cell's pins
-#   power_recovery_resize       1 also downsizes, which moves cell edges
-#   power_recovery_skip         instance name patterns left alone
+#   power_recovery_setup_floor   least slow-corner setup slack left on a cell
+#   power_recovery_hold_floor    least fast-corner hold slack left on a cell
+#   power_recovery_max_slew      most slew left at a changed cell's pins
+#   power_recovery_resize        1 also downsizes, which moves cell edges
+#   power_recovery_skip          instance name patterns left alone
+#   power_recovery_power_corner  corner of the power reports in the log
 # A threshold swap keeps the footprint and needs no new wires. A smaller
 # drive can change the width, so the caller places and routes the cells that
 # moved.
 foreach {name value} {
-  power_recovery_setup_floor 60.0
-  power_recovery_hold_floor  10.0
-  power_recovery_max_slew    200.0
-  power_recovery_resize      1
-  power_recovery_skip        {spare* PHY_* TAP_* FILLER*}
+  power_recovery_setup_floor   60.0
+  power_recovery_hold_floor    10.0
+  power_recovery_max_slew      200.0
+  power_recovery_resize        1
+  power_recovery_skip          {spare* PHY_* TAP_* FILLER*}
+  power_recovery_power_corner  slow
 } {
   if {![info exists ::$name]} { set ::$name $value }
 }
@@ -126,7 +128,7 @@ proc power_recovery_fails {inst} {
 # ----------------------------------------------------------------------------
 
 puts "power_recovery: before"
-report_power -corner slow
+report_power -corner $::power_recovery_power_corner
 report_worst_slack -max
 report_worst_slack -min
 
@@ -265,6 +267,6 @@ dict for {inst before_master} $first_master {
 }
 utl::info FLW 1021 "$threshold_cells cells to a higher threshold, $smaller_cells to a smaller drive ([dict get $changed refused] changes refused, [dict get $changed undone] taken back)"
 puts "power_recovery: after"
-report_power -corner slow
+report_power -corner $::power_recovery_power_corner
 report_worst_slack -max
 report_worst_slack -min

@@ -105,7 +105,7 @@ export TREE_SDC_FILE = constraints/stq_bank/flow.sdc
 # their estimates, and the global route mends only hold that misses by more
 # than 10 ps. The last hold margin covers the few ps by which flat timing of
 # the top reads a block's hold worse than the block alone. The repair there
-# ended at 12 to 14 ps of hold in every trial build.
+# ended at 11.7 to 14.4 ps of hold in every trial build.
 export SETUP_SLACK_MARGIN     = 5
 export TREE_HOLD_SLACK_MARGIN = 2
 export HOLD_SLACK_MARGIN      = -10
