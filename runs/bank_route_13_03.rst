@@ -59,7 +59,14 @@ routing. Trial 13 raised the floor to 58 ps and the ECO's setup margin to
 50 ps, for 0.6 um2, and kept 6.4 ps more on the flow's figure and 3.9 ps
 more at sign-off.
 
-Trial 13, the build of commit 7415981, is the bank proposed for release 1.3. Its sign-off subset ran timing
+Trial 13, the build of commit 7415981, is the bank proposed for release 1.3.
+Commit 69e501d only names the corner of power recovery's reports, and its
+ECO stage, run again on the same routed database, gave the same final DEF
+(equal checksums). Its cells are 95.0% RVT, 4.6% LVT and 0.36% SLVT (18,760,
+917 and 72 of 19,749). Power recovery took 319 cells to a higher threshold
+and 814 to a smaller drive. At the slow corner, with the log's default
+activity, the design stayed at 33.1 mW, its switching part falling from
+5.62 to 5.59 mW and leakage from 0.576 to 0.569 mW. Its sign-off subset ran timing
 (parasitics, electrical, slack, corners, exceptions, clocks, constrained,
 sdc), power, placement, routing, ir and antenna, and a second one
 structure, grid, macros and equiv; every check passed, antenna with
