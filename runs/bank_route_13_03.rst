@@ -101,11 +101,25 @@ The hold buffers now stand, by class, at 331 port inputs (was 1,071), 382
 scan shift links (771), 317 register file pins (475) and 43 other
 functional paths (300); 1,035 of them are delay cells.
 
-Not run on this build: lock, design, bench, coverage, mutants, gatesim,
-size, rtl, crossings, frozen, rebuilt, levels, goals, faults and record,
-which the RTL and bench of 1.2 decide and this change does not touch, and
-the project's own checks beyond check_vt_hold (flat timing with the top,
-scan shift simulation, spares). The bank's drc and lvs were started on the
-same copy and are reported beside this record only if they finished. The
+Further runs on the same copy passed lvs (7 of 7 items) and gatesim (24 of
+24), and the project's own checks of the bank passed on the build:
+``sim_scan_shift`` on the final netlist (8 chains of 599 to 600 flops,
+spread 0.17%, no failed shift), ``check_spares`` (216 spares kept their
+cells), ``check_floorplan`` and ``check_edge_metal``. The drc check was started on
+the same copy and had not ended when this record was written.
+
+Not run on this build: lock, design, bench, coverage, mutants, size, rtl,
+crossings, frozen, rebuilt, levels, goals, faults and record, which the RTL
+and bench of 1.2 decide and this change does not touch, and flat timing
+with the top, which needs the top's layout. The record check of a run
+without ``--record`` will compare against the 1.2 figures in
+runs/signoff.csv, from which area and power now lie 5.4% and 2.4% away. The
 power figure rests on the bench's activity without cell delays and on the
 register files' stated power, as sign-off notes.
+
+Three weaknesses remain. The flow's own final report reads setup 11 to 15
+ps below sign-off, so its +45.9 ps is not a miss, but it no longer shows
+the margin by itself. A top built against the 1.2 bank's views sees a bank
+clock about 10 ps later and with 23 ps of skew, so the top must be built
+against the new views. The bank's hold of +11.7 ps leaves about 6 ps to
+flat timing of the top, where 1.2 left about 8.

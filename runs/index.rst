@@ -168,12 +168,13 @@ starts from. release_1.2 gives the release runs and the hand-off on its
 build.
 
 The bank_route_13 runs are trial builds of the 1.3 bank, made one after
-another in one build folder and judged by sign-off subsets on copies of its final DEF, GDS
-and netlist. The row of bank_route_13_01 is its trial 1, with the flow's own
-slack on extracted wires. The rows of bank_route_13_02 are its trials 2, 4,
-6, 9 and 11, in that order, with sign-off's slack from subsets of timing,
-power and placement (trial 11 also routing and ir), and those of
-bank_route_13_03 its trials 7, 12 and 13. Trial 13, at commit 7415981 (and
-69e501d, same final DEF), also
-passed routing, ir, structure, grid, macros and equiv. The DRC column of
-these rows counts the router's violations after the ECO stage.
+another in one build folder and judged by sign-off subsets on copies of
+their final DEF, GDS and netlist. The row of bank_route_13_01 is its trial
+1, with the flow's own slack on extracted wires. The rows of
+bank_route_13_02 are its trials 2, 4, 6, 9 and 11, in that order, with
+sign-off's slack from subsets of timing, power and placement (trial 11 also
+routing and ir), and those of bank_route_13_03 its trials 7, 12 and 13.
+Trial 13, at commit 7415981 (and 69e501d, with the same final DEF), also
+passed routing, ir, structure, grid, macros, equiv, lvs and gatesim. The
+DRC column of these rows counts the router's violations after the ECO
+stage.
