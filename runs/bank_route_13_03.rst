@@ -120,6 +120,7 @@ register files' stated power, as sign-off notes.
 Three weaknesses remain. The flow's own final report reads setup 11 to 15
 ps below sign-off, so its +45.9 ps is not a miss, but it no longer shows
 the margin by itself. A top built against the 1.2 bank's views sees a bank
-clock about 10 ps later and with 23 ps of skew, so the top must be built
+clock about 10 ps later and with 25 ps of skew (trial 13: latency 204.6 ps,
+port skew 12.8 ps), so the top must be built
 against the new views. The bank's hold of +11.7 ps leaves about 6 ps to
 flat timing of the top, where 1.2 left about 8.
