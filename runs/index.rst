@@ -175,6 +175,6 @@ bank_route_13_02 are its trials 2, 4, 6, 9 and 11, in that order, with
 sign-off's slack from subsets of timing, power and placement (trial 11 also
 routing and ir), and those of bank_route_13_03 its trials 7, 12 and 13.
 Trial 13, at commit 7415981 (and 69e501d, with the same final DEF), also
-passed routing, ir, structure, grid, macros, equiv, lvs and gatesim. The
+passed routing, ir, structure, grid, macros, equiv, lvs, gatesim and drc. The
 DRC column of these rows counts the router's violations after the ECO
 stage.
