@@ -102,12 +102,12 @@ scan shift links (771), 317 register file pins (475) and 43 other
 functional paths (300); 1,035 of them are delay cells.
 
 Further runs on the same copy passed lvs (7 of 7 items), gatesim (24 of
-24) and drc, and the project's own checks of the bank passed on the build:
-``sim_scan_shift`` on the final netlist (8 chains of 599 to 600 flops,
-spread 0.17%, no failed shift), ``check_spares`` (216 spares kept their
-cells), ``check_floorplan`` and ``check_edge_metal``. The drc check passed too (3 of 3
-items), on 36 of the die's 78 windows, with 30,145 markers in the 9 rules
-that stock blocks break and that sign-off does not judge (29,912 in 1.2).
+24) and drc (3 of 3, on 36 of the die's 78 windows, with 30,145 markers in
+the 9 rules that stock blocks break and that sign-off does not judge,
+against 29,912 in 1.2). The project's own checks of the bank passed on the
+build: ``sim_scan_shift`` on the final netlist (8 chains of 599 to 600
+flops, spread 0.17%, no failed shift), ``check_spares`` (216 spares kept
+their cells), ``check_floorplan`` and ``check_edge_metal``.
 
 Not run on this build: lock, design, bench, coverage, mutants, size, rtl,
 crossings, frozen, rebuilt, levels, goals, faults and record, which the RTL
