@@ -19,10 +19,11 @@ Figure               Trial 6 (LVT)   Trial 7 (RVT)
 clock buffers        246             375
 tree power           2.825 mW        3.029 mW
 workload power       34.112 mW       34.314 mW
-latency, slow corner 224 ps          302 ps
+latest clock, slow   224 ps          302 ps
 cell area            3,198.5 um2     3,229.8 um2
 ==================== =============== ===============
 
+The latest clock is the flow's, at the slowest register after the tree.
 RVT clock buffers were therefore dropped.
 
 The slew bound of 45 ps had the tree builder drive most leaves with
@@ -31,7 +32,7 @@ Sign-off's limit on the clock-pin slew is 60 ps at the typical corner, and
 the flops' clock pin energy in Liberty is flat from 5 to 80 ps of slew.
 Trial 12 raised the bound to 60 ps on the settings of trial 11. The tree
 then took 300 buffers, mostly BUFx4 and BUFx8, in 41.7 um2 instead of
-56.0:
+56.0. The table counts the 4 register file clock buffers too.
 
 =========================== ============ ============ ============
 Figure                      Trial 11     Trial 12     Trial 13
