@@ -19,10 +19,11 @@ Figure               Trial 6 (LVT)   Trial 7 (RVT)
 clock buffers        246             375
 tree power           2.825 mW        3.029 mW
 workload power       34.112 mW       34.314 mW
-latency, slow corner 224 ps          302 ps
+latest clock, slow   224 ps          302 ps
 cell area            3,198.5 um2     3,229.8 um2
 ==================== =============== ===============
 
+The latest clock is the flow's, at the slowest register after the tree.
 RVT clock buffers were therefore dropped.
 
 The slew bound of 45 ps had the tree builder drive most leaves with
@@ -31,7 +32,7 @@ Sign-off's limit on the clock-pin slew is 60 ps at the typical corner, and
 the flops' clock pin energy in Liberty is flat from 5 to 80 ps of slew.
 Trial 12 raised the bound to 60 ps on the settings of trial 11. The tree
 then took 300 buffers, mostly BUFx4 and BUFx8, in 41.7 um2 instead of
-56.0:
+56.0. The table counts the 4 register file clock buffers too.
 
 =========================== ============ ============ ============
 Figure                      Trial 11     Trial 12     Trial 13
@@ -101,11 +102,27 @@ The hold buffers now stand, by class, at 331 port inputs (was 1,071), 382
 scan shift links (771), 317 register file pins (475) and 43 other
 functional paths (300); 1,035 of them are delay cells.
 
-Not run on this build: lock, design, bench, coverage, mutants, gatesim,
-size, rtl, crossings, frozen, rebuilt, levels, goals, faults and record,
-which the RTL and bench of 1.2 decide and this change does not touch, and
-the project's own checks beyond check_vt_hold (flat timing with the top,
-scan shift simulation, spares). The bank's drc and lvs were started on the
-same copy and are reported beside this record only if they finished. The
+Further runs on the same copy passed lvs (7 of 7 items), gatesim (24 of
+24) and drc (3 of 3, on 36 of the die's 78 windows, with 30,145 markers in
+the 9 rules that stock blocks break and that sign-off does not judge,
+against 29,912 in 1.2). The project's own checks of the bank passed on the
+build: ``sim_scan_shift`` on the final netlist (8 chains of 599 to 600
+flops, spread 0.17%, no failed shift), ``check_spares`` (216 spares kept
+their cells), ``check_floorplan`` and ``check_edge_metal``.
+
+Not run on this build: lock, design, bench, coverage, mutants, size, rtl,
+crossings, frozen, rebuilt, levels, goals, faults and record, which the RTL
+and bench of 1.2 decide and this change does not touch, and flat timing
+with the top, which needs the top's layout. The record check of a run
+without ``--record`` will compare against the 1.2 figures in
+runs/signoff.csv, from which area and power now lie 5.4% and 2.4% away. The
 power figure rests on the bench's activity without cell delays and on the
 register files' stated power, as sign-off notes.
+
+Three weaknesses remain. The flow's own final report reads setup 11 to 15
+ps below sign-off, so its +45.9 ps is not a miss, but it no longer shows
+the margin by itself. A top built against the 1.2 bank's views sees a bank
+clock about 10 ps later and with 25 ps of skew (trial 13: latency 204.6 ps,
+port skew 12.8 ps), so the top must be built
+against the new views. The bank's hold of +11.7 ps leaves about 6 ps to
+flat timing of the top, where 1.2 left about 8.
