@@ -398,3 +398,86 @@ those of the second review. Each held for the plan as first written.
      - ``make ci`` from a fresh clone (step ``ci-bench-eco`` in release 1.2,
        and ``ci-bench-top`` on the top since the change is in the RTL),
        eco_bench_01
+
+6. Review of the release 1.3 plan
+=================================
+
+Release 1.3 respins both levels from the 1.2 function to recover area and
+power, with planned ring link cells, the intake held in its band and the
+top's global route overflow worked at its cause. Its plan was read once
+against the released project, and the six cases below were found. Each held
+for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S11
+     - A placement region over the north band is a fence, which also keeps
+       out the clock buffers made later. In the build that tried it
+       (top_route_03) none of 1,344 clock buffers stood in the band, and
+       global routing ended with 167,916 tracks of overflow.
+     - serious
+     - No region. The band script runs again with legalization after each
+       repair that can move intake cells, and the floorplan check fails on
+       any intake cell outside the band, at placement and on the final
+       layout.
+     - floorplan check on every build (stages place and final); the bad
+       input with one intake cell moved below the band (checks_04,
+       ``make checks-bad``)
+   * - S12
+     - Every ring flop is a scan flop whose QN net is both the ring's net and
+       a chain link. Holding it from repair makes the stitch and the reorder
+       fail to reconnect SI, and a shift hold miss on that link could never
+       get a buffer.
+     - serious
+     - Only the two long nets of a bit (input buffer to D, output driver to
+       the output port's buffer) and those two cells are held. The QN net
+       stays free, and hold fixes go on the short nets.
+     - scan stitch and reorder logs and the chain trace of the record run;
+       ``make checks`` (shift through every chain); sign-off slack in shift
+       and capture at both corners (signoff_04)
+   * - S13
+     - Feeding the third line buffer register file's M5 straps only from
+       beyond its ends drops about 113 mV from one end and 28 mV (4%) from
+       both, against the top's 12.6 mV.
+     - serious
+     - The stacks over the register file stay. Overflow is a recorded
+       figure, and any relief is judged first by a hand IR estimate, then by
+       the top's IR run against 1.8%.
+     - top IR run at sign-off (signoff_04); global route overflow of each
+       level in the run table (top_route_13_01, bank_route_13_03)
+   * - S14
+     - Goals on figures that sign-off does not report (global route
+       overflow, ring path slack, flat slack) cannot be measured, and a goal
+       that cannot run fails the whole level.
+     - moderate
+     - Only ``cell_area_um2``, ``power_mw`` and ``setup_slack_ns`` are
+       sign-off goals. The other figures are measured by the project's own
+       scripts.
+     - sign-off goals at both levels (signoff_04); flat timing, ring link
+       slack and floorplan checks (``make checks``, top_route_13_01)
+   * - S15
+     - The lock holds the bench as patched by release 1.2, while the commits
+       of releases 1.0 to 1.2 hold the unpatched bench, so rebuilding an old
+       release beside the lock fails its lock check.
+     - moderate
+     - Old releases are rebuilt from their own commits without the lock
+       beside the clone, and the README says so with each release's commit.
+     - the rebuild recipe and the table of releases in the README
+   * - S16
+     - The area levers were sized on release 1.0, while the 1.2 base has
+       fewer ring repeaters and setup repair cells, so the ring lever alone
+       saves far less than the top's target asks.
+     - moderate
+     - The breakdown of cells and of workload power is made again on the 1.2
+       build before the first trial, with an expected figure for each lever.
+       A target still missed after three well-founded attempts stays listed
+       with its best figure.
+     - base_13_01 (the 1.2 base); top_route_13_01 and bank_route_13_01 to
+       bank_route_13_03 (the trials); signoff_04 (the release figures)

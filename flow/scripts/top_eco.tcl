@@ -19,7 +19,7 @@ set hold_margin  2
 # extraction, which sign-off read 13 ps better in the first trial. The ring
 # link's cells are held meanwhile, so that its paths keep their slack. Hold
 # is mended again behind it.
-set power_margin 30
+set power_margin 40
 
 # ----------------------------------------------------------------------------
 # Design at both corners
@@ -122,7 +122,7 @@ set ring_cells [ring_path_cells $block]
 foreach name $ring_cells {
   set_dont_touch [get_cells $name]
 }
-repair_timing -recover_power 100 -setup_margin $power_margin
+repair_timing -recover_power 100 -setup_margin $power_margin -skip_last_gasp
 foreach name $ring_cells {
   if {![string match ring_* $name] && ![string match output* $name]} {
     unset_dont_touch [get_cells $name]

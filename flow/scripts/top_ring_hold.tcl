@@ -5,10 +5,12 @@
 
 # Sourced after global placement. The port buffering has put a buffer in
 # front of each ring output pin, and global placement left it somewhere
-# along the wire. It goes back to the pin, in the bit's row, so that the
-# output driver beside the flop drives the whole span. The net between the
-# two is held from here on, and the short nets from the input pins are freed
-# again for hold repair. The flops may move again in legalization.
+# along the wire. It goes back to the pin, in the bit's row, fixed there,
+# so that the output driver beside the flop drives the whole span. Left
+# free, legalization moved some of them 13 um in from the edge. The net
+# between the two is held from here on, and the short nets from the input
+# pins are freed again for hold repair. The flops may move again in
+# legalization.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
@@ -55,6 +57,7 @@ foreach direction {eastbound westbound} {
     lassign $spot x y
     $buffer setOrient [lindex [dict get $::row_of $y] 0]
     $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
     dict lappend ::taken $y [list $x [expr {$x + [[$buffer getMaster] getWidth]}]]
     incr moved
 

@@ -46,7 +46,7 @@ set_global_routing_layer_adjustment M7 0.15
 # buffers and overflowed the routes again, so those cures are off.
 set_signoff_parts -noise_cures 0
 
-# Hold is repaired with delay cells, setup without them.
+# The repairs here may use the delay cells.
 source [file join [file dirname [info script]] hold_delay_cells.tcl]
 
 # ----------------------------------------------------------------------------
