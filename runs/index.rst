@@ -7,57 +7,6 @@ column. Slack is at the slow corner for setup and at the fast corner for hold,
 in ps. Overflow is the global router's, in tracks. Area is standard cell area
 without the register files. A dash marks a figure that the run did not reach.
 
-============== ============== ======== ======== ======== ========== ========= ====Run            Stage reached  WNS      TNS      Hold     Overflow   DRC       Area (um2)
-============== ============== ======== ======== ======== ========== ========= ===========
-bank_place_01  placement      +86.0    0        +19.6    1          --        3,469
-top_place_01   placement      +59.8    0        +17.3    --         --        --
-bank_route_01  sign-off       -138.3   -1,098   +7.4     1          0         3,366
-bank_route_02  sign-off       +79.8    0        +8.9     6          0         3,362
-bank_route_03  sign-off       +79.8    0        +8.9     6          0         3,362
-top_route_01   routing        +24.2    0        +6.5     105,426    238,292   --
-top_route_02   sign-off       +42.2    0        +8.4     365        0         7,407
-top_route_03   sign-off       +39.5    0        +7.0     531        0         7,372
-flat_hold_01   flat timing    +51.6    0        +2.7     --         --        --
-top_grt_01     routing        +37.7    0        +7.6     120        0         7,579
-top_route_04   sign-off ir    +45.9    0        +8.2     568        0         7,296
-top_route_05   routing        +45.5    0        +5.1     196        0         7,390
-bank_route_04  sign-off       +67.4    0        +11.4    25         0         3,339
-top_route_06   sign-off       +71.8    0        +7.9     142        0         7,398
-bank_route_05  sign-off       +67.4    0        +11.4    25         0         3,339
-top_route_07   sign-off       +46.4    0        +11.7    97         0         7,584
-signoff_01     sign-off bank  +67.4    0        +11.4    25         0         3,339
-signoff_01     sign-off top   +46.4    0        +11.7    97         0         7,584
-drc_markers_01 final layout   --       --       --       --         0         --
-cell_growth_01 final layout   --       --       --       --         --        7,584
-ring_layers_01 final layout   --       --       --       --         --        --
-spare_01       subset bank    +44.9    0        +14.1    36         0         3,358
-spare_01       subset top     +45.1    0        +11.0    225        0         7,636
-edge_01        GDS bank       +39.8    0        +12.6    16         0         3,340
-edge_01        GDS top        +69.3    0        +12.1    237        0         7,353
-top_grt_02     routing        +55.5    0        +7.8     57         0         7,513
-top_ir_01      sign-off ir    +24.7    0        +10.0    57         0         7,396
-mutants_01     mutants        --       --       --       --         --        --
-signoff_02     sign-off bank  +51.3    0        +13.5    39         0         3,358
-signoff_02     sign-off top   +28.0    0        +11.9    169        0         7,470
-handoff_04     hand-off       --       --       --       --         --        --
-top_grt_03     routing        +13.7    0        +6.9     19         0         --
-release_1.1    release bank   +51.3    0        +13.5    39         0         3,358
-release_1.1    release top    +28.0    0        +11.9    169        0         7,470
-eco_bench_01   bench          --       --       --       --         --        --
-timing_loss_01 trace bank     +51.3    0        --       --         --        --
-timing_loss_01 trace top      +28.0    0        --       --         --        --
-checks_03      checks ECO top +20.2    0        +12.3    --         --        7,470
-eco_01         ECO top        +16.3    0        +12.3    --         0         7,470
-signoff_03     sign-off bank  +51.3    0        +13.5    39         0         3,358
-signoff_03     sign-off ECO   +27.6    0        +11.9    169        0         7,470
-release_1.2    release bank   +51.3    0        +13.5    39         0         3,358
-release_1.2    release ECO    +27.6    0        +11.9    169        0         7,470
-handoff_05     hand-off ECO   --       --       --       --         --        --
-base_13_01     final bank     +51.3    0        +13.5    39         0         3,358
-base_13_01     final top      +27.6    0        +11.9    169        0         7,470
-checks_04      final layout   --       --       --       --         --        --
-============== ============== ======== ======== ======== ========== ========= ===========
-=======
 ================ ============== ======== ======== ======== ========== ========= ===========
 Run              Stage reached  WNS      TNS      Hold     Overflow   DRC       Area (um2)
 ================ ============== ======== ======== ======== ========== ========= ===========
@@ -114,6 +63,10 @@ bank_route_13_02 sign-off sub   +53.4    0        +11.8    9          0         
 bank_route_13_03 sign-off sub   +63.2    0        +12.3    28         0         3,230
 bank_route_13_03 sign-off sub   +53.5    0        +12.5    9          0         3,175
 bank_route_13_03 sign-off sub   +57.4    0        +11.7    9          0         3,176
+base_13_01       final bank     +51.3    0        +13.5    39         0         3,358
+base_13_01       final top      +27.6    0        +11.9    169        0         7,470
+checks_04        final layout   --       --       --       --         --        --
+top_route_13_01  final top      +40.7    0        +2.8     3          0         6,663
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -210,10 +163,6 @@ placement-borne spread of the dispatch tag select as that of the bank. Two
 probes in scratch sessions put the downsized repeaters back to their sizes
 after the clock tree. No layout was made.
 
-checks_04 runs the floorplan check's final stage, with the ring path wire
-against its span, the held ring cells and the intake band, on the final DEF
-of the top that signoff_03 built, and its faulty copies.
-
 signoff_03 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
 release 1.2, from a clean checkout of commit 0640891 and an empty build
 folder. It rebuilt both 1.1 levels with the final DEFs of signoff_02,
@@ -221,6 +170,22 @@ applied the metal-only ECO of eco_01 to the top and signed off the bank and
 the changed top. The overflow of the changed top is that of the 1.1 top it
 starts from. release_1.2 gives the release runs and the hand-off on its
 build.
+
+The bank_route_13 runs are trial builds of the 1.3 bank, made one after
+another in one build folder and judged by sign-off subsets on copies of
+their final DEF, GDS and netlist. The row of bank_route_13_01 is its trial
+1, with the flow's own slack on extracted wires. The rows of
+bank_route_13_02 are its trials 2, 4, 6, 9 and 11, in that order, with
+sign-off's slack from subsets of timing, power and placement (trial 11 also
+routing and ir), and those of bank_route_13_03 its trials 7, 12 and 13.
+Trial 13, at commit 7415981 (and 69e501d, with the same final DEF), also
+passed routing, ir, structure, grid, macros, equiv, lvs, gatesim and drc. The
+DRC column of these rows counts the router's violations after the ECO
+stage.
+
+checks_04 runs the floorplan check's final stage, with the ring path wire
+against its span, the held ring cells and the intake band, on the final DEF
+of the top that signoff_03 built, and its faulty copies.
 
 base_13_01 measures the base of release 1.3 on the signoff_03 build, whose
 figures it repeats: the cell growth of both levels, the sustained-store
@@ -240,3 +205,9 @@ Trial 13, at commit 7415981 (and 69e501d, with the same final DEF), also
 passed routing, ir, structure, grid, macros, equiv, lvs, gatesim and drc. The
 DRC column of these rows counts the router's violations after the ECO
 stage.
+
+
+top_route_13_01 records the thirteen trials of the 1.3 top. Its row is
+trial t13a, the settings of the release, with the flow's own slack on its
+extraction after the ECO stage; sign-off's figures of the same settings are
+in signoff_04.
