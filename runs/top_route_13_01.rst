@@ -100,9 +100,9 @@ the 685 buffers that the repair gives scan_en once the bank is respun.
 ===========
 
 Global routing of the top ends with 3 tracks of overflow in t13a (6 in
-t5), against 169 in release 1.2 (GRT-9010, "3 gcell edges exceed the
-adjusted capacity by 3 tracks"), with the supply stacks over the third line
-buffer register file unchanged. The bank's build under the same settings
+t5), against 169 in release 1.2, with the supply stacks over the third
+line buffer register file unchanged (the router's line is quoted in the
+tool log excerpts, section 9). The bank's build under the same settings
 ends with 10. The buffers that the repairs
 no longer place in the south band's register file columns are the cause;
 no supply change was needed, so no hand IR estimate was made.
