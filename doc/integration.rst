@@ -152,6 +152,15 @@ the westbound pair. The budget is 555 ps outside at each edge. The
 neighbours must place their link ends to meet it, and route the link
 straight across on M6.
 
+Inside the block each bit has one input buffer (BUFx6f) at its input pin,
+its flop in the centre channel at the bit's height, one output driver
+(INVx6) beside the flop and the output port's buffer (BUFx3) at its output
+pin, so that each of the two long wires of a bit runs on M6 and M7 from
+one cell to the next without a repeater. From release 1.3 these cells are
+placed by the floorplan script and held from the repairs, with the two
+long nets (run record top_route_13_01). A hold buffer, where one is
+needed, stands on the short net between an input pin and its buffer.
+
 The gap between bits 209 and 210 keeps the link off the band from
 y = 103.44 to 108.24 um, in which the supply stacks beside the banks' centre
 line take M6 over the banks (section 7.1). The pin placement finds that band

@@ -103,4 +103,12 @@ if {$used_list eq ""} {
 } else {
   puts $summary [format "%-24s %5d %5d used" total [llength $spares] [dict size $used]]
 }
+
+# what a later metal-only change should try first
+puts $summary ""
+puts $summary "A metal-only change should rewire only the branches that it changes: cut the"
+puts $summary "branch that a net loses and tap a net behind its existing buffer, so that nets"
+puts $summary "routed on M5 and M6 keep their wires. The change of release 1.2 routed two such"
+puts $summary "nets whole and changed M2 to M6 and V1 to V5, where its own nets could have"
+puts $summary "left M5, M6, V4 and V5 unchanged."
 close $summary
