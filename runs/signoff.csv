@@ -3,35 +3,35 @@ stq_bank,bench_line_rate,0.25
 stq_bank,bench_mbist_cycles,2909
 stq_bank,bench_release_cycles,7
 stq_bank,bench_store_rate,1
-stq_bank,cell_area_um2,3358.42
+stq_bank,cell_area_um2,3175.64
 stq_bank,core_area_um2,7046.92
 stq_bank,die_area_um2,7446.3
 stq_bank,excepted_endpoints,24
 stq_bank,exceptions,9
-stq_bank,hold_slack_ns,0.013474
+stq_bank,hold_slack_ns,0.011685
 stq_bank,period_ns,1.111
-stq_bank,power_mw,34.523
-stq_bank,setup_slack_ns,0.051314
+stq_bank,power_mw,33.6952
+stq_bank,setup_slack_ns,0.057395
 stq_bank,synth_cells,16482
 stq_bank,timed_endpoints,46790
-stq_bank,wire_length_um,153527
+stq_bank,wire_length_um,152461
 stq_top,bench_line_rate,0.25
 stq_top,bench_mbist_cycles,2909
 stq_top,bench_release_cycles,7
 stq_top,bench_store_rate,1
-stq_top,cell_area_um2,7469.57
+stq_top,cell_area_um2,6663.22
 stq_top,core_area_um2,55019.7
 stq_top,die_area_um2,56058.9
 stq_top,excepted_endpoints,524
 stq_top,exceptions,18
-stq_top,hold_slack_ns,0.011872
+stq_top,hold_slack_ns,0.008283
 stq_top,max_delays_ns,1
 stq_top,period_ns,1.111
-stq_top,power_mw,187.34
-stq_top,setup_slack_ns,0.028025
-stq_top,synth_cells,24496
+stq_top,power_mw,180.605
+stq_top,setup_slack_ns,0.055132
+stq_top,synth_cells,24368
 stq_top,timed_endpoints,114637
-stq_top,wire_length_um,708438
+stq_top,wire_length_um,629675
 stq_top_eco,bench_line_rate,0.25
 stq_top_eco,bench_mbist_cycles,2909
 stq_top_eco,bench_release_cycles,7
