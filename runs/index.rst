@@ -67,6 +67,8 @@ base_13_01       final bank     +51.3    0        +13.5    39         0         
 base_13_01       final top      +27.6    0        +11.9    169        0         7,470
 checks_04        final layout   --       --       --       --         --        --
 top_route_13_01  final top      +40.7    0        +2.8     3          0         6,663
+signoff_04       sign-off bank  +57.4    0        +11.7    10         0         3,176
+signoff_04       sign-off top   +55.1    0        +8.3     3          0         6,663
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -211,3 +213,8 @@ top_route_13_01 records the thirteen trials of the 1.3 top. Its row is
 trial t13a, the settings of the release, with the flow's own slack on its
 extraction after the ECO stage; sign-off's figures of the same settings are
 in signoff_04.
+
+signoff_04 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
+release 1.3, from a clean checkout of commit 1f44345 and an empty build
+folder. Both levels passed sign-off; the own checks passed but for one ring
+input path over 1.2 times its span, which is listed as open.
