@@ -13,88 +13,79 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
 ![Floorplan of the routed top: the four banks with their register files, the ring flops in the centre channel, the north and south bands and the pin sides](runs/stq_top_floorplan.png)
 
-The floorplan of the routed top of release 1.1 (signoff_02), drawn without
-wires and supply straps by `make runs/stq_top_floorplan.png`. Release 1.2
-keeps every cell and supply strap of it.
+The floorplan of the routed top of release 1.3 (signoff_04), drawn without
+wires and supply straps by `make runs/stq_top_floorplan.png`
+(`PICTURE_BUILD` set to that run's build folder).
 
-**Signed off: release 1.2, SIGNOFF PASS at the bank and at the changed
-top.** Release 1.2 changes the routed top of release 1.1 by a metal-only
-ECO, so that `STATUS.QUEUE_EMPTY` also counts the intake and the snoop path.
-One `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout
-of commit 0640891, placed beside the locked limits and with an empty build
-folder, rebuilt both 1.1 levels (final DEFs equal to those of release 1.1),
-applied the ECO, ran the bank's whole sign-off run (SIGNOFF PASS, 28
-checks), then the changed top's (SIGNOFF PASS, 30 checks, frozen, drc and
-levels among them), and then the project's own checks on the 1.1 top and on
-the changed top, which all passed. It took 101 minutes and ended with status
-0 (run record signoff_03). The release runs (`signoff run signoff/NAME.toml
---release`) on the same build then gave SIGNOFF PASS for the bank (29
-checks) and for the changed top (31 checks), lock, record and frozen among
-them (run record release_1.2).
+**Signed off: release 1.3, SIGNOFF PASS at the bank and at the top.**
+Release 1.3 respins both levels from the function of release 1.2 and
+recovers area and power. One `make -j2 signoff SIGNOFF_FLAGS=--record
+THREADS=4` on a clean checkout of commit 1f44345, placed beside the locked
+limits and bench and with an empty build folder, built both levels, ran the
+bank's whole sign-off run (SIGNOFF PASS, 28 checks, its goals among them),
+then the top's (SIGNOFF PASS, 29 checks, goals, drc and levels among
+them), and then the project's own checks, of which all passed but one rule (run record
+signoff_04). The rule that failed is one ring input path of 576 with 1.21 times its span
+against at most 1.2, which stands open in `signoff/pending`. The run took
+71 minutes and ended with status 2 for that rule alone. The release runs
+(`signoff run signoff/NAME.toml --release`) on the same build are recorded
+in release_1.3.
 
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from signoff_03 (commit 0640891), in which the bank and
-the 1.1 top are those of signoff_02 and the top is the changed one. Timing
-is at the slow corner for setup and the fast corner for hold.
+layout figures come from signoff_04 (commit 1f44345). Timing is at the slow
+corner for setup and the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +51.3 ps, hold +13.5 ps (sign-off) | signoff_02 |
-| | | changed top setup +27.6 ps, hold +11.9 ps (sign-off); slack met in all 96 mode and corner items | signoff_03 |
-| | | flat: setup +19.5 ps, hold +12.3 ps, every mode | signoff_03 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 29.9 ps flat (slow), 33.8 ps (fast) | signoff_03 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_03 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_03 |
-| release to younger request | at most 8 cycles | 7 | bench_01, signoff_03 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | bench_01, signoff_03 |
-| hold buffers | under 10% of cell area | bank 6.7%, top 5.9% | signoff_03 |
-| SLVT cells | at most 35% | bank 0.5%, top 0.0% | signoff_03 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_02 |
-| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_02 |
-| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_02 |
-| start utilization | 54% | bank 55.0% | signoff_02 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_02 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_02 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29% against 0.6% | signoff_02 |
-| | | changed top VDD 1.11%, VSS 1.05% against 1.8% | signoff_03 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, changed top 27 of 30 and 18 of 20 | signoff_03 |
-| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,424 synthesized, 129,530 final (sizes below) | signoff_03 |
-| metal-only ECO | no cell added, removed, moved or resized | 0, 0, 0 and 0 (sign-off goals); 20 of 531 spares used, 44 nets changed | signoff_03 |
-| frozen layers | supply layers M8 and M9 and every layer the change leaves alone | M1, M7 to M9 and V6 to V8 unchanged; M2 to M6 and V1 to V5 changed (10 masks) | eco_01, signoff_03 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +57.4 ps, hold +11.7 ps (sign-off) | signoff_04 |
+| | | top setup +55.1 ps, hold +8.3 ps (sign-off); slack met in all 96 mode and corner items | signoff_04 |
+| | | flat: setup +44.3 ps, hold +8.4 ps, every mode | signoff_04 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 25.9 ps flat (slow), 18.6 ps (fast) | signoff_04 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_04 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_04 |
+| release to younger request | at most 8 cycles | 7 | bench_01, signoff_04 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | signoff_04 |
+| hold buffers | under 10% of cell area | bank 2.6%, top 3.6% | signoff_04 |
+| SLVT cells | at most 35% | bank 0.36%, top 0.0% | signoff_04 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_04 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_04 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_04 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_04 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_04 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29%, top VDD 1.08% and VSS 1.03% | signoff_04 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_04 |
+| cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,296 synthesized, 114,678 final (sizes below) | signoff_04 |
 
-The sizes below are read from the synthesis cell report and the final cell
-type report of each level (`build/LEVEL/synth/cells.txt` and
-`build/LEVEL/final.cells.txt`). Cells are standard cells, and the 20 register
-files are not counted. The final count holds the timing repair, clock tree,
-hold buffers, the spare cells and the top's ECO. Fill, decap and tap cells
-are in the final DEF but not in the netlists, and are counted in the last
-column alone.
+The targets of release 1.3 are set against the figures of release 1.2
+(signoff_03). The first three rows are goals of the levels' sign-off
+configurations, and the others are measured by the project's own scripts.
+
+| Figure | Release 1.2 | Release 1.3 target | Release 1.3 result | Run |
+|---|---|---|---|---|
+| `cell_area_um2`, top | 7,469.6 | at most 6,720 | 6,663.2 (-10.8%) | signoff_04 |
+| `cell_area_um2`, bank | 3,358.4 | at most 3,190 | 3,175.6 (-5.4%) | signoff_04 |
+| `power_mw`, sustained-store workload, top | 187.3 | at most 183.0 | 180.6 | signoff_04 |
+| `power_mw`, bank | 34.5 | at most 34.0 | 33.7 | signoff_04 |
+| `setup_slack_ns`, slow corner | bank +51.3, top +27.6 ps | not lower | bank +57.4, top +55.1 ps | signoff_04 |
+| flat setup slack, every mode | +19.5 ps | not lower | +44.3 ps | signoff_04 |
+| ring link path setup slack | +27.6 ps (worst ring input) | at least +46 ps | inputs +254.5, outputs +250.6 ps | signoff_04 |
+| ring path wire against its span | about twice, the two worst | at most 1.2 times, every ring path | 1,151 of 1,152 within; one input path at 1.21 (open) | signoff_04, top_route_13_01 |
+| global route overflow | top 169, bank 39 tracks | recorded | top 3, bank 10 tracks | top_route_13_01, signoff_04 |
+
+The sizes below are read from the synthesis cell report and the final DEF of
+each level. Cells are standard cells, and the 20 register files are not
+counted. Fill, decap and tap cells are counted in the last column alone.
 
 | Level | Planned | Synthesized | Final | Final with fill, decap and tap | Run |
 |---|---|---|---|---|---|
-| bank, each | about 23,000 | 16,482 | 21,203 | 45,108 | signoff_02 |
-| top's own cells | 16,000 | 24,496 | 44,718 | 132,356 | signoff_02 |
-| whole block, top's own and 4 banks | about 108,000 | 90,424 | 129,530 | 312,788 | signoff_02 |
+| bank, each | about 23,000 | 16,482 | 19,749 | 45,140 | signoff_04 |
+| top's own cells | 16,000 | 24,368 | 35,682 | 117,814 | signoff_04 |
+| whole block, top's own and 4 banks | about 108,000 | 90,296 | 114,678 | 298,374 | signoff_04 |
 
-The final counts break down by kind as the run record cell_growth_01
-describes for release 1.0. In signoff_02 the top's 44,718 cells hold 23,991
-synthesized cells, 7,937 of setup repair, 5,427 hold buffers, 2,863 ring
-link repeaters, 1,926 port buffers, 1,331 of the clock tree, 531 spare
-cells and 712 others (ties, scan buffers, slew and load repair).
-
-Global routing of the top ends with 169 tracks of overflow (signoff_02).
-124 of them are horizontal tracks, nearly all on M6, in the column of the
-third line buffer register file (x 198.9 to 209.8 um), where M2 to M4 are
-closed over the register file and the two-row supply stacks to M8 leave 3
-or 4 of the 8 M6 tracks in the rows of the M8 straps (run record
-top_grt_02). 39 are vertical tracks at the south pin rows of the two east
-banks and 6 lie at the register files' north ends. Detailed routing clears
-it with 0 violations.
-
-The register files have typical timing views only, so every figure that rests
-on them is an estimate with a 10% derate.
+The register files have typical timing views only, so every figure that
+rests on them is an estimate with a 10% derate.
 
 ## Releases
 
@@ -107,10 +98,13 @@ commit is what identifies a release.
 | 1.0 | `v1.0` | 9d480fb | first sign-off of both levels | signoff_01, bank_route_05, top_route_07 |
 | 1.1 | `v1.1` | 28dd5f2 | respin of both levels: spare cells, edge keep-out, chain ends, line buffer supply | signoff_02, release_1.1 |
 | 1.2 | `v1.2` | e8da828 | metal-only ECO on the routed 1.1 top for `STATUS.QUEUE_EMPTY` | signoff_03, release_1.2 |
-| 1.3 | | to come | area and power respin of both levels from the 1.2 function | |
+| 1.3 | `v1.3` | 1f44345 | area and power respin of both levels from the 1.2 function | signoff_04, release_1.3, handoff_06 |
 
-An old release is rebuilt from its own commit, with no lock folder beside
-the clone. The lock that sign-off compares the project with now holds the
+For release 1.3 the commit is that of the record run, and the tag marks the
+later commit with its records and documents, whose build inputs are the
+same. Release 1.3 is rebuilt from its commit beside the lock. An old
+release is rebuilt from its own commit, with no lock folder beside the
+clone. The lock that sign-off compares the project with now holds the
 bench of release 1.3 (the bench as patched by release 1.2), so the lock
 check of an older commit, whose bench differs, fails beside it. The steps
 are the same for every release.
@@ -129,6 +123,63 @@ changed top from the patches in that commit's `eco/` folder, and signs off
 the bank and the changed top. At that commit `make signoff-top` runs the 1.1
 top's own sign-off. The thread count is part of the result, because the
 layout tools give the same layout again only at the same count.
+
+## Release 1.3
+
+Release 1.3 is a respin of both levels from the function of release 1.2,
+which recovers area and power without giving away setup slack and mends the
+layout weaknesses that releases 1.1 and 1.2 left listed. The outline, pin
+sides and order, bank row, channels, clock plan, modes, constraints and the
+supply mesh are those of release 1.1. Against release 1.2 it changes the
+following.
+
+* The `QUEUE_EMPTY` change of release 1.2 is part of `rtl/` and `tb/`
+  (commit 4ce6675), and the four bench files equal the locked bench. The
+  ECO level of release 1.2 and its make and CI steps are gone from main.
+* Ring link (run record top_route_13_01). Each bit has a BUFx6f at its
+  input pin and an INVx6 beside its flop, placed by the floorplan script
+  before global placement and held from the repairs with the bit's two long
+  nets; the output port buffers are fixed at their pins. The 2,863 ring
+  repeaters of release 1.2 are gone, and the ring flops' clock is held
+  within 5 ps of the registers' mean arrival.
+* Buffering at the top. Global placement no longer keeps the buffering of
+  its timing passes (1,125 um2 in release 1.2), and the 340 store bus
+  drivers are INVx8 cells held with their nets, whose slew the ECO stage
+  repairs on extracted wires where it must.
+* Hold. The repairs after the clock tree may use the delay cells HB1xp67 to
+  HB4xp67, repair hold misses only before routing, and the ECO stage of
+  each level repairs hold on extracted wires (bank_route_13_01 to
+  bank_route_13_03, top_route_13_01).
+* Power recovery after routing, as a scripted stage: at the bank
+  `flow/scripts/power_recovery.tcl` swaps thresholds and downsizes cells
+  that keep 58 ps of setup slack, at the top the ECO stage runs the timing
+  repair's power recovery at a 40 ps margin with the ring link held. The
+  bank's clock tree is built for a slew of 60 ps, which cut its power.
+* Intake band. The band script runs again, with legalization, after every
+  repair that can move intake cells, and the floorplan check fails on an
+  intake cell below the band at placement and on the final layout.
+* The floorplan check's final stage measures every ring path's wire against
+  its span and holds the planned ring cells to their cells and places
+  (run record checks_04).
+* Sign-off goals of release 1.3 in `signoff/stq_bank.toml` and
+  `signoff/stq_top.toml`: cell area, workload power and setup slack.
+
+The area and power went as the table below shows, in um2 and mW, against
+release 1.2 (signoff_03 and base_13_01 against signoff_04).
+
+| Kind | Top area 1.2 | Top area 1.3 | Bank area 1.2 | Bank area 1.3 |
+|---|---|---|---|---|
+| setup repair, and slew, load and length | 717.3 | 314.7 | 101.5 | 87.8 |
+| hold buffers | 443.6 | 242.3 | 223.6 | 81.6 |
+| ring link repeaters (1.3: the planned cells) | 343.0 | 151.2 | -- | -- |
+| clock tree | 213.4 | 208.1 | 56.7 | 42.2 |
+| all standard cells | 7,469.6 | 6,663.2 | 3,358.4 | 3,175.6 |
+| workload power | 187.3 | 180.6 | 34.5 | 33.7 |
+
+Of the top's 6.7 mW, 3.3 mW come from the four banks and 3.4 mW from the
+top's own cells (22.9 against 19.5 mW), most of them from the setup repair
+(4.4 against 0.1 mW).
+
 
 ## Release 1.2
 
@@ -223,66 +274,50 @@ function is unchanged. Against release 1.0 it changes the following.
 
 ## Open items
 
-The following items are open or weak; none of them is a failing check.
+The following items are open or weak. The first is a failing own check,
+listed in `signoff/pending`; none of the others is a failing check.
 
-* Global routing of the top ends with 169 tracks of overflow in the third
-  line buffer register file's column (above). A probe outside the flow
-  left the supply stacks off that register file and ended global routing
-  with 19 tracks, which confirms the cause, but it cut the register file's
-  supply off (run record top_grt_03). A fix must feed those straps from
-  stacks beyond the register file's ends and be judged on IR drop too. It
-  was not tried in this release.
-* Setup slack fell in release 1.1 from +67.4 ps to +51.3 ps in the bank and
-  from +46.4 ps to +28.0 ps at the top (+27.6 ps on the changed top, +19.5
-  ps flat). Run record timing_loss_01 traced it. At the top the two worst
-  ring input ports now have repeater chains of 10 and 9 buffers on about
-  twice their span, which the timing repair after placement left
-  zig-zagging through the bands and the centre channel, and the repair
-  after global routing shrank the ring repeaters' drive by 22%. Restoring
-  their sizes in a probe gave back 13.9 of the 18.4 ps. In the bank the
-  same dispatch tag path lost slack through the new placement. A respin
-  should plan the ring repeater sites, keep the post-route sizing off them,
-  set the ring flops' clock latency at the mean, and hold the bank's
-  intake and dispatch together. No base layout changes in release 1.2.
-* The intake is held in the north band by moving its stray cells up after
-  global placement. In one trial build the repair after placement then
-  moved one intake flop a row below the band, and the floorplan check
-  failed there. signoff_02 passes that check with every intake cell in the
-  band, but the hold on the band is not a placement constraint.
-* Of the wire of the 3,649 ring and store bus nets that placement holds to
-  M6 and M7, 26.9% now runs on other layers (3.6% in release 1.0, run
-  record ring_layers_01), nearly all of it store bus wire on M4 and M5,
-  which global routing may now use (top_grt_02). Timing of these nets
-  passes at sign-off.
-* The channels between banks 0 and 1 and between banks 2 and 3 hold no
-  rows and no spares. Each spare group's one tie cell feeds about 15 pins,
-  which the repair steps report and leave, since the tie nets are held. The
+* One ring input path of 576, `ring_westbound_in[7]`, has 174.8 um of wire
+  over 144.4 um of span, 1.21 times against at most 1.2 (signoff_04). Its
+  long net climbs 13 um on M7 over the east end of bank 2, where other nets
+  cross the ring's band on M6. Three attempts did not clear it: the planned
+  ring cells with their long nets held, the output port buffers fixed at
+  their pins (which cleared every output path), and a cut of half of M6
+  over the ring's band at global routing, which sent 373 ring paths round
+  the cut and was not kept (top_route_13_01). Its timing is far from a
+  limit (ring input setup slack +254.5 ps).
+* Hold slack is tighter than in release 1.2: +8.3 ps at the top (+11.9 in
+  1.2), +11.7 ps in the bank (+13.5) and +8.4 ps flat (+12.3), since the
+  ECO stages repair hold on extracted wires with margins of 2 ps (top) and
+  6 ps (bank) instead of padding on estimates.
+* The flow's own slack reads 10 to 15 ps below sign-off's at both levels
+  (the top's ECO stage ended at +40.7 ps against sign-off's +55.1 ps), so
+  the power recovery's margin leaves that much unspent.
+* The clock tree of the top took between 727 and 1,301 cells in trials
+  with nearly the same placement (top_route_13_01); the cause was not
+  found.
+* The store bus nets are held before routing and freed for slew repair
+  after it, so their slew is met on extracted wires only (6 nets needed 9
+  buffers in trial t9).
+* Hold buffers remain on paths short by design: the banks' input ports,
+  scan links between neighbouring flops (382 in the bank, whose chains are
+  not reordered by clock leaf) and the register files' inputs, which need
+  50 ps of hold (bank_route_13_01). At the top the intake FIFO's clock-gated
+  entries take hold buffers on their data inputs.
+* Each spare group's one tie cell feeds about 15 pins, which the repair
+  steps report and leave, since the tie nets are held. The channels between
+  banks 0 and 1 and between banks 2 and 3 hold no rows and no spares. The
   5 um limit of `make check-spares` on a spare's move is the project's own.
 * The bank's chain ends are chosen at the stitch from placement, and the
-  chain-end check compares the netlist with the ends that its own build
-  wrote, so it finds an end moved after the stitch, not a poor choice.
+  chain-end check finds an end moved after the stitch, not a poor choice.
 * The register files' vias draw V4.M5.AUX.2 markers of the kit's deck, a
   rule that sign-off counts among those that stock blocks break and does
-  not judge. The top's windows of signoff_02 hold 28,843 of them, 486 at
-  the banks' register file vias, 729 at the line buffer's and the rest at
-  the top's other vias.
+  not judge (28,843 in the top's windows of signoff_02).
 * The register files have typical timing views only, so paths through
   them, the timing views, power and IR drop are estimates.
-* The ECO changes M5, M6, V4 and V5 although its own new nets could stay
-  on M2 to M4: the buffered QN of `queue_empty` loses its branch to the
-  status NAND and the store port register's QN gains a load, and both had
-  M5 and M6 wire in 1.1. Trimming the lost branch and tapping the port
-  register behind its hold buffer would have kept those masks; neither was
-  tried (eco_01).
-* The ECO's layout script of release 1.2 put back every wire that the
-  router moved and routed the conflicting new wire again. On that database
-  it settled in four rounds, against its limit of twelve.
-* The store port register's term of `QUEUE_EMPTY` cannot be seen at any
-  port, since it only ever holds the flag at 0 within the specified lag
-  (eco_bench_01). It is proved by equivalence, not by the bench.
-* The `st_inv_valid` output's setup slack fell from +364.4 ps to +320.9 ps
-  (hand-off timing, func, slow), because its register's QN now also feeds
-  a spare in the north band (handoff_05).
+* A later metal-only change should rewire only the branches it changes, as
+  the spare map's summary says: release 1.2 changed M2 to M6 and V1 to V5
+  where its own nets could have kept M5, M6, V4 and V5.
 
 ## Using the repository
 
@@ -327,12 +362,13 @@ roles are listed in `tools/README.rst`. Open items of sign-off stand in
 
 ## RTL freeze
 
-The RTL is frozen at commit 560b74c, after the routed runs and the four-state
-reset check called for its last change (`fab_dat_last` reset with
-`fab_dat_valid`). Coverage stood at 100% of the top's lines and branches, with
-three exclusions that `signoff/stq_top.toml` gives with their reasons, and at
-99.3% of the bank's lines and 97.8% of its branches. A later RTL change needs
-a reason from a report, a review or a failing test.
+The RTL of release 1.3 is that of release 1.2: commit 4ce6675 folded the
+`QUEUE_EMPTY` change of release 1.2 into `rtl/` and `tb/`, and nothing in
+`rtl/` has changed since. Before that the RTL was frozen at commit 560b74c.
+Coverage stands at 100% of the top's lines and branches, with three
+exclusions that `signoff/stq_top.toml` gives with their reasons, and at
+99.3% of the bank's lines and 97.8% of its branches (signoff_04). A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Surviving mutants
 
@@ -343,7 +379,11 @@ second draw (`--seed 2`), as run record mutants_01 describes. signoff_02,
 on the bench of release 1.1, caught 27 of 30 at both levels in the default
 draw, and signoff_03 caught 27 of 30 (18 of 20 in control logic) on the
 changed top with the bench of release 1.2, leaving the same top rows as
-signoff_02 (eco_bench_01 gives a second draw, 29 of 30). The other survivors of both draws change nothing at the top's ports
+signoff_02 (eco_bench_01 gives a second draw, 29 of 30). signoff_04, on
+the respun layouts of release 1.3 with the locked bench, caught 27 of 30
+and 20 of 20 in the bank and 27 of 30 and 18 of 20 at the top, with the
+same survivors: bank rows 3, 8 and 22, top rows 4, 7 and 17, and top
+control rows 99 and 105 (row 91 proved equivalent). The other survivors of both draws change nothing at the top's ports
 with fault-free register file models, a zero-delay simulation and resets of
 the specified length. They are listed below by their draw and their row in
 `mutants/mutants.csv`, with the reason read from their cone.
