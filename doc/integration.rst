@@ -7,13 +7,17 @@ that contains its four bank partitions ``stq_bank``. These notes give what
 chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. The figures
-are those of release 1.1, and each names the run that made it. The layout
-and sign-off figures come from signoff_02, one ``make signoff`` from a clean
-checkout of commit f6e25e2, which built both levels, gave SIGNOFF PASS at
-both and then ran the project's own checks (``make checks``), every one of
-which passed. The hand-off views come from run record handoff_04, the
-hand-off of the build of signoff_02. A figure that was not measured again in release 1.1 says so and
-names its release 1.0 run.
+are those of release 1.3, and each names the run that made it. The layout
+and sign-off figures come from signoff_04, one ``make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 1f44345,
+which built both levels, gave SIGNOFF PASS at both and then ran the
+project's own checks (``make checks``). Every own check passed except one
+item of the floorplan check, a ring input wire over 1.2 times its span
+(section 13). The hand-off views come from run record handoff_06, the
+hand-off of the build of signoff_04, which ``make handoff`` wrote at commit
+dbdbb3b. Between the two commits only documents, run records, tool notes
+and the summary text of the spare map changed. A figure that was not
+measured again in release 1.3 says so and names its earlier run.
 
 1. Clocks
 =========
@@ -22,15 +26,15 @@ names its release 1.0 run.
 ----------------
 
 The block takes three clocks, each at one pin on the south edge. They are
-listed below with their places in the layout of signoff_02.
+listed below with their places in the layout of signoff_04.
 
 ============ ====== ===== ============ ======================= ==============================
 Clock        Edge   Layer x (um)       Period                  Relation
 ============ ====== ===== ============ ======================= ==============================
 ``clk``      south  M5    145.02       1.111 ns, 10 ns in      fabric clock, a quarter of the
                                        shift                   DDR5-7200 memory clock
-``apb_pclk`` south  M5    114.06       10 ns                   asynchronous to ``clk``
-``tap_tck``  south  M5    120.78       40 ns                   asynchronous to both
+``apb_pclk`` south  M5    115.21       10 ns                   asynchronous to ``clk``
+``tap_tck``  south  M5    142.96       40 ns                   asynchronous to both
 ============ ====== ===== ============ ======================= ==============================
 
 The ``clk`` pin stands at the middle of the south edge. The top's tree feeds
@@ -47,20 +51,21 @@ source, because chain 38 passes from ``clk`` flops to ``apb_pclk`` flops
 The table below gives the latency from each clock pin to the clock pins of
 the registers, midway between early and late arrival, as least, mean and
 greatest value in ps. It comes from the timing reports of the hand-off
-(section 10) on the top's final database (handoff_04), one session a corner.
-The bank's registers are counted from the bank's own clock pin on the bank's
-final database. Register files, clock gates and the spare flops, whose clock
-pins are tied off (section 11), are not counted.
+(section 10) on the top's final database (handoff_06), one session a corner.
+The bank's registers are counted from the bank's own clock pin, in the
+timing reports of the bank's hand-off on its final database (handoff_06).
+Register files, clock gates and the spare flops, whose clock pins are tied
+off (section 11), are not counted.
 
 =================================== ======== ======================= ======================= =======================
 Sinks                               Count    Slow                    Typical                 Fast
 =================================== ======== ======================= ======================= =======================
-``clk``, top registers              11,254   307.8 / 323.4 / 337.7   223.0 / 236.3 / 254.8   175.3 / 187.5 / 209.0
-``clk``, bank clock pins            4        124.5 to 127.6          90.8 to 93.5            72.0 to 74.5
-``clk``, bank registers from the    4,798    190.1 / 196.0 / 205.2   140.1 / 145.4 / 154.5   111.7 / 117.0 / 125.9
+``clk``, top registers              11,254   330.5 / 342.7 / 354.5   243.7 / 252.4 / 263.6   193.5 / 201.3 / 212.1
+``clk``, bank clock pins            4        140.0 to 140.5          104.7 to 105.2          84.3 to 84.8
+``clk``, bank registers from the    4,798    194.1 / 206.3 / 219.5   144.8 / 152.4 / 161.0   116.2 / 121.9 / 127.9
 bank's clock pin                    a bank
-``apb_pclk``, registers             90       57.3 / 57.6 / 58.0      42.3 / 42.5 / 42.9      33.7 / 34.0 / 34.3
-``tap_tck``, registers              47       71.4 / 71.8 / 72.3      51.8 / 52.3 / 52.7      40.8 / 41.2 / 41.6
+``apb_pclk``, registers             90       59.3 / 59.8 / 60.5      43.5 / 44.1 / 44.7      34.6 / 35.1 / 35.7
+``tap_tck``, registers              47       73.8 / 74.3 / 75.0      53.5 / 53.9 / 54.5      41.9 / 42.3 / 42.9
 =================================== ======== ======================= ======================= =======================
 
 The corners are those of the kit's libraries: slow (SS, 0.63 V, 100 C),
@@ -72,22 +77,27 @@ their own.
 --------
 
 Across both levels the fabric clock reaches its 30,446 clock pins between
-307.8 and 337.7 ps at the slow corner and between 175.2 and 209.0 ps at the
-fast corner, a skew of 29.9 ps and 33.8 ps against the specification's
+329.3 and 355.2 ps at the slow corner and between 193.5 and 212.1 ps at the
+fast corner, a skew of 25.9 ps and 18.6 ps against the specification's
 100 ps. These figures come from the flat timing of both final netlists
-together, one of the own checks of signoff_02. No flat
-analysis was run at the typical corner. There the sum of the bank pin
-latency and the bank's own latency puts the bank registers between 230.9
-and 248.0 ps, and the top's registers lie between 223.0 and 254.8 ps, so
-the spread over the whole block is about 32 ps (estimate). The same sum
-gives a spread of 29.9 ps at the slow corner and 33.7 ps at the fast
-corner, against 29.9 and 33.8 ps in flat timing.
+together, one of the own checks of signoff_04, in every mode. The earliest
+pin at the slow corner is a bank register (``u_bank3``) and the latest
+another (``u_bank0``). No flat analysis was run at the typical corner.
+There the sum of the bank pin latency and the bank's own latency puts the
+bank registers between 249.5 and 266.2 ps, and the top's registers lie
+between 243.7 and 263.6 ps, so the spread over the whole block is about
+22.5 ps (estimate). The same sum gives a spread of 29.5 ps at the slow
+corner and 19.2 ps at the fast corner, against 25.9 and 18.6 ps in flat
+timing, so at those corners it overstates the flat figure.
 
 The port budgets of section 6 count from the mean arrival at the top's
-registers, which is 323.4 ps (slow), 236.3 ps (typical) and 187.5 ps (fast)
-after the ``clk`` pin (handoff_04). The chip's tree must clock its own
+registers, which is 342.7 ps (slow), 252.4 ps (typical) and 201.3 ps (fast)
+after the ``clk`` pin (handoff_06). The chip's tree must clock its own
 registers at each port of the block at that time, and any skew between them
-and that mean comes out of the outside part of the port's budget.
+and that mean comes out of the outside part of the port's budget. Release
+1.1 had 323.4, 236.3 and 187.5 ps (handoff_04), which the metal-only change
+of release 1.2 kept, so a chip tree balanced for those releases must be
+balanced again.
 ``apb_pclk`` and ``tap_tck`` are asynchronous, and their ports need only
 meet their own budgets.
 
@@ -142,7 +152,7 @@ within one cycle to keep one store a cycle.
 ============
 
 The ring link enters and leaves at the same height on the west and east
-edges, on M6 between y = 49.55 and 128.34 um (signoff_02), with one
+edges, on M6 between y = 49.55 and 128.34 um (signoff_04), with one
 retiming flop stage each way inside the block and one cycle of latency. The
 pins of an edge stand every 0.128 um, the eastbound and westbound bits
 alternating, bits 0 to 209 from y = 49.55 to 103.18 um and bits 210 to 287
@@ -160,6 +170,8 @@ one cell to the next without a repeater. From release 1.3 these cells are
 placed by the floorplan script and held from the repairs, with the two
 long nets (run record top_route_13_01). A hold buffer, where one is
 needed, stands on the short net between an input pin and its buffer.
+The clock of the ring flops is balanced to the mean arrival of the ``clk``
+registers.
 
 The gap between bits 209 and 210 keeps the link off the band from
 y = 103.44 to 108.24 um, in which the supply stacks beside the banks' centre
@@ -167,10 +179,30 @@ line take M6 over the banks (section 7.1). The pin placement finds that band
 from the stacks themselves and stops if it finds none. The band lies inside
 the outline only, so it does not limit the chip's wires to these pins.
 
+The link's own figures in signoff_04 are listed below. Setup slack is at
+the slow corner, from the setup trace of the final top
+(``scripts/setup_trace.sh``) on sign-off's slow-corner SPEF. The wire
+lengths are the floorplan check's, which holds every ring path's routed
+wire to 1.2 times its span.
+
+======================= ========== ================================ ===================================
+Direction               Paths      Worst setup slack (ps)           Worst wire against span
+======================= ========== ================================ ===================================
+input pin to ring flop  576        +254.5, at the flop              1.21 (``ring_westbound_in[7]``,
+                                   ``u_ring.eastbound_out[218]``    174.8 um over 144.4 um)
+ring flop to output pin 576        +250.6                           1.18 (``ring_eastbound_out[0]``,
+                                   (``ring_westbound_out[286]``)    172.8 um over 146.0 um)
+======================= ========== ================================ ===================================
+
+Release 1.2 had +27.6 ps at its worst ring input (signoff_03). One input
+path exceeds 1.2 times its span, so the floorplan check fails on it
+(section 13). The check found all 1,152 planned cells in place, none moved
+or resized. The port slacks of the hand-off sessions are in section 6.
+
 5. Pins by edge and layer
 =========================
 
-The pins of ``stq_top`` lie on its edges as listed below (signoff_02).
+The pins of ``stq_top`` lie on its edges as listed below (signoff_04).
 Their exact shapes are in the hand-off LEF and DEF, and the pin check of
 section 10.2 writes every pin's edge, layer and place to
 ``build/checks/handoff/<level>/pin_map.tsv``.
@@ -196,26 +228,27 @@ largest spacings that the tech LEF asks of a minimum-width wire against
 metal at the edge, so a neighbour may draw metal up to the outline. The
 layout closes each routing layer along the edges with routing blockages that
 leave gaps at the pins. The own check of edge metal measures every wire and
-via shape of the signal nets in the final DEF of each level (660,080 in the
-bank and 1,821,608 at the top), and it passed in signoff_02.
+via shape of the signal nets in the final DEF of each level (645,741 in the
+bank and 1,430,280 at the top), and it passed in signoff_04.
 The smallest distance of signal metal from each edge is listed below in nm.
 
 ===== ======== ===== ===== ===== ===== ===== ===== ===== =====
 Layer Keep-out Bank  Bank  Bank  Bank  Top   Top   Top   Top
                south north west  east  south north west  east
 ===== ======== ===== ===== ===== ===== ===== ===== ===== =====
-M1    36       1,114 1,114 1,206 1,422 1,114 1,114 1,206 1,206
-M2    36       72    756   1,183 805   72    648   1,183 1,093
-M3    36       67    163   1,188 810   67    139   1,188 1,098
-M4    72       144   168   1,213 493   144   144   1,093 217
-M5    72       84    84    1,920 504   84    84    192   228
-M6    72       --    --    --    --    192   200   181   145
-M7    72       --    --    --    --    181   573   192   156
+M1    36       1,114 1,114 1,206 1,476 1,114 1,114 1,206 1,206
+M2    36       72    1,116 1,201 805   306   1,116 1,075 1,201
+M3    36       67    163   1,224 486   139   139   252   1,206
+M4    72       144   168   1,141 301   144   144   229   1,195
+M5    72       84    84    1,152 312   84    84    192   1,236
+M6    72       --    --    --    --    192   712   181   145
+M7    72       --    --    --    --    181   701   192   156
 ===== ======== ===== ===== ===== ===== ===== ===== ===== =====
 
-The nearest signal metal of both levels stands 67 nm from the south edge on
-M3 (``dsp_beat_data[204]`` in the bank, ``fab_dat[176]`` at the top). The
-bank routes no signal on M6 and M7.
+The nearest signal metal of the bank stands 67 nm from the south edge on M3
+(``dsp_beat_data[188]``), and that of the top 84 nm from the south and north
+edges on M5 (``apb_paddr[10]`` the nearest named). The bank routes no signal
+on M6 and M7.
 
 The views of ``stq_bank`` are handed off for analysis of the top with its
 banks, such as flat timing, not for placement by the chip.
@@ -228,7 +261,7 @@ its south edge.
 The table below gives, for each interface, the delay budget outside the
 block and the slack that remains inside it. Setup is at the slow corner and
 hold at the fast corner, in ps, from the timing reports of the hand-off on
-the top's final database (handoff_04), each a session of the layout tool with
+the top's final database (handoff_06), each a session of the layout tool with
 the mode's own constraints and the flow's extracted wires. Hold is checked
 with 0 ps outside.
 
@@ -236,48 +269,52 @@ with 0 ps outside.
 Interface                          Ports  Budget outside        Setup      Hold      Setup
                                                                 (func)     (func)    (shift)
 ================================== ====== ===================== ========== ========= ==========
-store port and L1 invalidation, in 345    500 ps                +104.8     +19.2     +4,993.8
-store port and L1 invalidation,    45     500 ps                +364.4     +31.1     +5,253.4
+store port and L1 invalidation, in 345    500 ps                +88.7      +16.6     +4,977.7
+store port and L1 invalidation,    45     500 ps                +219.2     +24.1     +5,108.2
 out
-fabric, in                         59     445 ps                +70.0      +21.6     +5,404.0
-fabric, out                        363    555 ps                +85.0      +17.0     +4,529.0
-ring link, in                      576    555 ps                +18.0      +23.4     +4,462.0
-ring link, out                     576    555 ps                +22.3      +88.7     +4,466.3
-``rst_n``                          1      half a period         +289.5     +29.1     +4,501.6
-``scan_in``, ``scan_en``           53     half a period, 4 ns   +230.2     +19.2     +4,151.6
+fabric, in                         59     445 ps                +79.5      +8.0      +5,413.5
+fabric, out                        363    555 ps                +115.3     +23.7     +4,559.3
+ring link, in                      576    555 ps                +269.9     +18.4     +4,713.9
+ring link, out                     576    555 ps                +224.6     +53.2     +4,668.6
+``rst_n``                          1      half a period         +286.2     +20.8     +4,496.4
+``scan_in``, ``scan_en``           53     half a period, 4 ns   +222.1     +13.2     +4,278.7
                                           in shift
-``scan_out``                       52     not timed at speed,   not timed  +19.1     +684.2
+``scan_out``                       52     not timed at speed,   not timed  +26.4     +714.6
                                           4 ns in shift
-APB, in (with ``apb_presetn``)     48     4 ns                  +5,468.3   +16.9     +5,468.3
-APB, out                           34     4 ns                  +5,813.3   +47.1     +5,813.3
-TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,942.4   +15.8     +3,942.4
+APB, in (with ``apb_presetn``)     48     4 ns                  +5,458.9   +9.4      +5,458.9
+APB, out                           34     4 ns                  +5,822.7   +44.1     +5,822.7
+TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,877.7   +9.6      +3,877.7
 ``trst_n``)
-TAP, out (``tdo``)                 1      16 ns                 +3,826.6   +20,038.9 +3,826.6
+TAP, out (``tdo``)                 1      16 ns                 +3,835.1   +20,036.5 +3,835.1
 ================================== ====== ===================== ========== ========= ==========
 
 In shift the fabric clock runs at 10 ns and the budgets of the ``clk``
 ports are shares of it: 45% for the store port, 40% for fabric inputs and
 50% for fabric outputs, the ring link and ``rst_n``. The ``mbist`` mode
 gives the same figures as ``func``. The ``capture`` mode does too, except
-for ``rst_n`` (+57.1 ps setup, +26.7 ps hold), which in ``test_mode``
+for ``rst_n`` (+51.9 ps setup, +14.8 ps hold), which in ``test_mode``
 bypasses its synchronizer. ``test_mode`` is held constant in every mode and
 is not timed. ``tap_tdo`` changes on the falling edge of ``tap_tck``, hence
 its hold figure.
 
 The flow's own analysis of the final top on the same extracted wires gave a
-worst setup slack of +16.4 ps at the slow corner, from the retiming flop
-``u_ring.westbound_out[35]`` to its output ``ring_westbound_out[35]``, and a
-worst hold slack of +12.3 ps at the fast corner, on a scan link between two
-registers of the fabric data path (signoff_02). The sessions here report
-port paths only. On the same ring output they give +22.3 ps, 5.9 ps more
-than the flow, and at the ring input ``ring_eastbound_in[6]`` +18.0 ps,
-where the flow gives +24.3 ps. The cause of these differences was not
-examined. Their worst hold slack, +15.8 ps at ``tap_trst_n``, lies on
-another path. Sign-off's own analysis passed every mode at the three
-corners at both levels (signoff_02). At the top (96 of 96 slack items) the
-worst setup slack was +28.0 ps, at the ring input ``ring_eastbound_in[6]``,
-and the worst hold slack +11.9 ps, and in the bank (72 of 72) they were
-+51.3 ps and +13.5 ps.
+worst setup slack of +39.7 ps at the slow corner, on a path inside the
+intake (``u_intake.entry_valid[0]`` to ``u_intake.credit_count[19]``), and
+a worst hold slack of +8.3 ps at the fast corner (signoff_04). The sessions
+here report port paths only. Their worst port hold slack, +8.0 ps at the
+fabric inputs (``fab_snp_addr[3]``), lies at the fast corner with 0 ps
+outside. On the ring link they give +269.9 ps at the input
+``ring_eastbound_in[218]`` and +224.6 ps at the output
+``ring_westbound_out[286]``, where the setup trace of section 4 on
+sign-off's SPEF gives +254.5 and +250.6 ps on the same bits. The cause of
+these differences was not examined. Sign-off's own analysis passed every
+mode at the three corners at both levels (signoff_04). At the top (96 of 96
+slack items) the worst setup slack was +55.1 ps, in ``capture`` from
+``rst_n`` to ``u_intake.write_select[3]`` (+63.4 ps in ``func``, inside the
+fabric data path), and the worst hold slack +8.3 ps, on a scan link of the
+fabric data path. In the bank (72 of 72) they were +57.4 ps and +11.7 ps.
+Release 1.2 had +27.6 ps and +11.9 ps at the top and +51.3 ps and +13.5 ps
+in the bank (signoff_03).
 
 7. Supply grid and bumps
 ========================
@@ -285,7 +322,9 @@ and the worst hold slack +11.9 ps, and in the bank (72 of 72) they were
 7.1 Grid
 --------
 
-The supply grid of the top in signoff_02 is listed below by layer.
+The supply grid of the top is listed below by layer. It is that of
+signoff_02, and release 1.3 did not change it: the M5, M8 and M9 straps of
+the top's hand-off DEF (handoff_06) equal those of release 1.2.
 Positions are strap centres in um from the die's lower left corner, for
 *k* = 0, 1, 2 and so on.
 
@@ -329,7 +368,7 @@ tall, which the 0.216 um M5 straps cross. Each crossing has a via of three
 24 x 24 nm cuts whose M4 plate is 24 nm tall, since the deck bars an M4
 shape whose height is an even multiple of the 24 nm minimum width. The
 final DEFs hold 592 such vias in the bank and 1,188 over the line buffer's
-register files (signoff_02).
+register files (signoff_02, not counted again in release 1.3).
 
 7.2 Bumps
 ---------
@@ -338,7 +377,7 @@ VDD and VSS bumps each lie on a 50 um grid over the whole outline, with
 16 um pads. Both grids share their rows, and each VSS bump stands half a
 pitch east of a VDD bump. The rows are placed as near the banks' centre line
 as the outline allows (the third row is 2.16 um above it), as listed below
-(signoff_02).
+(signoff_02, on the grid that release 1.3 kept).
 
 ======= ====================== ====================== =======
 Rail    x (um)                 y (um)                 Bumps
@@ -361,8 +400,8 @@ the top add, and the limit is shared between the levels as listed below.
 ============ =================== ======================================== ==============
 Level        Share per rail      Measured                                 Run
 ============ =================== ======================================== ==============
-``stq_bank`` 0.6%                0.29% (VDD), 0.29% (VSS)                 signoff_02
-``stq_top``  1.8%                1.11% (VDD), 1.05% (VSS)                 signoff_02
+``stq_bank`` 0.6%                0.29% (VDD), 0.29% (VSS)                 signoff_04
+``stq_top``  1.8%                1.08% (VDD), 1.03% (VSS)                 signoff_04
 sum          2.4%
 ============ =================== ======================================== ==============
 
@@ -373,31 +412,33 @@ the top's stacks, a stretch that the bank's own analysis, fed at those
 straps, does not count.
 
 The top's worst point on VDD lies on the banks' centre line, where the top's
-stacks feed the banks' M5 straps (7.78 mV at ``u_bank0``, x = 50.70 um), and
+stacks feed the banks' M5 straps (7.59 mV at ``u_bank0``, x = 50.70 um), and
 its worst point on VSS at the line buffer's lane 3 register file in the
-south band (7.34 mV). The drops at the four register files of the line
+south band (7.20 mV). The drops at the four register files of the line
 buffer and at the banks, read from the analysis's voltage files, are listed
-below in mV (signoff_02).
+below in mV (signoff_04).
 
 ===== ======== ======== ======== ======== =============
 Rail  Register Register Register Register Banks
       file 0   file 1   file 2   file 3   0 to 3
 ===== ======== ======== ======== ======== =============
-VDD   6.45     6.79     7.52     5.56     7.53 to 7.78
-VSS   6.19     5.42     4.54     7.34     6.45 to 6.65
+VDD   6.39     6.79     7.46     5.53     7.34 to 7.59
+VSS   6.13     5.43     4.51     7.20     6.29 to 6.48
 ===== ======== ======== ======== ======== =============
 
 The wider straps of section 7.1 took the register files' drop from 8.6 to
-11.3 mV in release 1.0 (top_route_07) to the figures above. Within the bank
-the worst point is its first register file (2.05 mV on VDD, 2.01 mV on
-VSS), fed through the vias of section 7.1 (signoff_02).
+11.3 mV in release 1.0 (top_route_07) to the figures above. Release 1.2 had 7.78 mV on VDD and 7.34 mV on VSS at the same worst
+points (signoff_03). Within the bank the worst point is its first register
+file (2.05 mV on VDD, 2.00 mV on VSS), fed through the vias of section 7.1
+(signoff_04).
 
-The power of the workload is 34.5 mW a bank and 187.3 mW for ``stq_top``,
-the banks included (signoff_02). Sign-off's configuration gives each 64x64
+The power of the workload is 33.695 mW a bank and 180.6 mW for
+``stq_top``, the banks included (signoff_04), against 34.5 and 187.3 mW in
+release 1.2 (signoff_03). Sign-off's configuration gives each 64x64
 register file 1.2 mW and each 128x64 1.6 mW, as the specification counts
 them, but its power check counted more for them in the workload: 24.8 mW
 for the bank's four and 26.4 mW for the line buffer's four, about 6.2 and
-6.6 mW a register file. The drops above carry that power. These figures
+6.6 mW a register file (signoff_04). The drops above carry that power. These figures
 rest on register files with a typical view only and are estimates.
 
 8. Scan
@@ -406,7 +447,7 @@ rest on register files with a typical view only and are estimates.
 Scan is full except for the TAP, whose flops are clocked by ``tap_tck`` and
 stay off the chains. The register files and clock gates are on no chain.
 The 52 chains run from ``scan_in[51:0]`` to ``scan_out[51:0]`` on the south
-edge (M5, x 7.26 to 282.92 um). They are listed below.
+edge (M5, x 7.45 to 282.92 um, signoff_04). They are listed below.
 
 ============ ======= ============= ============== =============================================
 Chains       Level   Flops         Output         Lockup latch
@@ -421,7 +462,7 @@ Chains       Level   Flops         Output         Lockup latch
 ============ ======= ============= ============== =============================================
 
 The bank chains hold 4,798 flops a bank and the top's own chains 11,344
-(signoff_02). Every chain is at most 600 flops long, and the chains of each
+(signoff_04). Every chain is at most 600 flops long, and the chains of each
 level are balanced within 0.18% (0.17% in the bank). The scan flop has only
 an inverted output, so a bit reaches ``scan_out`` inverted when its chain
 holds an odd number of flops. Each lockup latch (``DLLx1``) is open while
@@ -435,13 +476,13 @@ Chain 38 ends by name on the ``apb_pclk`` flop ``u_apb.timeout_value[0]``,
 bit 0 of the APB timeout register, which belongs to no synchronizer and
 changes only on an APB write, so every layout ends it there. The own check
 of chain ends found all 8 bank chains and all 20 top chains ending on their
-chosen flops in signoff_02.
+chosen flops in signoff_04.
 
 Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1, ``clk`` and
 ``apb_pclk`` at 10 ns in phase, and 4 ns outside on ``scan_in`` and
 ``scan_out``. Capture runs with ``scan_en`` = 0 and ``clk`` at 1.111 ns. A
 shift simulation through all 52 chains on the final netlists passed (own
-checks of signoff_02). The bank's chain order and latches are
+checks of signoff_04). The bank's chain order and latches are
 given in the Bank Scan Chain Map, and the order of every chain of both
 levels is in the hand-off (section 10). The spare flops of section 11 are on
 no chain.
@@ -483,7 +524,7 @@ register files in this sequence:
    register files' contents.
 
 From the end of the TAP reset to the read of a pass took 2,862 fabric cycles
-in a simulation of the final netlists (own checks of signoff_02), against
+in a simulation of the final netlists (own checks of signoff_04), against
 a limit of 20,000. A TAP reset aborts a running BIST.
 The Niccolite-STQ Interface, section 11, gives the full protocol.
 
@@ -496,7 +537,12 @@ The Niccolite-STQ Interface, section 11, gives the full protocol.
 ``make handoff`` writes the views of the bank and of the top from their
 final databases into ``build/handoff/stq_bank/`` and
 ``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
-The views of release 1.2 are those of release_1.2, written from the layouts
+The views of release 1.3 are those of handoff_06, written from the layouts
+of signoff_04 for the bank and the top. Release 1.3 has no ECO level, so
+its views hold no ECO list, and its spare maps have no column ``used``. The
+``MANIFEST`` of each level names commit dbdbb3b, at which ``make handoff``
+ran on the build of commit 1f44345 (see the opening of these notes). The
+views of release 1.2 are those of release_1.2, written from the layouts
 of signoff_03 at that release's commit. There the changed top was a level
 of its own (``stq_top_eco``), whose views added the ECO list (``eco_list.txt``
 and ``.tsv``) and a spare map with the column ``used`` of section 11, and
@@ -534,18 +580,19 @@ File                            Level  Corner or mode   Use
 ``scan_chains.tsv``             both   all              order of every scan chain, one line a flop
 ``spare_cells.tsv``             both   all              every spare cell with its cell, place and
                                                         orientation (section 11)
-``spare_cells.txt``             both   all              count of the spare cells by cell
+``spare_cells.txt``             both   all              count of the spare cells by cell, and what a
+                                                        later metal-only change should try first
 ``MANIFEST``                    both   all              size and checksum of every file, and the
                                                         commit
 =============================== ====== ================ ================================================
 
 The GDS is the flow's merged layout. Sign-off's drc and lvs checks passed
-on the GDS of both levels (signoff_02). The register files
+on the GDS of both levels (signoff_04). The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
 because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
-no signal pin: 23,905 fill, tap and decap cells in the bank and 87,638 in the
-top are left out of ``LEVEL.v`` (handoff_04).
+no signal pin: 25,391 fill, tap and decap cells in the bank and 82,132 in the
+top are left out of ``LEVEL.v`` (handoff_06).
 
 The timing views of each corner were written in a session of their own from
 the final database with its extracted wires, from constraints without a
@@ -558,7 +605,7 @@ own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
 replaces with its own. In release 1.0 the four flat constraint files of
 each level were read back with its netlist and SPEF in a fresh timing
 session without error (run record handoff_03). That read-back is not part
-of ``make handoff`` and was not repeated on the views of release 1.1.
+of ``make handoff`` and was not repeated on the views of release 1.3.
 
 10.2 Pin check
 --------------
@@ -569,7 +616,7 @@ the kit's views, together with the final DEF. It holds every pin to the RTL
 ports of the level (names, directions and widths) and every LEF pin to the
 DEF (direction, layer and shape), and checks the supply pins and the size.
 On the views of this section it passed for both levels, with 746 bank pins
-and 2,160 top pins (handoff_04). ``make check-handoff-bad`` runs it on the
+and 2,160 top pins (handoff_06). ``make check-handoff-bad`` runs it on the
 top's LEF with one pin renamed, where it fails (run record handoff_01 of
 release 1.0, not run again).
 
@@ -582,8 +629,8 @@ level's rows, one cell of each kind below in a group, stacked one cell a
 row. Each group has one tie cell (``TIELOx1``) that holds every input of the
 group low. The outputs are open, and each spare flop's clock pin is tied
 low, so that it loads no clock tree. The count of each kind in the layouts
-of signoff_02 is given below, as the hand-off's ``spare_cells.txt`` of
-each level lists it (handoff_04).
+of signoff_04 is given below, as the hand-off's ``spare_cells.txt`` of
+each level lists it (handoff_06). Release 1.3 uses no spare cell.
 
 ====== ========================== ====== ======
 Kind   Cell                       Bank   Top
@@ -614,8 +661,8 @@ its cell, lower left corner and orientation. The gates and tie nets are
 dont_touch. The flops are not, because a dont_touch flop stops the clock
 tree builder, and ``make check-spares`` holds every spare of the final
 layouts to the cell and place it was inserted with, within 5 um. In
-signoff_02 it found all 216 spares of the bank and all 531 of the top on
-their own cells, the farthest of them 1.03 um (bank) and 2.73 um
+signoff_04 it found all 216 spares of the bank and all 531 of the top on
+their own cells, the farthest of them 1.00 um (bank) and 2.26 um
 (top) from where it was inserted.
 
 An ECO that uses a spare disconnects the inputs it needs from the group's
@@ -715,26 +762,34 @@ The hand-off has the limits listed below.
   power and IR drop) is therefore an estimate.
 * The kit has one set of extraction rules, so one SPEF serves all three
   corners, and the wires do not change with the corner.
+* One ring input path, from ``ring_westbound_in[7]``, has 174.8 um of
+  routed wire over a span of 144.4 um (1.21 times), so the floorplan check
+  of signoff_04 fails on it against its limit of 1.2. Its long net climbs
+  onto M7 over the east end of ``u_bank2`` and the channel to ``u_bank3``,
+  where other nets cross the ring's band (run record top_route_13_01). The
+  miss stands in the project's pending list. Its setup and hold lie within
+  the figures of sections 4 and 6.
 * The supply grid and bump places of section 7 are those of signoff_02,
-  and the chip's bump map must follow them.
-* The top's global route ends with 169 tracks of overflow (signoff_02).
-  124 of them are horizontal tracks in the column of the third line buffer
-  register file (``u_linebuf.gen_lane[2]``, x 198.9 to 209.8 um). Run
-  record top_grt_02 traced that demand to nets of the south band that cross
-  the register file on M6, the only horizontal layer left over it, beside
-  its two-row supply stacks. 39 are vertical tracks at the south pin
-  rows of ``u_bank2`` and ``u_bank3``, and 6 lie at the north ends of the
-  register files. The bank's own global route ends with 39 tracks. The
-  detailed router cleared both and ended with 0 violations at both levels.
+  kept in signoff_04, and the chip's bump map must follow them.
+* The top's global route ends with 3 tracks of overflow and the bank's
+  with 9 (signoff_04), against 169 and 39 in release 1.2. The supply stacks
+  over the third line buffer register file are unchanged. The overflow
+  fell because the repairs no longer place buffers in the register file
+  columns of the south band, so no supply change and no hand estimate of
+  its IR drop were needed (run record top_route_13_01). The detailed
+  router ended with 0 violations at both levels.
 * Sign-off's drc check reads a sample of each layout's windows (36 of 78 in
   the bank, 116 of 580 at the top) and does not judge the rules that stock
-  blocks also break. In signoff_02 these were 29,912 markers of 9 rules in
-  the bank's windows and 116,121 markers of 16 rules in the top's. Among
+  blocks also break. In signoff_04 these were 30,145 markers of 9 rules in
+  the bank's windows and 111,221 markers of 16 rules in the top's. Among
   them, the register file vias of section 7.1 carry V4.M5.AUX.2 markers (a
-  cut narrower than its M5 wire). The bank's own windows hold none. Of the
-  28,843 in the top's windows, 486 lie at the banks' register file vias, 729
-  at those of the line buffer's four register files and 27,628 elsewhere in
-  the top. One other draw of the bank's windows held 60 in release 1.0
+  cut narrower than its M5 wire), of which the top's windows hold 29,457.
+  How these split between the banks' register file vias, those of the line
+  buffer and the rest of the top was not measured in release 1.3. In
+  signoff_02 the bank's own windows held none, and of the 28,843 in the
+  top's windows 486 lay at the banks' register file vias, 729 at those of
+  the line buffer's four register files and 27,628 elsewhere in the top.
+  One other draw of the bank's windows held 60 in release 1.0
   (bank_route_05), which was not measured again.
 * The supply pins of the top's LEF are the ends of the M8 and M9 straps on
   the die edge, as in the DEF. The bumps connect to the M9 straps, whose
