@@ -80,9 +80,12 @@ Across both levels the fabric clock reaches its 30,446 clock pins between
 329.3 and 355.2 ps at the slow corner and between 193.5 and 212.1 ps at the
 fast corner, a skew of 25.9 ps and 18.6 ps against the specification's
 100 ps. These figures come from the flat timing of both final netlists
-together, one of the own checks of signoff_04, in every mode. The earliest
-pin at the slow corner is a bank register (``u_bank3``) and the latest
-another (``u_bank0``). No flat analysis was run at the typical corner.
+together, one of the own checks of signoff_04, and they are the same in
+every mode. The earliest pin at the slow corner is a bank register
+(``u_bank3``) and the latest another (``u_bank0``). The same analysis met
+setup and hold in every mode at both corners, with a worst setup slack of
++44.3 ps at the slow corner and a worst hold slack of +8.4 ps at the fast
+corner. No flat analysis was run at the typical corner.
 There the sum of the bank pin latency and the bank's own latency puts the
 bank registers between 249.5 and 266.2 ps, and the top's registers lie
 between 243.7 and 263.6 ps, so the spread over the whole block is about
@@ -427,8 +430,9 @@ VSS   6.13     5.43     4.51     7.20     6.29 to 6.48
 ===== ======== ======== ======== ======== =============
 
 The wider straps of section 7.1 took the register files' drop from 8.6 to
-11.3 mV in release 1.0 (top_route_07) to the figures above. Release 1.2 had 7.78 mV on VDD and 7.34 mV on VSS at the same worst
-points (signoff_03). Within the bank the worst point is its first register
+11.3 mV in release 1.0 (top_route_07) to the figures above. Release 1.2 had
+7.78 mV on VDD and 7.34 mV on VSS at the same worst points (signoff_03).
+Within the bank the worst point is its first register
 file (2.05 mV on VDD, 2.00 mV on VSS), fed through the vias of section 7.1
 (signoff_04).
 
@@ -438,8 +442,9 @@ release 1.2 (signoff_03). Sign-off's configuration gives each 64x64
 register file 1.2 mW and each 128x64 1.6 mW, as the specification counts
 them, but its power check counted more for them in the workload: 24.8 mW
 for the bank's four and 26.4 mW for the line buffer's four, about 6.2 and
-6.6 mW a register file (signoff_04). The drops above carry that power. These figures
-rest on register files with a typical view only and are estimates.
+6.6 mW a register file (signoff_04). The drops above carry that power.
+These figures rest on register files with a typical view only and are
+estimates.
 
 8. Scan
 =======
@@ -764,11 +769,11 @@ The hand-off has the limits listed below.
   corners, and the wires do not change with the corner.
 * One ring input path, from ``ring_westbound_in[7]``, has 174.8 um of
   routed wire over a span of 144.4 um (1.21 times), so the floorplan check
-  of signoff_04 fails on it against its limit of 1.2. Its long net climbs
-  onto M7 over the east end of ``u_bank2`` and the channel to ``u_bank3``,
-  where other nets cross the ring's band (run record top_route_13_01). The
-  miss stands in the project's pending list. Its setup and hold lie within
-  the figures of sections 4 and 6.
+  of signoff_04 fails on it against its limit of 1.2. Its long net runs
+  13 um on M7 between x = 184 and 220 um, over the east end of ``u_bank2``
+  and the channel to ``u_bank3``, where other nets cross the ring's band
+  (run record top_route_13_01). The miss stands in the project's pending
+  list with that record's three attempts.
 * The supply grid and bump places of section 7 are those of signoff_02,
   kept in signoff_04, and the chip's bump map must follow them.
 * The top's global route ends with 3 tracks of overflow and the bank's
