@@ -777,7 +777,7 @@ The hand-off has the limits listed below.
 * The supply grid and bump places of section 7 are those of signoff_02,
   kept in signoff_04, and the chip's bump map must follow them.
 * The top's global route ends with 3 tracks of overflow and the bank's
-  with 9 (signoff_04), against 169 and 39 in release 1.2. The supply stacks
+  with 10 (signoff_04), against 169 and 39 in release 1.2. The supply stacks
   over the third line buffer register file are unchanged. The overflow
   fell because the repairs no longer place buffers in the register file
   columns of the south band, so no supply change and no hand estimate of
