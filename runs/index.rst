@@ -70,6 +70,8 @@ top_route_13_01  final top      +40.7    0        +2.8     3          0         
 signoff_04       sign-off bank  +57.4    0        +11.7    10         0         3,176
 signoff_04       sign-off top   +55.1    0        +8.3     3          0         6,663
 handoff_06       hand-off       --       --       --       --         --        --
+release_1.3      release bank   +57.4    0        +11.7    10         0         3,176
+release_1.3      release top    +55.1    0        +8.3     3          0         6,663
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -221,4 +223,7 @@ folder. Both levels passed sign-off; the own checks passed but for one ring
 input path over 1.2 times its span, which is listed as open.
 
 handoff_06 gives the hand-off views of release 1.3, written on the build of
+signoff_04.
+
+release_1.3 gives the release runs of both levels on the build of
 signoff_04.

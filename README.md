@@ -28,8 +28,9 @@ them), and then the project's own checks, of which all passed but one rule (run 
 signoff_04). The rule that failed is one ring input path of 576 with 1.21 times its span
 against at most 1.2, which stands open in `signoff/pending`. The run took
 71 minutes and ended with status 2 for that rule alone. The release runs
-(`signoff run signoff/NAME.toml --release`) on the same build are recorded
-in release_1.3.
+(`signoff run signoff/NAME.toml --release`) on the same build then gave
+SIGNOFF PASS for the bank (29 checks) and for the top (30 checks), lock,
+record and goals among them (run record release_1.3).
 
 ## Targets and results
 
