@@ -23,14 +23,14 @@ recovers area and power. One `make -j2 signoff SIGNOFF_FLAGS=--record
 THREADS=4` on a clean checkout of commit 1f44345, placed beside the locked
 limits and bench and with an empty build folder, built both levels, ran the
 bank's whole sign-off run (SIGNOFF PASS, 28 checks, its goals among them),
-then the top's (SIGNOFF PASS, 29 checks, goals, drc and levels among
-them), and then the project's own checks, of which all passed but one rule (run record
-signoff_04). The rule that failed is one ring input path of 576 with 1.21 times its span
-against at most 1.2, which stands open in `signoff/pending`. The run took
-71 minutes and ended with status 2 for that rule alone. The release runs
-(`signoff run signoff/NAME.toml --release`) on the same build then gave
-SIGNOFF PASS for the bank (29 checks) and for the top (30 checks), lock,
-record and goals among them (run record release_1.3).
+then the top's (SIGNOFF PASS, 29 checks, goals, drc and levels among them),
+and then the project's own checks, of which all passed but one rule (run
+record signoff_04). The rule that failed is one ring input path of 576 with
+1.21 times its span against at most 1.2, which stands open in
+`signoff/pending`. The run took 71 minutes and ended with status 2 for that
+rule alone. The release runs (`signoff run signoff/NAME.toml --release`) on
+the same build then gave SIGNOFF PASS for the bank (29 checks) and for the
+top (30 checks), lock, record and goals among them (run record release_1.3).
 
 ## Targets and results
 
