@@ -72,6 +72,7 @@ signoff_04       sign-off top   +55.1    0        +8.3     3          0         
 handoff_06       hand-off       --       --       --       --         --        --
 release_1.3      release bank   +57.4    0        +11.7    10         0         3,176
 release_1.3      release top    +55.1    0        +8.3     3          0         6,663
+checks_05        final layout   --       --       --       --         --        --
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -227,3 +228,6 @@ signoff_04.
 
 release_1.3 gives the release runs of both levels on the build of
 signoff_04.
+
+checks_05 runs the floorplan check's faults on the final top of
+signoff_04 with the ring plan of that build.
