@@ -428,8 +428,8 @@ for the plan as first written.
        any intake cell outside the band, at placement and on the final
        layout.
      - floorplan check on every build (stages place and final); the bad
-       input with one intake cell moved below the band (checks_04,
-       ``make checks-bad``)
+       input with one intake cell moved below the band (checks_04 and, on
+       the release 1.3 layout, checks_05)
    * - S12
      - Every ring flop is a scan flop whose QN net is both the ring's net and
        a chain link. Holding it from repair makes the stitch and the reorder
