@@ -119,6 +119,7 @@ module stq_bank
   logic [ENTRIES-1:0]                 entry_full;
   logic [ENTRIES-1:0]                 entry_closed;
   logic [ENTRIES-1:0]                 entry_written;
+  logic [ENTRIES-1:0]                 entry_hit;
   logic [ENTRIES-1:0]                 entry_line_wait;
   logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older;
   logic                               merge;
@@ -156,6 +157,7 @@ module stq_bank
     .entry_full      (entry_full),
     .entry_closed    (entry_closed),
     .entry_written   (entry_written),
+    .entry_hit       (entry_hit),
     .entry_line_wait (entry_line_wait),
     .entry_older     (entry_older),
     .merge           (merge),
@@ -204,6 +206,7 @@ module stq_bank
     .entry_full      (entry_full),
     .entry_closed    (entry_closed),
     .entry_written   (entry_written),
+    .entry_hit       (entry_hit),
     .entry_line_wait (entry_line_wait),
     .entry_older     (entry_older),
     .release_close   (release_close),

@@ -21,6 +21,7 @@ module stq_bank_dispatch
   input  logic [ENTRIES-1:0]                 entry_full,
   input  logic [ENTRIES-1:0]                 entry_closed,
   input  logic [ENTRIES-1:0]                 entry_written,
+  input  logic [ENTRIES-1:0]                 entry_hit,
   input  logic [ENTRIES-1:0]                 entry_line_wait,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]    entry_older,
   input  logic [ENTRIES-1:0]                 release_close,
@@ -66,11 +67,14 @@ module stq_bank_dispatch
   logic                    may_request;
   logic                    picked;
 
+  // A release closes its entries in its own cycle, but a store that merges
+  // into one in that cycle keeps it back, as any write does, so the request
+  // never carries the mask from before the merge.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       eligible[e] = entry_valid[e]
                  && !entry_barrier[e]
-                 && (entry_closed[e] || release_close[e])
+                 && (entry_closed[e] || (release_close[e] && !entry_hit[e]))
                  && !blocked[e]
                  && !entry_written[e]
                  && !entry_line_wait[e]

@@ -37,6 +37,7 @@ module stq_bank_match
   output logic [ENTRIES-1:0]                     entry_full,
   output logic [ENTRIES-1:0]                     entry_closed,
   output logic [ENTRIES-1:0]                     entry_written,
+  output logic [ENTRIES-1:0]                     entry_hit,
   output logic [ENTRIES-1:0]                     entry_line_wait,
   output logic [ENTRIES-1:0][ENTRIES-1:0]        entry_older,
   output logic                                   merge,
@@ -104,6 +105,7 @@ module stq_bank_match
   logic [INDEX_WIDTH-1:0] hit_index;
   logic [INDEX_WIDTH-1:0] free_index;
 
+  assign entry_hit    = hit;
   assign hit_any      = |hit;
   assign allocate     = barrier_valid || (store_valid && !hit_any);
   assign free_entries = ~entry_valid;
