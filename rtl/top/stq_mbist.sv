@@ -134,13 +134,16 @@ module stq_mbist (
     end
   end
 
-  // Fail bits load with done and are held through an abort, so a TAP
-  // capture that still sees the old done reads the old results.
+  // Fail bits load with done and clear only when a start is accepted. An
+  // abort and rst_n leave them, because the TAP's copy of done stays set for
+  // two tap_tck edges after done falls, and a capture then reads these bits.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_fail <= '0;
-    end else if (state == RUN && state_next == DONE) begin
-      bist_fail <= {linebuf_fail, bank_fail};
+    if (rst_n) begin
+      if (state == IDLE && state_next == DRAIN) begin
+        bist_fail <= '0;
+      end else if (state == RUN && state_next == DONE) begin
+        bist_fail <= {linebuf_fail, bank_fail};
+      end
     end
   end
 
