@@ -94,14 +94,19 @@ reason = "registers are word-aligned and hold at most 12 bits of write data, and
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.err_request", "u_apb.err_taken", "u_apb.queue_empty_q", "u_apb.timeout_request", "u_apb.timeout_taken", "u_mbist.bist_done", "u_mbist.bist_running", "u_tap.bist_start_level"]
-reason = "error toggles and their acknowledgments, the timeout handshake toggles, the BIST status levels and the TAP's BIST start level each enter the other domain through a two-flop stq_sync"
+from   = ["u_apb.err_toggle", "u_apb.timeout_request", "u_apb.timeout_taken", "u_mbist.bist_done", "u_tap.bist_start_level", "apb_presetn"]
+reason = "error toggles, the timeout handshake toggles, the BIST done level into tap_tck, the TAP's BIST start level and the APB reset of the clk side each enter the other domain through a two-flop stq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.status_word"]
+reason = "the STATUS word enters apb_pclk through a two-flop stq_sync. It changes one bit per clk edge, and the SDC holds each bit's path to 1 ns, under one clk period, so the bits arrive in the order they change and a sample holds only values that the word held"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.bist_fail"]
 to     = ["u_tap.dr_shift"]
-reason = "the fail bits are held once BIST is done, and the TAP captures them only while the done bit, synchronized by u_tap.u_done_sync, is set"
+reason = "the fail bits change only when a run finishes or a start is accepted, each while done is low, and rst_n leaves them. The TAP captures them only while the done bit, synchronized by u_tap.u_done_sync, is set, which it stays for two tap_tck edges after done falls, so a capture reads them still"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,7 +11,9 @@
 # In shift the tester runs clk and apb_pclk from one source, so paths between
 # them are timed as synchronous there and take no bound.
 if {$mode ne "shift"} {
-  # clk to apb_pclk: error toggles and BIST status, asynchronous
+  # clk to apb_pclk: error toggles and the status word, asynchronous. The
+  # status word changes one bit per clk edge, so its bits must arrive in the
+  # order they change: the bound keeps their spread under one clk period.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
   # no hold between unrelated clocks
   set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
@@ -22,14 +24,14 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 } else {
   # The registers below take asynchronous data from apb_pclk by design: the
-  # first stages of the error acknowledgment and timeout request
-  # synchronizers, and the timeout that their handshake qualifies. A capture
+  # first stage of the timeout request synchronizer, and the timeout that
+  # its handshake qualifies. A capture
   # pulse between shifts cannot load a defined value there, and the fabric
   # clock's tree, balanced against the banks, stands about 300 ps behind the
   # APB tree, so their hold is not timed in shift. The scan path between the
   # domains runs from clk to apb_pclk through the lockup latch and stays timed.
   set_false_path -hold -from [get_clocks apb_pclk] \
-    -to [get_cells {u_apb.u_err_ack_sync.meta* u_apb.u_timeout_request_sync.meta* u_apb.cfg_timeout*}]
+    -to [get_cells {u_apb.u_timeout_request_sync.meta* u_apb.cfg_timeout*}]
 }
 
 # clk to tap_tck: BIST done and fail bits, asynchronous
@@ -41,3 +43,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+
+# apb_presetn to clk: the APB reset of the crossings' clk side enters a
+# two-flop synchronizer. The pin is asynchronous to clk, and the tester holds
+# it still while shifting.
+set_false_path -from [get_ports apb_presetn] -to [get_cells u_apb_clk_reset_sync.meta*]

@@ -18,6 +18,7 @@ module stq_apb
   output logic                     apb_pslverr,
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     apb_rst_clk_n,
   output logic [TIMEOUT_WIDTH-1:0] cfg_timeout,
   input  logic [4:0]               err_event,
   input  logic                     bist_running,
@@ -177,64 +178,90 @@ module stq_apb
   // ==========================================================================
   // Error events to apb_pclk
   // ==========================================================================
-  // Each bit runs a four-phase handshake. Events that arrive while one is
-  // in flight are kept in the pending bit and sent after it.
+  // Each bit toggles a level, and every change of it that reaches apb_pclk
+  // sets the bit. A toggle is held for HOLD_CYCLES, longer than one apb_pclk
+  // period, so that each level is sampled. An event during the hold merges
+  // into the toggle on its way, which sets the bit after that event, at
+  // least two apb_pclk periods after the toggle.
+  //
+  // The senders here and in the status word take the APB reset, synchronized
+  // into clk. A queue reset that flipped a level would set a bit.
 
-  logic [ERRORS-1:0] err_pending;
-  logic [ERRORS-1:0] err_request;
-  logic [ERRORS-1:0] err_start;
-  logic [ERRORS-1:0] err_ack_sync;
-  logic [ERRORS-1:0] err_request_sync;
-  logic [ERRORS-1:0] err_taken;
+  localparam int HOLD_CYCLES = 14;
 
-  assign err_start = ~err_request & ~err_ack_sync & (err_pending | err_event);
+  logic [ERRORS-1:0]      err_toggle;
+  logic [ERRORS-1:0][3:0] err_hold;
+  logic [ERRORS-1:0]      err_send;
+  logic [ERRORS-1:0]      err_toggle_sync;
+  logic [ERRORS-1:0]      err_taken;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < ERRORS; bit_index++) begin
+      err_send[bit_index] = err_event[bit_index] && err_hold[bit_index] == 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      err_pending <= '0;
-      err_request <= '0;
+    if (!apb_rst_clk_n) begin
+      err_toggle <= '0;
+      err_hold   <= '0;
     end else begin
-      err_pending <= (err_pending | err_event) & ~err_start;
-      err_request <= err_start | (err_request & ~err_ack_sync);
+      err_toggle <= err_toggle ^ err_send;
+      for (int bit_index = 0; bit_index < ERRORS; bit_index++) begin
+        if (err_send[bit_index]) begin
+          err_hold[bit_index] <= 4'(HOLD_CYCLES - 1);
+        end else if (err_hold[bit_index] != 4'd0) begin
+          err_hold[bit_index] <= err_hold[bit_index] - 4'd1;
+        end
+      end
     end
   end
 
   stq_sync #(
     .WIDTH (ERRORS)
-  ) u_err_request_sync (
+  ) u_err_sync (
     .clk (apb_pclk),
-    .d   (err_request),
-    .q   (err_request_sync)
+    .d   (err_toggle),
+    .q   (err_toggle_sync)
   );
 
   // unreset for the same reason as timeout_taken
   always_ff @(posedge apb_pclk) begin
-    err_taken <= err_request_sync;
+    err_taken <= err_toggle_sync;
   end
 
-  assign err_arrive = err_request_sync & ~err_taken;
-
-  stq_sync #(
-    .WIDTH (ERRORS)
-  ) u_err_ack_sync (
-    .clk (clk),
-    .d   (err_taken),
-    .q   (err_ack_sync)
-  );
+  assign err_arrive = err_toggle_sync ^ err_taken;
 
   // ==========================================================================
   // Status levels to apb_pclk
   // ==========================================================================
+  // The three levels cross as one word that changes one bit per clk edge, so
+  // a read returns only a value that the word held. Where several bits
+  // differ, the changes that show work (BIST running or done, a queue that
+  // is not empty) go first, so no read shows the block idle or a run
+  // stopped while it is not. The queue reads empty in reset, as it is then
+  // cleared.
 
-  logic queue_empty_q;
+  localparam logic [2:0] STATUS_RESET = 3'b100;
 
-  // The synchronizer must see one flop. It reads empty in reset, as the
-  // queue is then cleared.
+  logic [2:0] status_level;
+  logic [2:0] status_word;
+  logic [2:0] status_differ;
+  logic [2:0] status_busy;
+  logic [2:0] status_first;
+  logic [2:0] status_change;
+
+  assign status_level  = {queue_empty || !rst_n, bist_done, bist_running};
+  assign status_differ = status_level ^ status_word;
+  assign status_busy   = status_differ & {!status_level[2], status_level[1:0]};
+  assign status_first  = (|status_busy) ? status_busy : status_differ;
+  assign status_change = status_first & (~status_first + 3'd1);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_empty_q <= 1'b1;
+    if (!apb_rst_clk_n) begin
+      status_word <= STATUS_RESET;
     end else begin
-      queue_empty_q <= queue_empty;
+      status_word <= status_word ^ status_change;
     end
   end
 
@@ -242,7 +269,7 @@ module stq_apb
     .WIDTH (3)
   ) u_status_sync (
     .clk (apb_pclk),
-    .d   ({queue_empty_q, bist_done, bist_running}),
+    .d   (status_word),
     .q   (status_sync)
   );
 

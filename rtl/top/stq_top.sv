@@ -90,6 +90,7 @@ module stq_top
 
   logic             reset_n;
   logic             apb_reset_n;
+  logic             apb_clk_reset_n;
   logic [BANKS-1:0] bank_reset_n;
 
   stq_reset_sync u_reset_sync (
@@ -104,6 +105,15 @@ module stq_top
     .rst_in_n  (apb_presetn),
     .test_mode (test_mode),
     .rst_out_n (apb_reset_n)
+  );
+
+  // The clk side of the APB crossings takes the APB reset through a plain
+  // synchronizer, without the test bypass, so that the pin reaches no clk
+  // register but this one in any mode.
+  stq_sync u_apb_clk_reset_sync (
+    .clk (clk),
+    .d   (apb_presetn),
+    .q   (apb_clk_reset_n)
   );
 
   // one registered copy per bank
@@ -514,23 +524,24 @@ module stq_top
   assign status_empty = queue_empty && intake_empty && snoop_empty;
 
   stq_apb u_apb (
-    .apb_pclk     (apb_pclk),
-    .apb_rst_n    (apb_reset_n),
-    .apb_psel     (apb_psel),
-    .apb_penable  (apb_penable),
-    .apb_pwrite   (apb_pwrite),
-    .apb_paddr    (apb_paddr),
-    .apb_pwdata   (apb_pwdata),
-    .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .cfg_timeout  (cfg_timeout),
-    .err_event    (err_event),
-    .bist_running (bist_running),
-    .bist_done    (bist_done),
-    .queue_empty  (status_empty)
+    .apb_pclk      (apb_pclk),
+    .apb_rst_n     (apb_reset_n),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .apb_rst_clk_n (apb_clk_reset_n),
+    .cfg_timeout   (cfg_timeout),
+    .err_event     (err_event),
+    .bist_running  (bist_running),
+    .bist_done     (bist_done),
+    .queue_empty   (status_empty)
   );
 
   stq_tap u_tap (
