@@ -258,7 +258,9 @@ A snoop (``fab_snp_valid`` with ``fab_snp_addr``) enters an 8-place FIFO and
 is passed to the L1 on ``st_inv_valid`` with ``st_inv_addr`` equal to
 ``fab_snp_addr``. Every snoop taken is delivered exactly once, in the order
 taken. ``fab_snp_ready`` is low while the FIFO and its port registers have no
-room, and no snoop is ever dropped. Snoops do not look up or change entries or
+room, and no snoop is ever dropped. While ``st_inv_ready`` is low the block
+takes 9 snoops (8 in the FIFO and one in the ``st_inv`` output register) and
+then holds ``fab_snp_ready`` low. Snoops do not look up or change entries or
 machines. Their only effect on the queue is through barriers (section 5).
 
 5. Ordering rules
