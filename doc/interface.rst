@@ -379,9 +379,10 @@ and while BIST runs. In scan shift the flops are part of the chains.
 9. APB registers
 ================
 
-The APB3 slave runs on ``apb_pclk`` with no wait states. ``apb_pready`` is
-high in the access phase of every transfer. ``apb_paddr[1:0]`` are ignored.
-The registers are listed below.
+The APB3 slave runs on ``apb_pclk``. ``apb_pready`` is high in the access
+phase of every transfer, so a transfer takes no wait state, except one that
+starts right after the APB reset (section 10.2). ``apb_paddr[1:0]`` are
+ignored. The registers are listed below.
 
 .. table:: APB register map
 
@@ -500,10 +501,14 @@ The testbench's reset in mid-traffic follows these rules.
 --------------
 
 ``apb_presetn`` returns ``CTRL`` and ``ERR_STATUS`` to their reset values and
-the ``clk`` domain takes the default timeout of 64. While it is low,
-``apb_pready`` and ``apb_pslverr`` are 0. An error event in the ``clk`` domain
-during the APB reset is lost, and the reset itself sets no error bit. The
-queue keeps working.
+the ``clk`` domain takes the default timeout of 64. ``apb_pready`` and
+``apb_pslverr`` are 0 while it is low and until the reset has passed its
+two-flop synchronizer. Let edge *A* be the first ``apb_pclk`` edge that
+samples ``apb_presetn`` high. A transfer whose setup phase is sampled at
+edge *A* takes two wait states, one whose setup phase is sampled at edge
+*A* + 1 takes one, and a later transfer takes none. An error event in the
+``clk`` domain during the APB reset is lost, and the reset itself sets no
+error bit. The queue keeps working.
 
 10.3 TAP reset
 --------------
