@@ -247,7 +247,7 @@ An acknowledgment (``fab_ack_valid`` with ``fab_ack_tag``) frees a machine
 that has sent its last beat, in an earlier cycle or the same cycle.
 ``fab_ack_ready`` is high whenever the queue is out of reset. An
 acknowledgment for a machine that has not sent its last beat is dropped and
-sets ``BAD_ACK_TAG``. An acknowledgment with ``fab_ack_err`` = 1 frees its
+sets ``BAD_ACK_TAG`` alone, also when ``fab_ack_err`` is 1. An acknowledgment with ``fab_ack_err`` = 1 frees its
 machine like any other, counts for ordering as done, and sets ``ACK_ERROR``.
 The line is not sent again.
 
@@ -412,7 +412,7 @@ set until a write of 1 to it clears it.
    1    ``BAD_TYPE``       a transfer of type 10 or 11 reaches the FIFO head
    2    ``BAD_GNT_TAG``    a grant names a machine that has not requested, or is granted
    3    ``BAD_ACK_TAG``    an acknowledgment names a machine that has not sent its data
-   4    ``ACK_ERROR``      an acknowledgment arrives with ``fab_ack_err`` = 1
+   4    ``ACK_ERROR``      an acknowledgment that frees its machine has ``fab_ack_err`` = 1
    ==== ================== ==============================================================
 
 An event is visible in ``ERR_STATUS`` to a read that starts 4 ``apb_pclk``
