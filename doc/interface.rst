@@ -180,8 +180,8 @@ An entry closes (takes no more stores) in the following cases:
 
 A close takes effect at the end of the cycle in which its cause occurs, so a
 store in that cycle still merges (section 6). A closed entry is sent to the
-fabric when no older barrier of its thread is unreleased and no older entry
-for the same line is present in its bank. Four stores of one thread to the
+fabric when no older barrier of its thread is unreleased and no older store
+entry for the same line is present in its bank. Four stores of one thread to the
 four chunks of one line in consecutive cycles therefore make one full-line
 request.
 
@@ -653,8 +653,8 @@ A bank has at most one dispatch request outstanding. It selects the oldest
 eligible entry and pulses ``dsp_req_valid`` with the entry's tag, thread and
 full bit. An entry is eligible when it is a valid, closed and unblocked store
 entry, was not written in this cycle or the previous one, has no older valid
-entry for the same tag in the bank, is not the outstanding request, and is not
-within 8 cycles of a refusal.
+store entry of the same tag in the bank, is not the outstanding request, and
+is not within 8 cycles of a refusal.
 
 The top answers every request with exactly one ``dsp_gnt`` or ``dsp_refuse``
 pulse, after any number of cycles. The bank may pulse its next request in the
