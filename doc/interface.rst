@@ -43,7 +43,7 @@ Byte *i* of a store is ``st_data[8*i+7:8*i]`` and is written when
 
 The ports of ``stq_top`` are listed below by interface. The clock column
 names the clock whose edge samples an input or launches an output. The ring
-link is listed in section 8 and the test ports in section 11.
+link is listed in section 8 and the test ports in section 12.
 
 .. table:: Functional ports of stq_top
 
@@ -284,7 +284,7 @@ reference model of the testbench checks each of them.
 4. Barriers of one thread are released in port order. Consecutive barriers
    whose conditions hold are released together.
 5. A barrier's release reaches the first younger request within 8 cycles
-   (section 12).
+   (section 14).
 
 Requests of different lines are in a free order, except as rule 3 fixes it.
 Stores of different threads to different lines are not ordered by the block.
