@@ -634,6 +634,11 @@ are listed below.
    ``scan_out``         out   8      chain outputs
    ==================== ===== ====== ======================================================
 
+The bank registers its ``rst_n`` once more before use. Let edge *E* be the
+first edge that samples the bank's ``rst_n`` high. A transfer (store,
+barrier, dispatch answer or release) in cycle *E* is lost, and cycle *E* + 1
+is the first cycle in which the bank takes a transfer.
+
 13.2 Store bus and entry credits
 --------------------------------
 
