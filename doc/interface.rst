@@ -415,10 +415,12 @@ set until a write of 1 to it clears it.
    4    ``ACK_ERROR``      an acknowledgment that frees its machine has ``fab_ack_err`` = 1
    ==== ================== ==============================================================
 
-An event is visible in ``ERR_STATUS`` to a read that starts 4 ``apb_pclk``
-cycles after the event's ``clk`` cycle. Several events of one bit in a short
-time may set it once. ``STATUS`` bits follow their ``clk`` levels with the
-same lag. ``BIST_RUNNING`` is 1 from an accepted BIST start until the engines
+An event is visible in ``ERR_STATUS`` to a read whose setup phase begins 4
+``apb_pclk`` cycles or more after the ``clk`` cycle of the port transfer that
+causes the event (for ``BAD_TYPE``, the cycle of the transfer's credit
+pulse). Several events of one bit in a short time may set it once.
+``STATUS`` bits follow their ``clk`` levels with the same lag, counted from
+the ``clk`` cycle in which the level changes. ``BIST_RUNNING`` is 1 from an accepted BIST start until the engines
 finish or are aborted. ``BIST_DONE`` is 1 when every engine has finished and
 the start level is still high. A ``TIMEOUT`` write is in use in the ``clk``
 domain within 7 ``apb_pclk`` cycles after the APB transfer ends, because the
@@ -709,7 +711,7 @@ The latencies that verification relies on are listed below.
    bank grant to first beat                         3 edges (``BEAT_LATENCY``)
    dispatch retry after a refusal                   8 cycles
    entry timeout                                    ``CTRL.TIMEOUT`` cycles from allocation
-   error event to ``ERR_STATUS``                    4 ``apb_pclk`` cycles
+   error event to ``ERR_STATUS`` (section 9)        4 ``apb_pclk`` cycles
    ``TIMEOUT`` write to use                         7 ``apb_pclk`` cycles
    TAP reset to BIST pass read                      at most 20,000 ``clk`` cycles
    ================================================ ============================================
