@@ -420,21 +420,20 @@ An event is visible in ``ERR_STATUS`` to a read whose setup phase begins 4
 causes the event (for ``BAD_TYPE``, the cycle of the transfer's credit
 pulse). Several events of one bit in a short time may set it once.
 ``STATUS`` bits follow their ``clk`` levels with the same lag, counted from
-the ``clk`` cycle in which the level changes. ``BIST_RUNNING`` is 1 from an accepted BIST start until the engines
-finish or are aborted. ``BIST_DONE`` is 1 when every engine has finished and
-the start level is still high. A ``TIMEOUT`` write is in use in the ``clk``
-domain within 7 ``apb_pclk`` cycles after the APB transfer ends, because the
-value crosses with a handshake that is repeated about every 4 ``apb_pclk``
-cycles.
+the ``clk`` cycle in which the level changes. ``BIST_RUNNING`` is 1 from an
+accepted BIST start until the engines finish or are aborted. ``BIST_DONE`` is
+1 when every engine has finished and the start level is still high. A
+``TIMEOUT`` write is in use in the ``clk`` domain within 7 ``apb_pclk``
+cycles after the APB transfer ends, because the value crosses with a
+handshake that is repeated about every 4 ``apb_pclk`` cycles.
 
-From release 1.2, ``QUEUE_EMPTY`` is 1 only when every bank entry and every
-dispatch machine is free, the intake holds no transfer and no snoop is held
-on its way to the L1. The intake counts its store port register, its FIFO
-and its store bus register to the banks. The snoop path counts the
-``fab_snp`` input register, the snoop FIFO and the ``st_inv`` output
-register. In release 1.1 the flag counted only the entries and machines.
-After a BIST start the flag reads 0 while the frozen FIFO holds transfers,
-until ``rst_n`` (section 11.2).
+``QUEUE_EMPTY`` is 1 only when every bank entry and every dispatch machine is
+free, the intake holds no transfer and no snoop is held on its way to the
+L1. The intake counts its store port register, its FIFO and its store bus
+register to the banks. The snoop path counts the ``fab_snp`` input register,
+the snoop FIFO and the ``st_inv`` output register. After a BIST start the
+flag reads 0 while the frozen FIFO holds transfers, until ``rst_n`` (section
+11.2).
 
 A place counts for a port only while it alone holds the flag at 0 for long
 enough to reach a read through the synchronizer. The table below gives this
@@ -445,7 +444,7 @@ for each place, with every other place empty.
    ============================ ============================================== ==========================================
    Place                        Holds a transfer alone                         Seen at a port
    ============================ ============================================== ==========================================
-   bank entries and machines    until the line is acknowledged                 yes, as in release 1.1
+   bank entries and machines    until the line is acknowledged                 yes
    ``st_inv`` output register   as long as ``st_inv_ready`` is low             yes
    intake FIFO                  until ``rst_n`` while a BIST request freezes   only after a BIST start
                                 it, otherwise for one cycle
@@ -565,9 +564,9 @@ A BIST runs March C- on both ports of all 20 SRAMs. The sequence is:
    it is still running, and clears done and fail.
 5. Assert ``rst_n`` before functional use. Once a start has been accepted the
    intake returns no credit until the next ``rst_n``, and transfers in its
-   FIFO are discarded by that reset. From release 1.2, ``QUEUE_EMPTY`` reads
-   0 while the frozen FIFO holds a transfer, through the run, after a pass
-   and after the level falls, until ``rst_n``.
+   FIFO are discarded by that reset. ``QUEUE_EMPTY`` reads 0 while the
+   frozen FIFO holds a transfer, through the run, after a pass and after the
+   level falls, until ``rst_n``.
 
 On the final netlists the sequence from the end of the TAP reset to the read
 of a pass must take at most 20,000 ``clk`` cycles (about 4,500 by estimate).
