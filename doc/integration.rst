@@ -712,12 +712,14 @@ nets that had M5 and M6 wire were routed whole (section 12.2).
 entry and dispatch machine is free, the intake holds no transfer (store port
 register, FIFO and store bus register) and no snoop is held on its way to
 the L1 (``fab_snp`` input register, snoop FIFO and ``st_inv`` output
-register). It can therefore serve as the block's idle indication before a
-clock stop or a reset of the queue. Release 1.1 counted only the entries
-and machines. The lag to an APB read is unchanged. A BIST start keeps the
-condition of release 1.1, and after a start the flag reads 0 while the
-frozen FIFO holds transfers, until ``rst_n``. The Niccolite-STQ Interface,
-section 9, lists which of these places a port can show.
+register). A BIST run holds none of these places and is not counted, so
+the block's idle indication before a clock stop or a reset of the queue is
+``QUEUE_EMPTY`` at 1 together with ``BIST_RUNNING`` (bit 0) at 0. Release
+1.1 counted only the entries and machines. The lag to an APB read is
+unchanged. A BIST start keeps the condition of release 1.1, and after a
+start the flag reads 0 while the frozen FIFO holds transfers, until
+``rst_n``. The Niccolite-STQ Interface, section 9, lists which of these
+places a port can show.
 
 12.2 ECO
 --------

@@ -431,9 +431,11 @@ handshake that is repeated about every 4 ``apb_pclk`` cycles.
 free, the intake holds no transfer and no snoop is held on its way to the
 L1. The intake counts its store port register, its FIFO and its store bus
 register to the banks. The snoop path counts the ``fab_snp`` input register,
-the snoop FIFO and the ``st_inv`` output register. After a BIST start the
-flag reads 0 while the frozen FIFO holds transfers, until ``rst_n`` (section
-11.2).
+the snoop FIFO and the ``st_inv`` output register. A BIST run holds none of
+these places and is not counted, so the flag can read 1 while
+``BIST_RUNNING`` is 1. The block is idle when ``QUEUE_EMPTY`` is 1 and
+``BIST_RUNNING`` is 0. After a BIST start the flag reads 0 while the frozen
+FIFO holds transfers, until ``rst_n`` (section 11.2).
 
 A place counts for a port only while it alone holds the flag at 0 for long
 enough to reach a read through the synchronizer. The table below gives this
