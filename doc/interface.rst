@@ -418,24 +418,33 @@ set until a write of 1 to it clears it.
 An event is visible in ``ERR_STATUS`` to a read whose setup phase begins 4
 ``apb_pclk`` cycles or more after the ``clk`` cycle of the port transfer that
 causes the event (for ``BAD_TYPE``, the cycle of the transfer's credit
-pulse). Several events of one bit in a short time may set it once.
-``STATUS`` bits follow their ``clk`` levels with the same lag, counted from
-the ``clk`` cycle in which the level changes. ``BIST_RUNNING`` is 1 from an
-accepted BIST start until the engines finish or are aborted. ``BIST_DONE`` is
-1 when every engine has finished and the start level is still high. A
+pulse). Several events of one bit in a short time may set it once. A
 ``TIMEOUT`` write is in use in the ``clk`` domain within 7 ``apb_pclk``
 cycles after the APB transfer ends, because the value crosses with a
 handshake that is repeated about every 4 ``apb_pclk`` cycles.
 
-``QUEUE_EMPTY`` is 1 only when every bank entry and every dispatch machine is
-free, the intake holds no transfer and no snoop is held on its way to the
-L1. The intake counts its store port register, its FIFO and its store bus
-register to the banks. The snoop path counts the ``fab_snp`` input register,
-the snoop FIFO and the ``st_inv`` output register. A BIST run holds none of
-these places and is not counted, so the flag can read 1 while
+``BIST_RUNNING`` is 1 from an accepted BIST start until the engines finish or
+are aborted. ``BIST_DONE`` is 1 when every engine has finished and the start
+level is still high. ``QUEUE_EMPTY`` is 1 only when every bank entry and every
+dispatch machine is free, the intake holds no transfer and no snoop is held on
+its way to the L1. The intake counts its store port register, its FIFO and its
+store bus register to the banks. The snoop path counts the ``fab_snp`` input
+register, the snoop FIFO and the ``st_inv`` output register. A BIST run holds
+none of these places and is not counted, so the flag can read 1 while
 ``BIST_RUNNING`` is 1. The block is idle when ``QUEUE_EMPTY`` is 1 and
 ``BIST_RUNNING`` is 0. After a BIST start the flag reads 0 while the frozen
 FIFO holds transfers, until ``rst_n`` (section 11.2).
+
+``STATUS`` crosses to ``apb_pclk`` as one word that changes at most one bit in
+a ``clk`` cycle, so a read returns only a combination of the three bits that
+the ``clk`` side held. Where several bits change together, the changes toward
+work (``BIST_RUNNING`` or ``BIST_DONE`` rising, ``QUEUE_EMPTY`` falling) pass
+first. A read therefore shows the block idle only when the ``clk`` side was
+idle. At the end of a run ``BIST_DONE`` rises one ``clk`` cycle before
+``BIST_RUNNING`` falls. A read can then return both bits at 1, but never shows
+the finished run as neither running nor done. Each bit follows its ``clk``
+level within the same 4 ``apb_pclk`` cycles, counted from the ``clk`` cycle in
+which the level changes.
 
 A place counts for a port only while it alone holds the flag at 0 for long
 enough to reach a read through the synchronizer. The table below gives this
