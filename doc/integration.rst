@@ -524,7 +524,8 @@ register files in this sequence:
    intake FIFO holds transfers (section 12.1).
 3. Load ``BIST_STATUS`` and capture until bit 0 reads 1. A pass has every
    fail bit at 0.
-4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears the result.
+4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears done. A
+   capture that reads bit 0 as 0 returns every fail bit as 0.
 5. Assert ``rst_n`` before functional use, because BIST destroys the
    register files' contents.
 

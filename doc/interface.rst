@@ -492,11 +492,12 @@ are 0 and ``st_valid`` is ignored.
 
 A queue reset clears the intake FIFO, every bank entry, every machine, the
 barrier slots and counters, the snoop FIFO and its counters, and a running or
-requested BIST. Stores, lines and snoops held in the block are discarded. The
-APB registers keep their values and the timeout is sent again to the ``clk``
-domain after the reset. The ring link keeps moving (section 8). The TAP is not
-affected, and a BIST start level left high in the TAP does not start BIST
-again (section 11.2).
+requested BIST. It clears the BIST done bit but keeps the fail bits of the
+last finished run (section 11.1). Stores, lines and snoops held in the block
+are discarded. The APB registers keep their values and the timeout is sent
+again to the ``clk`` domain after the reset. The ring link keeps moving
+(section 8). The TAP is not affected, and a BIST start level left high in the
+TAP does not start BIST again (section 11.2).
 
 Because the store port has no ready and the fabric channels carry machine
 tags, ``rst_n`` may be asserted only together with the following:
@@ -554,7 +555,13 @@ Shift-IR and Shift-DR. The instructions are listed below.
 
 The fail bit of bank *b*, SRAM *k* is bit 1 + 4 *b* + *k* of ``BIST_STATUS``,
 and that of line buffer SRAM *k* is bit 17 + *k*. The 21 bits are captured
-together, so the fail bits are final whenever bit 0 reads 1.
+together. A capture that reads bit 0 as 1 returns the final fail bits of the
+last finished run, and one that reads bit 0 as 0 returns every fail bit as 0.
+The fail bits are kept until a new start is accepted, and a falling start
+level or ``rst_n`` clears only done. Bit 0 reaches ``tap_tck`` through two
+flops, so for up to about three ``tap_tck`` cycles after done is cleared a
+capture can still read bit 0 as 1, and it then returns the fail bits of that
+run.
 
 11.2 BIST sequence
 ------------------
@@ -572,7 +579,7 @@ A BIST runs March C- on both ports of all 20 SRAMs. The sequence is:
 3. Load ``BIST_STATUS`` and repeat Capture-DR and Shift-DR until bit 0 is 1.
    A pass has every fail bit 0.
 4. Load ``BIST_CTRL`` and shift 0. A falling level ends BIST, or aborts it if
-   it is still running, and clears done and fail.
+   it is still running, and clears done (section 11.1).
 5. Assert ``rst_n`` before functional use. Once a start has been accepted the
    intake returns no credit until the next ``rst_n``, and transfers in its
    FIFO are discarded by that reset. ``QUEUE_EMPTY`` reads 0 while the
