@@ -495,9 +495,10 @@ barrier slots and counters, the snoop FIFO and its counters, and a running or
 requested BIST. It clears the BIST done bit but keeps the fail bits of the
 last finished run (section 11.1). Stores, lines and snoops held in the block
 are discarded. The APB registers keep their values and the timeout is sent
-again to the ``clk`` domain after the reset. The ring link keeps moving
-(section 8). The TAP is not affected, and a BIST start level left high in the
-TAP does not start BIST again (section 11.2).
+again to the ``clk`` domain after the reset. A queue reset alone neither sets
+nor loses an error bit (section 10.2). The ring link keeps moving (section 8).
+The TAP is not affected, and a BIST start level left high in the TAP does not
+start BIST again (section 11.2).
 
 Because the store port has no ready and the fabric channels carry machine
 tags, ``rst_n`` may be asserted only together with the following:
@@ -519,9 +520,13 @@ the ``clk`` domain takes the default timeout of 64. ``apb_pready`` and
 two-flop synchronizer. Let edge *A* be the first ``apb_pclk`` edge that
 samples ``apb_presetn`` high. A transfer whose setup phase is sampled at
 edge *A* takes two wait states, one whose setup phase is sampled at edge
-*A* + 1 takes one, and a later transfer takes none. An error event in the
-``clk`` domain during the APB reset is lost, and the reset itself sets no
-error bit. The queue keeps working.
+*A* + 1 takes one, and a later transfer takes none.
+
+The senders of the error events and of ``STATUS`` in the ``clk`` domain are
+reset by the APB reset, synchronized into ``clk``, and not by ``rst_n``. An
+error event during the APB reset is lost, and one within about two
+``apb_pclk`` cycles after ``apb_presetn`` rises can be lost too. The reset
+itself sets no error bit. The queue keeps working.
 
 10.3 TAP reset
 --------------
