@@ -181,8 +181,8 @@ An entry closes (takes no more stores) in the following cases:
 A close takes effect at the end of the cycle in which its cause occurs, so a
 store in that cycle still merges (section 6). A closed entry is sent to the
 fabric when no older barrier of its thread is unreleased and no older store
-entry for the same line is present in its bank. Four stores of one thread to the
-four chunks of one line in consecutive cycles therefore make one full-line
+entry for the same line is present in its bank. Four stores of one thread to
+the four chunks of one line in consecutive cycles therefore make one full-line
 request.
 
 4. Fabric channels
@@ -247,9 +247,9 @@ An acknowledgment (``fab_ack_valid`` with ``fab_ack_tag``) frees a machine
 that has sent its last beat, in an earlier cycle or the same cycle.
 ``fab_ack_ready`` is high whenever the queue is out of reset. An
 acknowledgment for a machine that has not sent its last beat is dropped and
-sets ``BAD_ACK_TAG`` alone, also when ``fab_ack_err`` is 1. An acknowledgment with ``fab_ack_err`` = 1 frees its
-machine like any other, counts for ordering as done, and sets ``ACK_ERROR``.
-The line is not sent again.
+sets ``BAD_ACK_TAG`` alone, also when ``fab_ack_err`` is 1. An acknowledgment
+with ``fab_ack_err`` = 1 frees its machine like any other, counts for ordering
+as done, and sets ``ACK_ERROR``. The line is not sent again.
 
 4.5 Snooped invalidation and L1 invalidation
 --------------------------------------------
@@ -258,10 +258,11 @@ A snoop (``fab_snp_valid`` with ``fab_snp_addr``) enters an 8-place FIFO and
 is passed to the L1 on ``st_inv_valid`` with ``st_inv_addr`` equal to
 ``fab_snp_addr``. Every snoop taken is delivered exactly once, in the order
 taken. ``fab_snp_ready`` is low while the FIFO and its port registers have no
-room, and no snoop is ever dropped. While ``st_inv_ready`` is low the block
-takes 9 snoops (8 in the FIFO and one in the ``st_inv`` output register) and
-then holds ``fab_snp_ready`` low. Snoops do not look up or change entries or
-machines. Their only effect on the queue is through barriers (section 5).
+room, and no snoop is ever dropped. While ``st_inv_ready`` stays low the block
+holds at most 9 snoops (8 in the FIFO and one in the ``st_inv`` output
+register), so it takes 9 into an empty path and then holds ``fab_snp_ready``
+low. Snoops do not look up or change entries or machines. Their only effect on
+the queue is through barriers (section 5).
 
 5. Ordering rules
 =================
