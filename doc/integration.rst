@@ -524,7 +524,8 @@ register files in this sequence:
    intake FIFO holds transfers (section 12.1).
 3. Load ``BIST_STATUS`` and capture until bit 0 reads 1. A pass has every
    fail bit at 0.
-4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears the result.
+4. Load ``BIST_CTRL`` and shift 0, which ends BIST and clears done. A
+   capture that reads bit 0 as 0 returns every fail bit as 0.
 5. Assert ``rst_n`` before functional use, because BIST destroys the
    register files' contents.
 
@@ -712,12 +713,14 @@ nets that had M5 and M6 wire were routed whole (section 12.2).
 entry and dispatch machine is free, the intake holds no transfer (store port
 register, FIFO and store bus register) and no snoop is held on its way to
 the L1 (``fab_snp`` input register, snoop FIFO and ``st_inv`` output
-register). It can therefore serve as the block's idle indication before a
-clock stop or a reset of the queue. Release 1.1 counted only the entries
-and machines. The lag to an APB read is unchanged. A BIST start keeps the
-condition of release 1.1, and after a start the flag reads 0 while the
-frozen FIFO holds transfers, until ``rst_n``. The Niccolite-STQ Interface,
-section 9, lists which of these places a port can show.
+register). A BIST run holds none of these places and is not counted, so
+the block's idle indication before a clock stop or a reset of the queue is
+``QUEUE_EMPTY`` at 1 together with ``BIST_RUNNING`` (bit 0) at 0. Release
+1.1 counted only the entries and machines. The lag to an APB read is
+unchanged. A BIST start keeps the condition of release 1.1, and after a
+start the flag reads 0 while the frozen FIFO holds transfers, until
+``rst_n``. The Niccolite-STQ Interface, section 9, lists which of these
+places a port can show.
 
 12.2 ECO
 --------

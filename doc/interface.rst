@@ -43,7 +43,7 @@ Byte *i* of a store is ``st_data[8*i+7:8*i]`` and is written when
 
 The ports of ``stq_top`` are listed below by interface. The clock column
 names the clock whose edge samples an input or launches an output. The ring
-link is listed in section 8 and the test ports in section 11.
+link is listed in section 8 and the test ports in section 12.
 
 .. table:: Functional ports of stq_top
 
@@ -180,9 +180,9 @@ An entry closes (takes no more stores) in the following cases:
 
 A close takes effect at the end of the cycle in which its cause occurs, so a
 store in that cycle still merges (section 6). A closed entry is sent to the
-fabric when no older barrier of its thread is unreleased and no older entry
-for the same line is present in its bank. Four stores of one thread to the
-four chunks of one line in consecutive cycles therefore make one full-line
+fabric when no older barrier of its thread is unreleased and no older store
+entry for the same line is present in its bank. Four stores of one thread to
+the four chunks of one line in consecutive cycles therefore make one full-line
 request.
 
 4. Fabric channels
@@ -247,9 +247,9 @@ An acknowledgment (``fab_ack_valid`` with ``fab_ack_tag``) frees a machine
 that has sent its last beat, in an earlier cycle or the same cycle.
 ``fab_ack_ready`` is high whenever the queue is out of reset. An
 acknowledgment for a machine that has not sent its last beat is dropped and
-sets ``BAD_ACK_TAG``. An acknowledgment with ``fab_ack_err`` = 1 frees its
-machine like any other, counts for ordering as done, and sets ``ACK_ERROR``.
-The line is not sent again.
+sets ``BAD_ACK_TAG`` alone, also when ``fab_ack_err`` is 1. An acknowledgment
+with ``fab_ack_err`` = 1 frees its machine like any other, counts for ordering
+as done, and sets ``ACK_ERROR``. The line is not sent again.
 
 4.5 Snooped invalidation and L1 invalidation
 --------------------------------------------
@@ -258,8 +258,11 @@ A snoop (``fab_snp_valid`` with ``fab_snp_addr``) enters an 8-place FIFO and
 is passed to the L1 on ``st_inv_valid`` with ``st_inv_addr`` equal to
 ``fab_snp_addr``. Every snoop taken is delivered exactly once, in the order
 taken. ``fab_snp_ready`` is low while the FIFO and its port registers have no
-room, and no snoop is ever dropped. Snoops do not look up or change entries or
-machines. Their only effect on the queue is through barriers (section 5).
+room, and no snoop is ever dropped. While ``st_inv_ready`` stays low the block
+holds at most 9 snoops (8 in the FIFO and one in the ``st_inv`` output
+register), so it takes 9 into an empty path and then holds ``fab_snp_ready``
+low. Snoops do not look up or change entries or machines. Their only effect on
+the queue is through barriers (section 5).
 
 5. Ordering rules
 =================
@@ -282,7 +285,7 @@ reference model of the testbench checks each of them.
 4. Barriers of one thread are released in port order. Consecutive barriers
    whose conditions hold are released together.
 5. A barrier's release reaches the first younger request within 8 cycles
-   (section 12).
+   (section 14).
 
 Requests of different lines are in a free order, except as rule 3 fixes it.
 Stores of different threads to different lines are not ordered by the block.
@@ -377,9 +380,10 @@ and while BIST runs. In scan shift the flops are part of the chains.
 9. APB registers
 ================
 
-The APB3 slave runs on ``apb_pclk`` with no wait states. ``apb_pready`` is
-high in the access phase of every transfer. ``apb_paddr[1:0]`` are ignored.
-The registers are listed below.
+The APB3 slave runs on ``apb_pclk``. ``apb_pready`` is high in the access
+phase of every transfer, so a transfer takes no wait state, except one that
+starts right after the APB reset (section 10.2). ``apb_paddr[1:0]`` are
+ignored. The registers are listed below.
 
 .. table:: APB register map
 
@@ -409,27 +413,39 @@ set until a write of 1 to it clears it.
    1    ``BAD_TYPE``       a transfer of type 10 or 11 reaches the FIFO head
    2    ``BAD_GNT_TAG``    a grant names a machine that has not requested, or is granted
    3    ``BAD_ACK_TAG``    an acknowledgment names a machine that has not sent its data
-   4    ``ACK_ERROR``      an acknowledgment arrives with ``fab_ack_err`` = 1
+   4    ``ACK_ERROR``      an acknowledgment that frees its machine has ``fab_ack_err`` = 1
    ==== ================== ==============================================================
 
-An event is visible in ``ERR_STATUS`` to a read that starts 4 ``apb_pclk``
-cycles after the event's ``clk`` cycle. Several events of one bit in a short
-time may set it once. ``STATUS`` bits follow their ``clk`` levels with the
-same lag. ``BIST_RUNNING`` is 1 from an accepted BIST start until the engines
-finish or are aborted. ``BIST_DONE`` is 1 when every engine has finished and
-the start level is still high. A ``TIMEOUT`` write is in use in the ``clk``
-domain within 7 ``apb_pclk`` cycles after the APB transfer ends, because the
-value crosses with a handshake that is repeated about every 4 ``apb_pclk``
-cycles.
+An event is visible in ``ERR_STATUS`` to a read whose setup phase begins 4
+``apb_pclk`` cycles or more after the ``clk`` cycle of the port transfer that
+causes the event (for ``BAD_TYPE``, the cycle of the transfer's credit
+pulse). Several events of one bit in a short time may set it once. A
+``TIMEOUT`` write is in use in the ``clk`` domain within 7 ``apb_pclk``
+cycles after the APB transfer ends, because the value crosses with a
+handshake that is repeated about every 4 ``apb_pclk`` cycles.
 
-From release 1.2, ``QUEUE_EMPTY`` is 1 only when every bank entry and every
-dispatch machine is free, the intake holds no transfer and no snoop is held
-on its way to the L1. The intake counts its store port register, its FIFO
-and its store bus register to the banks. The snoop path counts the
-``fab_snp`` input register, the snoop FIFO and the ``st_inv`` output
-register. In release 1.1 the flag counted only the entries and machines.
-After a BIST start the flag reads 0 while the frozen FIFO holds transfers,
-until ``rst_n`` (section 11.2).
+``BIST_RUNNING`` is 1 from an accepted BIST start until the engines finish or
+are aborted. ``BIST_DONE`` is 1 when every engine has finished and the start
+level is still high. ``QUEUE_EMPTY`` is 1 only when every bank entry and every
+dispatch machine is free, the intake holds no transfer and no snoop is held on
+its way to the L1. The intake counts its store port register, its FIFO and its
+store bus register to the banks. The snoop path counts the ``fab_snp`` input
+register, the snoop FIFO and the ``st_inv`` output register. A BIST run holds
+none of these places and is not counted, so the flag can read 1 while
+``BIST_RUNNING`` is 1. The block is idle when ``QUEUE_EMPTY`` is 1 and
+``BIST_RUNNING`` is 0. After a BIST start the flag reads 0 while the frozen
+FIFO holds transfers, until ``rst_n`` (section 11.2).
+
+``STATUS`` crosses to ``apb_pclk`` as one word that changes at most one bit in
+a ``clk`` cycle, so a read returns only a combination of the three bits that
+the ``clk`` side held. Where several bits change together, the changes toward
+work (``BIST_RUNNING`` or ``BIST_DONE`` rising, ``QUEUE_EMPTY`` falling) pass
+first. A read therefore shows the block idle only when the ``clk`` side was
+idle. At the end of a run ``BIST_DONE`` rises one ``clk`` cycle before
+``BIST_RUNNING`` falls. A read can then return both bits at 1, but never shows
+the finished run as neither running nor done. Each bit follows its ``clk``
+level within the same 4 ``apb_pclk`` cycles, counted from the ``clk`` cycle in
+which the level changes.
 
 A place counts for a port only while it alone holds the flag at 0 for long
 enough to reach a read through the synchronizer. The table below gives this
@@ -440,7 +456,7 @@ for each place, with every other place empty.
    ============================ ============================================== ==========================================
    Place                        Holds a transfer alone                         Seen at a port
    ============================ ============================================== ==========================================
-   bank entries and machines    until the line is acknowledged                 yes, as in release 1.1
+   bank entries and machines    until the line is acknowledged                 yes
    ``st_inv`` output register   as long as ``st_inv_ready`` is low             yes
    intake FIFO                  until ``rst_n`` while a BIST request freezes   only after a BIST start
                                 it, otherwise for one cycle
@@ -477,11 +493,13 @@ are 0 and ``st_valid`` is ignored.
 
 A queue reset clears the intake FIFO, every bank entry, every machine, the
 barrier slots and counters, the snoop FIFO and its counters, and a running or
-requested BIST. Stores, lines and snoops held in the block are discarded. The
-APB registers keep their values and the timeout is sent again to the ``clk``
-domain after the reset. The ring link keeps moving (section 8). The TAP is not
-affected, and a BIST start level left high in the TAP does not start BIST
-again (section 11.2).
+requested BIST. It clears the BIST done bit but keeps the fail bits of the
+last finished run (section 11.1). Stores, lines and snoops held in the block
+are discarded. The APB registers keep their values and the timeout is sent
+again to the ``clk`` domain after the reset. A queue reset alone neither sets
+nor loses an error bit (section 10.2). The ring link keeps moving (section 8).
+The TAP is not affected, and a BIST start level left high in the TAP does not
+start BIST again (section 11.2).
 
 Because the store port has no ready and the fabric channels carry machine
 tags, ``rst_n`` may be asserted only together with the following:
@@ -498,10 +516,18 @@ The testbench's reset in mid-traffic follows these rules.
 --------------
 
 ``apb_presetn`` returns ``CTRL`` and ``ERR_STATUS`` to their reset values and
-the ``clk`` domain takes the default timeout of 64. While it is low,
-``apb_pready`` and ``apb_pslverr`` are 0. An error event in the ``clk`` domain
-during the APB reset is lost, and the reset itself sets no error bit. The
-queue keeps working.
+the ``clk`` domain takes the default timeout of 64. ``apb_pready`` and
+``apb_pslverr`` are 0 while it is low and until the reset has passed its
+two-flop synchronizer. Let edge *A* be the first ``apb_pclk`` edge that
+samples ``apb_presetn`` high. A transfer whose setup phase is sampled at
+edge *A* takes two wait states, one whose setup phase is sampled at edge
+*A* + 1 takes one, and a later transfer takes none.
+
+The senders of the error events and of ``STATUS`` in the ``clk`` domain are
+reset by the APB reset, synchronized into ``clk``, and not by ``rst_n``. An
+error event during the APB reset is lost, and one within about two
+``apb_pclk`` cycles after ``apb_presetn`` rises can be lost too. The reset
+itself sets no error bit. The queue keeps working.
 
 10.3 TAP reset
 --------------
@@ -535,7 +561,13 @@ Shift-IR and Shift-DR. The instructions are listed below.
 
 The fail bit of bank *b*, SRAM *k* is bit 1 + 4 *b* + *k* of ``BIST_STATUS``,
 and that of line buffer SRAM *k* is bit 17 + *k*. The 21 bits are captured
-together, so the fail bits are final whenever bit 0 reads 1.
+together. A capture that reads bit 0 as 1 returns the final fail bits of the
+last finished run, and one that reads bit 0 as 0 returns every fail bit as 0.
+The fail bits are kept until a new start is accepted, and a falling start
+level or ``rst_n`` clears only done. Bit 0 reaches ``tap_tck`` through two
+flops, so for up to about three ``tap_tck`` cycles after done is cleared a
+capture can still read bit 0 as 1, and it then returns the fail bits of that
+run.
 
 11.2 BIST sequence
 ------------------
@@ -553,12 +585,12 @@ A BIST runs March C- on both ports of all 20 SRAMs. The sequence is:
 3. Load ``BIST_STATUS`` and repeat Capture-DR and Shift-DR until bit 0 is 1.
    A pass has every fail bit 0.
 4. Load ``BIST_CTRL`` and shift 0. A falling level ends BIST, or aborts it if
-   it is still running, and clears done and fail.
+   it is still running, and clears done (section 11.1).
 5. Assert ``rst_n`` before functional use. Once a start has been accepted the
    intake returns no credit until the next ``rst_n``, and transfers in its
-   FIFO are discarded by that reset. From release 1.2, ``QUEUE_EMPTY`` reads
-   0 while the frozen FIFO holds a transfer, through the run, after a pass
-   and after the level falls, until ``rst_n``.
+   FIFO are discarded by that reset. ``QUEUE_EMPTY`` reads 0 while the
+   frozen FIFO holds a transfer, through the run, after a pass and after the
+   level falls, until ``rst_n``.
 
 On the final netlists the sequence from the end of the TAP reset to the read
 of a pass must take at most 20,000 ``clk`` cycles (about 4,500 by estimate).
@@ -627,6 +659,11 @@ are listed below.
    ``scan_out``         out   8      chain outputs
    ==================== ===== ====== ======================================================
 
+The bank registers its ``rst_n`` once more before use. Let edge *E* be the
+first edge that samples the bank's ``rst_n`` high. A transfer (store,
+barrier, dispatch answer or release) in cycle *E* is lost, and cycle *E* + 1
+is the first cycle in which the bank takes a transfer.
+
 13.2 Store bus and entry credits
 --------------------------------
 
@@ -646,8 +683,8 @@ A bank has at most one dispatch request outstanding. It selects the oldest
 eligible entry and pulses ``dsp_req_valid`` with the entry's tag, thread and
 full bit. An entry is eligible when it is a valid, closed and unblocked store
 entry, was not written in this cycle or the previous one, has no older valid
-entry for the same tag in the bank, is not the outstanding request, and is not
-within 8 cycles of a refusal.
+store entry of the same tag in the bank, is not the outstanding request, and
+is not within 8 cycles of a refusal.
 
 The top answers every request with exactly one ``dsp_gnt`` or ``dsp_refuse``
 pulse, after any number of cycles. The bank may pulse its next request in the
@@ -697,7 +734,7 @@ The latencies that verification relies on are listed below.
    bank grant to first beat                         3 edges (``BEAT_LATENCY``)
    dispatch retry after a refusal                   8 cycles
    entry timeout                                    ``CTRL.TIMEOUT`` cycles from allocation
-   error event to ``ERR_STATUS``                    4 ``apb_pclk`` cycles
+   error event to ``ERR_STATUS`` (section 9)        4 ``apb_pclk`` cycles
    ``TIMEOUT`` write to use                         7 ``apb_pclk`` cycles
    TAP reset to BIST pass read                      at most 20,000 ``clk`` cycles
    ================================================ ============================================
