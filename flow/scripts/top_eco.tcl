@@ -86,13 +86,45 @@ proc ring_path_cells {block} {
   return $cells
 }
 
+proc cell_area {block} {
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  return $area
+}
+
+# Nets of new, resized or moved cells lose their wires, for the incremental
+# global route to wire them again.
+proc unroute_touched {block before after} {
+  set touched [dict create]
+  dict for {name place} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}
+
 proc read_extracted_wires {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_REPORTS)/$name.spef
   read_spef $::env(ECO_REPORTS)/$name.spef
 }
 
+define_process_corner -ext_model_index 0 X
 remove_fillers
 source [file join [file dirname [info script]] top_route_pre.tcl]
 read_extracted_wires eco_before
@@ -122,7 +154,16 @@ set ring_cells [ring_path_cells $block]
 foreach name $ring_cells {
   set_dont_touch [get_cells $name]
 }
+set area_before [cell_area $block]
 repair_timing -recover_power 100 -setup_margin $power_margin -skip_last_gasp
+
+# On some layouts the recovery's sizing pass changes no cell and only its
+# last pass recovers (3,265 cells downsized at -0.3% area, the other way
+# round from the layout that once lost a whole recovery to that pass), so it
+# is run again with that pass when the first run changed nothing.
+if {[cell_area $block] == $area_before} {
+  repair_timing -recover_power 100 -setup_margin $power_margin
+}
 foreach name $ring_cells {
   if {![string match ring_* $name] && ![string match output* $name]} {
     unset_dont_touch [get_cells $name]
@@ -134,24 +175,8 @@ detailed_placement
 source [file join [file dirname [info script]] top_band_legal.tcl]
 set after [placement_of $block]
 
-# Nets of new, resized or moved cells lose their wires.
-set touched [dict create]
-dict for {name place} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "top_eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
+set touched [unroute_touched $block $before $after]
+puts "top_eco: [expr {[dict size $after] - [dict size $before]}] cells added, $touched nets to route again"
 
 global_route -end_incremental
 
@@ -160,6 +185,26 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 detailed_route -droute_end_iter 64 -verbose 0
+
+# Slew on the routed wires
+# The repair above buffers a store bus net on its estimate of the wire to
+# come. Routed, a buffer's net to all four banks took 257 um and 0.40 ns of
+# slew against 0.32 ns, so slew is repaired once more on the extracted
+# routing, and only the nets it changes are routed again.
+read_extracted_wires eco_routed
+set before [placement_of $block]
+global_route -start_incremental
+repair_design
+detailed_placement
+source [file join [file dirname [info script]] top_band_legal.tcl]
+set after [placement_of $block]
+set touched [unroute_touched $block $before $after]
+puts "top_eco: slew on routed wires, [expr {[dict size $after] - [dict size $before]}] cells added, $touched nets to route again"
+global_route -end_incremental
+if {$touched > 0} {
+  detailed_route -droute_end_iter 64 -verbose 0
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 
