@@ -184,8 +184,8 @@ module stq_apb
   // into the toggle on its way, which sets the bit after that event, at
   // least two apb_pclk periods after the toggle.
   //
-  // The senders here and in the status word take the APB reset, synchronized
-  // into clk. A queue reset that flipped a level would set a bit.
+  // The senders take the APB reset, synchronized into clk. A queue reset
+  // that flipped a level would set a bit.
 
   localparam int HOLD_CYCLES = 14;
 
@@ -240,7 +240,9 @@ module stq_apb
   // differ, the changes that show work (BIST running or done, a queue that
   // is not empty) go first, so no read shows the block idle or a run
   // stopped while it is not. The queue reads empty in reset, as it is then
-  // cleared.
+  // cleared. The word is set only with both resets low, at power-up: after
+  // a reset of either domain alone it steps to the levels as they are, so
+  // the first reads after an APB reset alone see the queue still busy.
 
   localparam logic [2:0] STATUS_RESET = 3'b100;
 
@@ -258,7 +260,7 @@ module stq_apb
   assign status_change = status_first & (~status_first + 3'd1);
 
   always_ff @(posedge clk) begin
-    if (!apb_rst_clk_n) begin
+    if (!apb_rst_clk_n && !rst_n) begin
       status_word <= STATUS_RESET;
     end else begin
       status_word <= status_word ^ status_change;
