@@ -63,11 +63,12 @@ set before [placement_of $block]
 # Power recovery
 # ----------------------------------------------------------------------------
 
-# The floor is the 1.2 bank's sign-off slack of 51.3 ps plus 7 ps, read on
-# this extraction, which took the worst path 11 to 15 ps slower than
-# sign-off in the trial builds. The new wires of the cells that move cost up
-# to 12 ps more, and the setup repair below mends what ends under its margin.
-set ::power_recovery_setup_floor 58.0
+# The floor is the bank's setup goal of 51.3 ps at sign-off, plus up to
+# 12 ps that the new wires of the cells that move can cost, less the 11 ps
+# by which this extraction reads the worst path slower than sign-off at the
+# least (11 to 16 ps in the builds so far). The setup repair below mends
+# what ends under its margin.
+set ::power_recovery_setup_floor 53.0
 set ::power_recovery_max_slew    240.0
 set ::power_recovery_hold_floor  [expr {$hold_margin + 5.0}]
 set ::power_recovery_resize      1
