@@ -496,8 +496,9 @@ barrier slots and counters, the snoop FIFO and its counters, and a running or
 requested BIST. It clears the BIST done bit but keeps the fail bits of the
 last finished run (section 11.1). Stores, lines and snoops held in the block
 are discarded. The APB registers keep their values and the timeout is sent
-again to the ``clk`` domain after the reset. A queue reset alone neither sets
-nor loses an error bit (section 10.2). The ring link keeps moving (section 8).
+again to the ``clk`` domain after the reset. A queue reset alone sets no error
+bit, and an event that happened before it still reaches ``ERR_STATUS``
+(section 10.2). The ring link keeps moving (section 8).
 The TAP is not affected, and a BIST start level left high in the TAP does not
 start BIST again (section 11.2).
 
@@ -681,10 +682,10 @@ thread merges into the entry that the store of cycle *c* allocated or updated.
 
 A bank has at most one dispatch request outstanding. It selects the oldest
 eligible entry and pulses ``dsp_req_valid`` with the entry's tag, thread and
-full bit. An entry is eligible when it is a valid, closed and unblocked store
-entry, was not written in this cycle or the previous one, has no older valid
-store entry of the same tag in the bank, is not the outstanding request, and
-is not within 8 cycles of a refusal.
+full bit. An entry is eligible when it is a valid and unblocked store entry, closed
+or closed by a release in this cycle, was not written in this cycle or the
+previous one, has no older valid store entry of the same tag in the bank, is
+not the outstanding request, and is not within 8 cycles of a refusal.
 
 The top answers every request with exactly one ``dsp_gnt`` or ``dsp_refuse``
 pulse, after any number of cycles. The bank may pulse its next request in the
@@ -747,4 +748,8 @@ machine, ready or other request stands in the way. The planned path is the ack
 register, the outstanding count, the release register, the bank input
 register, the bank dispatch select, the top dispatch input register and the
 request output register, which puts the request in cycle 7. It holds for a
-partial younger line too, because the release closes it.
+partial younger line too, because the release closes it. A store to the
+younger line sent one or two cycles before the acknowledgment merges into its
+entry in the cycle of the release or the cycle before it, and the entry is
+then not eligible until two cycles after that write (section 13.3), so the
+request comes in cycle 9 or 8.

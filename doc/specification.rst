@@ -195,8 +195,9 @@ count.
 A store entry is blocked while an older barrier entry of its thread is
 present in the bank. The blocked state is computed from the entries, not
 stored, so releasing one barrier never frees entries that stand behind a
-second one (S2). An entry is eligible for dispatch when it is a valid, closed,
-unblocked store entry that was not written in this cycle or the previous one,
+second one (S2). An entry is eligible for dispatch when it is a valid, unblocked
+store entry, closed or closed by a release in this cycle, that was not
+written in this cycle or the previous one,
 has no older valid store entry of the same tag in the bank, is not the
 outstanding request and is not in its 8-cycle back-off after a refusal. The
 oldest eligible entry is selected. The three dispatch triggers of the
@@ -314,7 +315,10 @@ case.
    bank input register, bank dispatch select, top dispatch input register,
    machine allocation into the request output register. It holds for a
    partial younger line because the release closes it, and for a thread with
-   two consecutive barriers because both are released together (S3).
+   two consecutive barriers because both are released together (S3). A store
+   that merges into the younger entry in the release cycle or the cycle
+   before keeps it back until two cycles after its write, which puts the
+   request in cycle 9 or 8.
 9. A machine sends its data only after its four beats are in the line buffer
    and its grant has arrived.
 
