@@ -65,6 +65,7 @@ package stq_ref_model;
     bit          full;
     int          cycle;
     int          first_cycle;
+    int          last_cycle;
     int          release_wait;
   } request_t;
 
@@ -397,6 +398,7 @@ package stq_ref_model;
       r.full         = full;
       r.cycle        = cycle;
       r.first_cycle  = first.cycle;
+      r.last_cycle   = -1;
       r.release_wait = wait_cycles;
       requests.push_back(r);
       if (verbose)
@@ -517,6 +519,13 @@ package stq_ref_model;
                              cycle, line, tag, machine_thread[tag], run.size(), mask, merged_mask, first_bad,
                              first_bad >= 0 ? seen[first_bad*8 +: 8] : 8'h0, first_bad >= 0 ? merged[first_bad*8 +: 8] : 8'h0));
         return;
+      end
+
+      // port cycle of the youngest store in the line
+      for (int i = requests.size() - 1; i >= 0; i--) begin
+        if (requests[i].tag != tag || requests[i].cycle != machine_presented[tag]) continue;
+        foreach (run[k]) if (pending[run[k]].cycle > requests[i].last_cycle) requests[i].last_cycle = pending[run[k]].cycle;
+        break;
       end
 
       for (int k = run.size() - 1; k >= 0; k--) begin

@@ -1661,6 +1661,97 @@ module stq_tb;
     drain();
   endtask
 
+  // The store-to-request latency of a whole line sent to an idle queue,
+  // from the port cycle of its fourth store. No request can come sooner
+  // after its youngest store, whatever closed the entry, because an entry
+  // written in a cycle is not eligible in that cycle or the next.
+  task automatic fill_latency(input logic [42:0] line, output int latency);
+    int from;
+    int index;
+    drain();
+    from = model.requests.size();
+    send_line(6, line);
+    drain();
+    index   = find_request(line, from);
+    latency = model.requests[index].cycle - model.requests[index].last_cycle;
+    $display("merge: a whole line on an idle queue requested %0d cycles after its last store", latency);
+  endtask
+
+  // Thread 7's line A is sent and its acknowledgment held. Behind thread
+  // 7's barrier the entry for line L holds chunks 0 to 2 (FORM 0) or chunk
+  // 0 alone (FORM 1). The next chunk of L, every byte enabled, is sent
+  // OFFSET cycles after A's acknowledgment, so that one offset merges it in
+  // the cycle in which the release closes the entry. Such an entry is
+  // eligible two cycles after the merge, so every request of L must come
+  // at least the idle fill latency after its youngest store, and the full
+  // bit must match the beats (checked by the model at the last beat).
+  task automatic merge_release_case(input int form, input int offset, input int bank, input int latency);
+    logic [42:0] older;
+    logic [42:0] line;
+    int          from;
+    int          tag;
+    int          store_cycle;
+    int          ack_cycle;
+    int          count;
+    string       outcome;
+
+    older = make_line((bank + 1) % 4, 41'h2C20 + 41'(64 * form + 8 * (offset + 8) + bank));
+    line  = make_line(bank, 41'h2E20 + 41'(64 * form + 8 * (offset + 8) + bank));
+    from  = model.requests.size();
+
+    hold_ack_line[older] = 1'b1;
+    send_line(7, older);
+    send_barrier(7);
+    for (int c = 0; c < (form == 0 ? 3 : 1); c++) send_store(7, line, c, '1);
+    wait_machine(older, SENT, 400, tag);
+    wait_sent_all(100);
+    cycles(8);
+
+    // last store and acknowledgment OFFSET cycles apart
+    core_hold = 1'b1;
+    send_store(7, line, form == 0 ? 3 : 1, '1);
+    if (offset < 0) begin
+      core_hold = 1'b0;
+      cycles(-offset);
+      hold_ack_line.delete(older);
+    end else begin
+      hold_ack_line.delete(older);
+      cycles(offset);
+      core_hold = 1'b0;
+    end
+    while (model.machine_state[tag] != FREE) @(posedge clk);
+    ack_cycle = model.machine_freed[tag];
+    wait_sent_all(20);
+    store_cycle = -1;
+    foreach (model.pending[i])
+      if (model.pending[i].line == line && model.pending[i].chunk == (form == 0 ? 3 : 1)) store_cycle = model.pending[i].cycle;
+    drain();
+
+    count   = 0;
+    outcome = "";
+    for (int i = from; i < model.requests.size(); i++) begin
+      if (model.requests[i].line != line) continue;
+      count++;
+      outcome = {outcome, $sformatf(" %0d%s", model.requests[i].cycle - ack_cycle,
+                                    model.requests[i].full ? "F" : "P")};
+      if (model.requests[i].cycle - model.requests[i].last_cycle < latency)
+        bench_fail($sformatf("form %0d offset %0d: line %h requested %0d cycles after a store merged into it, a line closed by its own merge on an idle queue takes %0d",
+                             form, offset, line, model.requests[i].cycle - model.requests[i].last_cycle, latency));
+    end
+    if (count == 0)
+      bench_fail($sformatf("form %0d offset %0d: no request for line %h", form, offset, line));
+    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it",
+             form, store_cycle - ack_cycle, outcome);
+  endtask
+
+  task automatic merge_release_sweep();
+    int latency;
+    fill_latency(make_line(2, 41'h2C00), latency);
+    for (int form = 0; form < 2; form++)
+      for (int offset = -4; offset <= 4; offset++)
+        for (int bank = 0; bank < 4; bank += 3) merge_release_case(form, offset, bank, latency);
+  endtask
+
   task automatic test_barrier();
     transfer_t   t;
     int          worst;
@@ -1801,6 +1892,15 @@ module stq_tb;
     for (int position = 0; position < 16; position++) refused_retry_case(position);
 
     $display("FIGURE release_cycles %0d", worst);
+
+    // a store that merges around the release of its entry
+    merge_release_sweep();
+    finish_run();
+  endtask
+
+  task automatic test_merge_release();
+    fabric_prompt();
+    merge_release_sweep();
     finish_run();
   endtask
 
@@ -3083,17 +3183,18 @@ module stq_tb;
     if ($test$plusargs("verbose")) model.verbose = 1'b1;
 
     case (test_name)
-      "workload":  cycle_limit = 8000;
-      "barrier":   cycle_limit = 32000;
-      "same_line": cycle_limit = 12000;
-      "random":    cycle_limit = 16000;
-      "errors":    cycle_limit = 12000;
-      "resets":    cycle_limit = 16000;
-      "snoop":     cycle_limit = 12000;
-      "full_bank": cycle_limit = 8000;
-      "mbist":     cycle_limit = 40000;
-      "apb":       cycle_limit = 12000;
-      "ready":     cycle_limit = 20000;
+      "workload":      cycle_limit = 8000;
+      "barrier":       cycle_limit = 40000;
+      "same_line":     cycle_limit = 12000;
+      "random":        cycle_limit = 16000;
+      "errors":        cycle_limit = 12000;
+      "resets":        cycle_limit = 16000;
+      "snoop":         cycle_limit = 12000;
+      "full_bank":     cycle_limit = 8000;
+      "mbist":         cycle_limit = 40000;
+      "apb":           cycle_limit = 12000;
+      "ready":         cycle_limit = 20000;
+      "merge_release": cycle_limit = 8000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3101,17 +3202,18 @@ module stq_tb;
 
     start_up();
     case (test_name)
-      "workload":  test_workload();
-      "barrier":   test_barrier();
-      "same_line": test_same_line();
-      "random":    test_random();
-      "errors":    test_errors();
-      "resets":    test_resets();
-      "snoop":     test_snoop();
-      "full_bank": test_full_bank();
-      "mbist":     test_mbist();
-      "apb":       test_apb();
-      "ready":     test_ready();
+      "workload":      test_workload();
+      "barrier":       test_barrier();
+      "same_line":     test_same_line();
+      "random":        test_random();
+      "errors":        test_errors();
+      "resets":        test_resets();
+      "snoop":         test_snoop();
+      "full_bank":     test_full_bank();
+      "mbist":         test_mbist();
+      "apb":           test_apb();
+      "ready":         test_ready();
+      "merge_release": test_merge_release();
       default: ;
     endcase
   end
