@@ -390,7 +390,7 @@ module stq_tb;
   int      event_count      = 0;
   bit      gnt_forced       = 1'b0;
   bit      ack_forced       = 1'b0;
-  bit      credit_is_event  = 1'b0;
+  int      credit_events    = 0;
 
   // ==========================================================================
   // Cycle step
@@ -662,10 +662,10 @@ module stq_tb;
     if (credit_seen) credits++;
 
     if ((gnt_taken && gnt_forced) || (ack_taken && (ack_forced || fab_ack_err)) || (sent && t.overflow) ||
-        (credit_seen && credit_is_event)) begin
-      event_time      = $realtime + clk_period * 0.75;
+        (credit_seen && credit_events > 0)) begin
+      event_time = $realtime + clk_period * 0.75;
       event_count++;
-      credit_is_event = 1'b0;
+      if (credit_seen && credit_events > 0) credit_events--;
     end
 
     if (window_on) begin
@@ -2049,7 +2049,7 @@ module stq_tb;
       ERR_BAD_TYPE: begin
         t = store_of(serial % 8, line, serial % 4, '1);
         t.kind = 2'b10 | 2'(serial % 2);
-        credit_is_event = 1'b1;
+        credit_events++;
         core_queue.push_back(t);
       end
       ERR_STORE_OVERFLOW: begin
@@ -2073,6 +2073,82 @@ module stq_tb;
     err_read_early(value, what);
     trigger_error(value, 1);
     err_clear_early(value, what);
+  endtask
+
+  // COUNT events of one error bit, SPACING clk cycles apart
+  task automatic error_burst(input logic [31:0] value, input int count, input int spacing, input int serial);
+    transfer_t t;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) cycles(spacing);
+      case (value)
+        ERR_BAD_TYPE: begin
+          t = store_of(serial % 8, make_line(i, 41'h3E80 + 41'(serial)), i, '1);
+          t.kind = 2'b10 | 2'(i % 2);
+          credit_events++;
+          core_queue.push_back(t);
+        end
+        ERR_BAD_GNT_TAG: forced_grants.push_back(free_machine());
+        default: forced_acks.push_back(free_machine());
+      endcase
+    end
+  endtask
+
+  // Events of one bit come close together, PHASE clk cycles after an
+  // apb_pclk edge. The clearing write starts CLEAR_EDGES apb_pclk cycles
+  // after the last event, when every event is visible, so the bit must read
+  // 0 for the 20 apb_pclk cycles that follow. Where the write starts late
+  // enough, a read 4 apb_pclk cycles after the last event must see the bit.
+  task automatic err_clear_case(input logic [31:0] value, input int count, input int spacing,
+                                input int clear_edges, input int phase, input int serial);
+    logic [31:0] data;
+    logic [31:0] values[$];
+    int          earlier;
+    int          edges_gone;
+    int          start;
+
+    earlier = event_count;
+    @(posedge apb_pclk);
+    cycles(1 + phase);
+    error_burst(value, count, spacing, serial);
+    start = cyc;
+    while (event_count < earlier + count) begin
+      if (cyc - start > 200) begin
+        bench_fail($sformatf("cycle %0d: %0d of %0d error events of bit %h seen", cyc, event_count - earlier, count, value));
+        return;
+      end
+      @(posedge clk);
+    end
+
+    u_apb.after_edges(event_time, ERR_VISIBLE_EDGES - 1);
+    edges_gone = ERR_VISIBLE_EDGES - 1;
+    if (clear_edges >= ERR_VISIBLE_EDGES + 3) begin
+      u_apb.read(REG_ERR, data);
+      edges_gone = ERR_VISIBLE_EDGES + 2;
+      if (data !== value)
+        bench_fail($sformatf("%0d events of bit %h %0d cycles apart: ERR_STATUS %h in a read 4 apb_pclk cycles after the last, expected %h",
+                             count, value, spacing, data, value));
+    end
+    repeat (clear_edges - 1 - edges_gone) @(posedge apb_pclk);
+    u_apb.write(REG_ERR, value);
+    u_apb.read_burst(REG_ERR, 10, values);
+    @(posedge clk);
+    foreach (values[i])
+      if (values[i] !== 32'h0)
+        bench_fail($sformatf("%0d events of bit %h %0d cycles apart, cleared by a write that started %0d apb_pclk cycles after the last: ERR_STATUS %h in read %0d after the clear, expected 0",
+                             count, value, spacing, clear_edges, values[i], i));
+  endtask
+
+  // event count 1 to 4, spacing 1 to 12 clk cycles, clear 4 to 9 apb_pclk
+  // cycles after the last event, nine phases of clk against apb_pclk
+  task automatic err_clear_sweep(input logic [31:0] value, input int cases);
+    for (int i = 0; i < cases; i++)
+      err_clear_case(value, 1 + i % 4, 1 + (i / 4) % 12, 4 + (i + i / 4) % 6, (2 * i + i / 6) % 9, i);
+  endtask
+
+  task automatic err_clear_sweeps();
+    err_clear_sweep(ERR_BAD_ACK_TAG, 48);
+    err_clear_sweep(ERR_BAD_TYPE, 48);
+    err_clear_sweep(ERR_BAD_GNT_TAG, 16);
   endtask
 
   task automatic test_errors();
@@ -2190,6 +2266,14 @@ module stq_tb;
     hold_ack_line.delete(line);
     drain();
 
+    // several events of one bit, then a clear once all are visible
+    err_clear_sweeps();
+    finish_run();
+  endtask
+
+  task automatic test_err_clear();
+    fabric_prompt();
+    err_clear_sweeps();
     finish_run();
   endtask
 
@@ -3187,7 +3271,7 @@ module stq_tb;
       "barrier":       cycle_limit = 40000;
       "same_line":     cycle_limit = 12000;
       "random":        cycle_limit = 16000;
-      "errors":        cycle_limit = 12000;
+      "errors":        cycle_limit = 50000;
       "resets":        cycle_limit = 16000;
       "snoop":         cycle_limit = 12000;
       "full_bank":     cycle_limit = 8000;
@@ -3195,6 +3279,7 @@ module stq_tb;
       "apb":           cycle_limit = 12000;
       "ready":         cycle_limit = 20000;
       "merge_release": cycle_limit = 8000;
+      "err_clear":     cycle_limit = 40000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3214,6 +3299,7 @@ module stq_tb;
       "apb":           test_apb();
       "ready":         test_ready();
       "merge_release": test_merge_release();
+      "err_clear":     test_err_clear();
       default: ;
     endcase
   end
