@@ -228,13 +228,15 @@ module stq_tb;
     end
   end
 
+  localparam real TCK_PERIOD = 40.0;
+
   initial begin
     #7.13;
     forever begin
       tap_tck = 1'b1;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
       tap_tck = 1'b0;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
     end
   end
 
@@ -3006,7 +3008,103 @@ module stq_tb;
     cycles(200);
     expect_progress(earlier, 60, "traffic after a BIST on an idle queue and rst_n");
     gen_mode = GEN_NONE;
+
+    // BIST_STATUS captured around rst_n, fault-free memories
+    bist_capture_sweep(-8.0, 24.0, 5);
     set_timeout(64);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST_STATUS captured close to a queue reset
+  // --------------------------------------------------------------------------
+
+  // Drops and raises the start level, waits for BIST_DONE in STATUS and
+  // leaves BIST_STATUS selected.
+  task automatic bist_to_done();
+    logic [63:0] tdo;
+    logic [31:0] status;
+    int          polls;
+    tap_load(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, tdo);
+    tap_shift_dr(1, 64'h1, tdo);
+    no_credit_from = cyc + BIST_STOP_CYCLES;
+    status = '0;
+    polls  = 0;
+    while (status[1] !== 1'b1) begin
+      cycles(200);
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 40) begin
+        bench_fail("BIST_DONE not seen in STATUS within 40 reads");
+        return;
+      end
+    end
+    tap_load(IR_BIST_STATUS);
+  endtask
+
+  // rst_n falls LEAD_NS before the Capture-DR edge of a BIST_STATUS scan
+  // (after it where negative) and is held for 10 cycles. A capture before
+  // the fall holds the finished run. One after it may hold the run or the
+  // cleared state, but the 21 bits are captured together, so a done bit of
+  // 1 comes with the run's fail bits and a done bit of 0 with none.
+  task automatic bist_capture_case(input real lead_ns, input logic [19:0] fail_bits);
+    logic [63:0] tdo;
+    bist_to_done();
+    @(posedge tap_tck);
+    fork
+      u_tap.shift_dr(21, 64'h0, tdo);
+      begin
+        #(3 * TCK_PERIOD - lead_ns);
+        rst_n = 1'b0;
+        cycles(10);
+        #(clk_period * 0.4);
+        rst_n = 1'b1;
+      end
+    join
+    @(posedge clk);
+    if (tdo[0] === 1'b1 && tdo[20:1] !== fail_bits)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell: done with fail bits %h, the run's are %h",
+                           tdo[20:0], lead_ns, tdo[20:1], fail_bits));
+    if (tdo[0] === 1'b0 && tdo[20:1] !== 20'h0)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell: fail bits without done", tdo[20:0], lead_ns));
+    if (tdo[0] !== 1'b1 && lead_ns <= 0.0)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns before rst_n fell, expected the finished run", tdo[20:0], -lead_ns));
+    if ($isunknown(tdo[20:0]))
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell holds unknown bits", tdo[20:0], lead_ns));
+  endtask
+
+  // The fail bits of a run come from +bist_fail (none without it), so a
+  // bench that plants a memory fault can name them.
+  task automatic bist_capture_sweep(input real first_ns, input real step_ns, input int count);
+    logic [63:0] tdo;
+    logic [19:0] fail_bits;
+    if (!$value$plusargs("bist_fail=%h", fail_bits)) fail_bits = '0;
+    drain();
+    stall_limit = 20000;
+    tap_idle(2);
+
+    // one run read back well away from any reset
+    bist_to_done();
+    tap_shift_dr(21, 64'h0, tdo);
+    if (tdo[20:0] !== {fail_bits, 1'b1})
+      bench_fail($sformatf("BIST_STATUS %h after a run, expected %h", tdo[20:0], {fail_bits, 1'b1}));
+
+    for (int i = 0; i < count; i++) bist_capture_case(first_ns + step_ns * i, fail_bits);
+
+    // the reset cleared the run, and the start level left high starts none
+    cycles(100);
+    tap_shift_dr(21, 64'h0, tdo);
+    if (tdo[20:0] !== 21'h0)
+      bench_fail($sformatf("BIST_STATUS %h after rst_n, expected the run cleared", tdo[20:0]));
+    tap_load(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, tdo);
+    stall_limit = 3000;
+  endtask
+
+  task automatic test_bist_capture();
+    fabric_prompt();
+    bist_capture_sweep(-8.0, 4.0, 32);
     finish_run();
   endtask
 
@@ -3275,11 +3373,12 @@ module stq_tb;
       "resets":        cycle_limit = 16000;
       "snoop":         cycle_limit = 12000;
       "full_bank":     cycle_limit = 8000;
-      "mbist":         cycle_limit = 40000;
+      "mbist":         cycle_limit = 60000;
       "apb":           cycle_limit = 12000;
       "ready":         cycle_limit = 20000;
       "merge_release": cycle_limit = 8000;
       "err_clear":     cycle_limit = 40000;
+      "bist_capture":  cycle_limit = 120000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3300,6 +3399,7 @@ module stq_tb;
       "ready":         test_ready();
       "merge_release": test_merge_release();
       "err_clear":     test_err_clear();
+      "bist_capture":  test_bist_capture();
       default: ;
     endcase
   end
