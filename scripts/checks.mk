@@ -18,7 +18,7 @@ TOP_FINAL_NETLIST  := build/stq_top/results/6_final.v
 
 MBIST_MAX_CYCLES := 20000
 
-.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift checks-bad \
+.PHONY: checks check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift sim-bist-fault checks-bad \
         check-flat-timing check-floorplan check-spares check-handoff check-handoff-bad \
         check-edge-metal check-chain-ends check-floorplan-bad
 
@@ -34,13 +34,13 @@ endef
 
 checks:
 	@status=0; \
-	for target in check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift \
+	for target in check-vt-hold sim-reset-x sim-mbist-netlist sim-scan-shift sim-bist-fault \
 	              check-flat-timing check-floorplan check-spares check-edge-metal \
 	              check-chain-ends; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	grep -h -E '^(PASS|FAIL|SKIP) ' $(addprefix $(CHECKS_DIR)/,check-vt-hold.txt sim-reset-x.txt \
-	  sim-mbist-netlist.txt sim-scan-shift.txt check-flat-timing.txt check-floorplan.txt \
+	  sim-mbist-netlist.txt sim-scan-shift.txt sim-bist-fault.txt check-flat-timing.txt check-floorplan.txt \
 	  check-spares.txt check-edge-metal.txt check-chain-ends.txt) \
 	  > $(CHECKS_DIR)/summary.txt; \
 	echo "==== own checks"; cat $(CHECKS_DIR)/summary.txt; \
@@ -69,6 +69,11 @@ sim-scan-shift:
 	$(call run_cases,2, \
 	  scripts/sim_scan_shift.sh stq_bank $(BANK_FINAL_NETLIST) final; \
 	  scripts/sim_scan_shift.sh stq_top $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) final)
+
+# the bench's BIST_STATUS case on the RTL with a stuck read bit planted
+sim-bist-fault:
+	$(call run_cases,1, \
+	  scripts/sim_bist_fault.sh)
 
 # run_scripts COUNT,COMMANDS runs scripts that judge by their exit status,
 # and passes when all COUNT of them end with 0.
