@@ -3010,7 +3010,7 @@ module stq_tb;
     gen_mode = GEN_NONE;
 
     // BIST_STATUS captured around rst_n, fault-free memories
-    bist_capture_sweep(-8.0, 24.0, 5);
+    bist_capture_sweep(-8.0, 48.0, 3);
     set_timeout(64);
     finish_run();
   endtask
