@@ -228,13 +228,15 @@ module stq_tb;
     end
   end
 
+  localparam real TCK_PERIOD = 40.0;
+
   initial begin
     #7.13;
     forever begin
       tap_tck = 1'b1;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
       tap_tck = 1'b0;
-      #20.0;
+      #(TCK_PERIOD / 2.0);
     end
   end
 
@@ -390,7 +392,7 @@ module stq_tb;
   int      event_count      = 0;
   bit      gnt_forced       = 1'b0;
   bit      ack_forced       = 1'b0;
-  bit      credit_is_event  = 1'b0;
+  int      credit_events    = 0;
 
   // ==========================================================================
   // Cycle step
@@ -662,10 +664,10 @@ module stq_tb;
     if (credit_seen) credits++;
 
     if ((gnt_taken && gnt_forced) || (ack_taken && (ack_forced || fab_ack_err)) || (sent && t.overflow) ||
-        (credit_seen && credit_is_event)) begin
-      event_time      = $realtime + clk_period * 0.75;
+        (credit_seen && credit_events > 0)) begin
+      event_time = $realtime + clk_period * 0.75;
       event_count++;
-      credit_is_event = 1'b0;
+      if (credit_seen && credit_events > 0) credit_events--;
     end
 
     if (window_on) begin
@@ -1661,6 +1663,97 @@ module stq_tb;
     drain();
   endtask
 
+  // The store-to-request latency of a whole line sent to an idle queue,
+  // from the port cycle of its fourth store. No request can come sooner
+  // after its youngest store, whatever closed the entry, because an entry
+  // written in a cycle is not eligible in that cycle or the next.
+  task automatic fill_latency(input logic [42:0] line, output int latency);
+    int from;
+    int index;
+    drain();
+    from = model.requests.size();
+    send_line(6, line);
+    drain();
+    index   = find_request(line, from);
+    latency = model.requests[index].cycle - model.requests[index].last_cycle;
+    $display("merge: a whole line on an idle queue requested %0d cycles after its last store", latency);
+  endtask
+
+  // Thread 7's line A is sent and its acknowledgment held. Behind thread
+  // 7's barrier the entry for line L holds chunks 0 to 2 (FORM 0) or chunk
+  // 0 alone (FORM 1). The next chunk of L, every byte enabled, is sent
+  // OFFSET cycles after A's acknowledgment, so that one offset merges it in
+  // the cycle in which the release closes the entry. Such an entry is
+  // eligible two cycles after the merge, so every request of L must come
+  // at least the idle fill latency after its youngest store, and the full
+  // bit must match the beats (checked by the model at the last beat).
+  task automatic merge_release_case(input int form, input int offset, input int bank, input int latency);
+    logic [42:0] older;
+    logic [42:0] line;
+    int          from;
+    int          tag;
+    int          store_cycle;
+    int          ack_cycle;
+    int          count;
+    string       outcome;
+
+    older = make_line((bank + 1) % 4, 41'h2C20 + 41'(64 * form + 8 * (offset + 8) + bank));
+    line  = make_line(bank, 41'h2E20 + 41'(64 * form + 8 * (offset + 8) + bank));
+    from  = model.requests.size();
+
+    hold_ack_line[older] = 1'b1;
+    send_line(7, older);
+    send_barrier(7);
+    for (int c = 0; c < (form == 0 ? 3 : 1); c++) send_store(7, line, c, '1);
+    wait_machine(older, SENT, 400, tag);
+    wait_sent_all(100);
+    cycles(8);
+
+    // last store and acknowledgment OFFSET cycles apart
+    core_hold = 1'b1;
+    send_store(7, line, form == 0 ? 3 : 1, '1);
+    if (offset < 0) begin
+      core_hold = 1'b0;
+      cycles(-offset);
+      hold_ack_line.delete(older);
+    end else begin
+      hold_ack_line.delete(older);
+      cycles(offset);
+      core_hold = 1'b0;
+    end
+    while (model.machine_state[tag] != FREE) @(posedge clk);
+    ack_cycle = model.machine_freed[tag];
+    wait_sent_all(20);
+    store_cycle = -1;
+    foreach (model.pending[i])
+      if (model.pending[i].line == line && model.pending[i].chunk == (form == 0 ? 3 : 1)) store_cycle = model.pending[i].cycle;
+    drain();
+
+    count   = 0;
+    outcome = "";
+    for (int i = from; i < model.requests.size(); i++) begin
+      if (model.requests[i].line != line) continue;
+      count++;
+      outcome = {outcome, $sformatf(" %0d%s", model.requests[i].cycle - ack_cycle,
+                                    model.requests[i].full ? "F" : "P")};
+      if (model.requests[i].cycle - model.requests[i].last_cycle < latency)
+        bench_fail($sformatf("form %0d offset %0d: line %h requested %0d cycles after a store merged into it, a line closed by its own merge on an idle queue takes %0d",
+                             form, offset, line, model.requests[i].cycle - model.requests[i].last_cycle, latency));
+    end
+    if (count == 0)
+      bench_fail($sformatf("form %0d offset %0d: no request for line %h", form, offset, line));
+    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it",
+             form, store_cycle - ack_cycle, outcome);
+  endtask
+
+  task automatic merge_release_sweep();
+    int latency;
+    fill_latency(make_line(2, 41'h2C00), latency);
+    for (int form = 0; form < 2; form++)
+      for (int offset = -4; offset <= 4; offset++)
+        for (int bank = 0; bank < 4; bank += 3) merge_release_case(form, offset, bank, latency);
+  endtask
+
   task automatic test_barrier();
     transfer_t   t;
     int          worst;
@@ -1801,6 +1894,15 @@ module stq_tb;
     for (int position = 0; position < 16; position++) refused_retry_case(position);
 
     $display("FIGURE release_cycles %0d", worst);
+
+    // a store that merges around the release of its entry
+    merge_release_sweep();
+    finish_run();
+  endtask
+
+  task automatic test_merge_release();
+    fabric_prompt();
+    merge_release_sweep();
     finish_run();
   endtask
 
@@ -1949,7 +2051,7 @@ module stq_tb;
       ERR_BAD_TYPE: begin
         t = store_of(serial % 8, line, serial % 4, '1);
         t.kind = 2'b10 | 2'(serial % 2);
-        credit_is_event = 1'b1;
+        credit_events++;
         core_queue.push_back(t);
       end
       ERR_STORE_OVERFLOW: begin
@@ -1973,6 +2075,82 @@ module stq_tb;
     err_read_early(value, what);
     trigger_error(value, 1);
     err_clear_early(value, what);
+  endtask
+
+  // COUNT events of one error bit, SPACING clk cycles apart
+  task automatic error_burst(input logic [31:0] value, input int count, input int spacing, input int serial);
+    transfer_t t;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) cycles(spacing);
+      case (value)
+        ERR_BAD_TYPE: begin
+          t = store_of(serial % 8, make_line(i, 41'h3E80 + 41'(serial)), i, '1);
+          t.kind = 2'b10 | 2'(i % 2);
+          credit_events++;
+          core_queue.push_back(t);
+        end
+        ERR_BAD_GNT_TAG: forced_grants.push_back(free_machine());
+        default: forced_acks.push_back(free_machine());
+      endcase
+    end
+  endtask
+
+  // Events of one bit come close together, PHASE clk cycles after an
+  // apb_pclk edge. The clearing write starts CLEAR_EDGES apb_pclk cycles
+  // after the last event, when every event is visible, so the bit must read
+  // 0 for the 20 apb_pclk cycles that follow. Where the write starts late
+  // enough, a read 4 apb_pclk cycles after the last event must see the bit.
+  task automatic err_clear_case(input logic [31:0] value, input int count, input int spacing,
+                                input int clear_edges, input int phase, input int serial);
+    logic [31:0] data;
+    logic [31:0] values[$];
+    int          earlier;
+    int          edges_gone;
+    int          start;
+
+    earlier = event_count;
+    @(posedge apb_pclk);
+    cycles(1 + phase);
+    error_burst(value, count, spacing, serial);
+    start = cyc;
+    while (event_count < earlier + count) begin
+      if (cyc - start > 200) begin
+        bench_fail($sformatf("cycle %0d: %0d of %0d error events of bit %h seen", cyc, event_count - earlier, count, value));
+        return;
+      end
+      @(posedge clk);
+    end
+
+    u_apb.after_edges(event_time, ERR_VISIBLE_EDGES - 1);
+    edges_gone = ERR_VISIBLE_EDGES - 1;
+    if (clear_edges >= ERR_VISIBLE_EDGES + 3) begin
+      u_apb.read(REG_ERR, data);
+      edges_gone = ERR_VISIBLE_EDGES + 2;
+      if (data !== value)
+        bench_fail($sformatf("%0d events of bit %h %0d cycles apart: ERR_STATUS %h in a read 4 apb_pclk cycles after the last, expected %h",
+                             count, value, spacing, data, value));
+    end
+    repeat (clear_edges - 1 - edges_gone) @(posedge apb_pclk);
+    u_apb.write(REG_ERR, value);
+    u_apb.read_burst(REG_ERR, 10, values);
+    @(posedge clk);
+    foreach (values[i])
+      if (values[i] !== 32'h0)
+        bench_fail($sformatf("%0d events of bit %h %0d cycles apart, cleared by a write that started %0d apb_pclk cycles after the last: ERR_STATUS %h in read %0d after the clear, expected 0",
+                             count, value, spacing, clear_edges, values[i], i));
+  endtask
+
+  // event count 1 to 4, spacing 1 to 12 clk cycles, clear 4 to 9 apb_pclk
+  // cycles after the last event, nine phases of clk against apb_pclk
+  task automatic err_clear_sweep(input logic [31:0] value, input int cases);
+    for (int i = 0; i < cases; i++)
+      err_clear_case(value, 1 + i % 4, 1 + (i / 4) % 12, 4 + (i + i / 4) % 6, (2 * i + i / 6) % 9, i);
+  endtask
+
+  task automatic err_clear_sweeps();
+    err_clear_sweep(ERR_BAD_ACK_TAG, 48);
+    err_clear_sweep(ERR_BAD_TYPE, 48);
+    err_clear_sweep(ERR_BAD_GNT_TAG, 16);
   endtask
 
   task automatic test_errors();
@@ -2090,6 +2268,14 @@ module stq_tb;
     hold_ack_line.delete(line);
     drain();
 
+    // several events of one bit, then a clear once all are visible
+    err_clear_sweeps();
+    finish_run();
+  endtask
+
+  task automatic test_err_clear();
+    fabric_prompt();
+    err_clear_sweeps();
     finish_run();
   endtask
 
@@ -2822,7 +3008,103 @@ module stq_tb;
     cycles(200);
     expect_progress(earlier, 60, "traffic after a BIST on an idle queue and rst_n");
     gen_mode = GEN_NONE;
+
+    // BIST_STATUS captured around rst_n, fault-free memories
+    bist_capture_sweep(-8.0, 48.0, 3);
     set_timeout(64);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST_STATUS captured close to a queue reset
+  // --------------------------------------------------------------------------
+
+  // Drops and raises the start level, waits for BIST_DONE in STATUS and
+  // leaves BIST_STATUS selected.
+  task automatic bist_to_done();
+    logic [63:0] tdo;
+    logic [31:0] status;
+    int          polls;
+    tap_load(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, tdo);
+    tap_shift_dr(1, 64'h1, tdo);
+    no_credit_from = cyc + BIST_STOP_CYCLES;
+    status = '0;
+    polls  = 0;
+    while (status[1] !== 1'b1) begin
+      cycles(200);
+      apb_read(REG_STATUS, status);
+      polls++;
+      if (polls > 40) begin
+        bench_fail("BIST_DONE not seen in STATUS within 40 reads");
+        return;
+      end
+    end
+    tap_load(IR_BIST_STATUS);
+  endtask
+
+  // rst_n falls LEAD_NS before the Capture-DR edge of a BIST_STATUS scan
+  // (after it where negative) and is held for 10 cycles. A capture before
+  // the fall holds the finished run. One after it may hold the run or the
+  // cleared state, but the 21 bits are captured together, so a done bit of
+  // 1 comes with the run's fail bits and a done bit of 0 with none.
+  task automatic bist_capture_case(input real lead_ns, input logic [19:0] fail_bits);
+    logic [63:0] tdo;
+    bist_to_done();
+    @(posedge tap_tck);
+    fork
+      u_tap.shift_dr(21, 64'h0, tdo);
+      begin
+        #(3 * TCK_PERIOD - lead_ns);
+        rst_n = 1'b0;
+        cycles(10);
+        #(clk_period * 0.4);
+        rst_n = 1'b1;
+      end
+    join
+    @(posedge clk);
+    if (tdo[0] === 1'b1 && tdo[20:1] !== fail_bits)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell: done with fail bits %h, the run's are %h",
+                           tdo[20:0], lead_ns, tdo[20:1], fail_bits));
+    if (tdo[0] === 1'b0 && tdo[20:1] !== 20'h0)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell: fail bits without done", tdo[20:0], lead_ns));
+    if (tdo[0] !== 1'b1 && lead_ns <= 0.0)
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns before rst_n fell, expected the finished run", tdo[20:0], -lead_ns));
+    if ($isunknown(tdo[20:0]))
+      bench_fail($sformatf("BIST_STATUS %h captured %.1f ns after rst_n fell holds unknown bits", tdo[20:0], lead_ns));
+  endtask
+
+  // The fail bits of a run come from +bist_fail (none without it), so a
+  // bench that plants a memory fault can name them.
+  task automatic bist_capture_sweep(input real first_ns, input real step_ns, input int count);
+    logic [63:0] tdo;
+    logic [19:0] fail_bits;
+    if (!$value$plusargs("bist_fail=%h", fail_bits)) fail_bits = '0;
+    drain();
+    stall_limit = 20000;
+    tap_idle(2);
+
+    // one run read back well away from any reset
+    bist_to_done();
+    tap_shift_dr(21, 64'h0, tdo);
+    if (tdo[20:0] !== {fail_bits, 1'b1})
+      bench_fail($sformatf("BIST_STATUS %h after a run, expected %h", tdo[20:0], {fail_bits, 1'b1}));
+
+    for (int i = 0; i < count; i++) bist_capture_case(first_ns + step_ns * i, fail_bits);
+
+    // the reset cleared the run, and the start level left high starts none
+    cycles(100);
+    tap_shift_dr(21, 64'h0, tdo);
+    if (tdo[20:0] !== 21'h0)
+      bench_fail($sformatf("BIST_STATUS %h after rst_n, expected the run cleared", tdo[20:0]));
+    tap_load(IR_BIST_CTRL);
+    tap_shift_dr(1, 64'h0, tdo);
+    stall_limit = 3000;
+  endtask
+
+  task automatic test_bist_capture();
+    fabric_prompt();
+    bist_capture_sweep(-8.0, 4.0, 32);
     finish_run();
   endtask
 
@@ -3083,17 +3365,20 @@ module stq_tb;
     if ($test$plusargs("verbose")) model.verbose = 1'b1;
 
     case (test_name)
-      "workload":  cycle_limit = 8000;
-      "barrier":   cycle_limit = 32000;
-      "same_line": cycle_limit = 12000;
-      "random":    cycle_limit = 16000;
-      "errors":    cycle_limit = 12000;
-      "resets":    cycle_limit = 16000;
-      "snoop":     cycle_limit = 12000;
-      "full_bank": cycle_limit = 8000;
-      "mbist":     cycle_limit = 40000;
-      "apb":       cycle_limit = 12000;
-      "ready":     cycle_limit = 20000;
+      "workload":      cycle_limit = 8000;
+      "barrier":       cycle_limit = 40000;
+      "same_line":     cycle_limit = 12000;
+      "random":        cycle_limit = 16000;
+      "errors":        cycle_limit = 50000;
+      "resets":        cycle_limit = 16000;
+      "snoop":         cycle_limit = 12000;
+      "full_bank":     cycle_limit = 8000;
+      "mbist":         cycle_limit = 60000;
+      "apb":           cycle_limit = 12000;
+      "ready":         cycle_limit = 20000;
+      "merge_release": cycle_limit = 8000;
+      "err_clear":     cycle_limit = 40000;
+      "bist_capture":  cycle_limit = 120000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3101,17 +3386,20 @@ module stq_tb;
 
     start_up();
     case (test_name)
-      "workload":  test_workload();
-      "barrier":   test_barrier();
-      "same_line": test_same_line();
-      "random":    test_random();
-      "errors":    test_errors();
-      "resets":    test_resets();
-      "snoop":     test_snoop();
-      "full_bank": test_full_bank();
-      "mbist":     test_mbist();
-      "apb":       test_apb();
-      "ready":     test_ready();
+      "workload":      test_workload();
+      "barrier":       test_barrier();
+      "same_line":     test_same_line();
+      "random":        test_random();
+      "errors":        test_errors();
+      "resets":        test_resets();
+      "snoop":         test_snoop();
+      "full_bank":     test_full_bank();
+      "mbist":         test_mbist();
+      "apb":           test_apb();
+      "ready":         test_ready();
+      "merge_release": test_merge_release();
+      "err_clear":     test_err_clear();
+      "bist_capture":  test_bist_capture();
       default: ;
     endcase
   end
