@@ -45,6 +45,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clo
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 
 # apb_presetn to clk: the APB reset of the crossings' clk side enters a
-# two-flop synchronizer. The pin is asynchronous to clk, and the tester holds
-# it still while shifting.
-set_false_path -from [get_ports apb_presetn] -to [get_cells u_apb_clk_reset_sync.meta*]
+# two-flop synchronizer (u_apb_clk_reset_sync), the pin's only clk register
+# in any mode. The pin is asynchronous to clk, and the tester holds it still
+# while shifting. The exception names the clock, not the register, because
+# the scan swap after the floorplan replaces the register and the flow's
+# constraints then lose an exception that names it.
+set_false_path -from [get_ports apb_presetn] -to [get_clocks clk]
