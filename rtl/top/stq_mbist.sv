@@ -138,12 +138,10 @@ module stq_mbist (
   // abort and rst_n leave them, because the TAP's copy of done stays set for
   // two tap_tck edges after done falls, and a capture then reads these bits.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      if (state == IDLE && state_next == DRAIN) begin
-        bist_fail <= '0;
-      end else if (state == RUN && state_next == DONE) begin
-        bist_fail <= {linebuf_fail, bank_fail};
-      end
+    if (state == IDLE && state_next == DRAIN) begin
+      bist_fail <= '0;
+    end else if (state == RUN && state_next == DONE) begin
+      bist_fail <= {linebuf_fail, bank_fail};
     end
   end
 
