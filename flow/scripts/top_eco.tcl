@@ -9,10 +9,14 @@
 # release 1.2 this repair saw global-route wires, which read the ring
 # outputs up to 28 ps and the intake's port inputs up to 6 ps better than
 # the extracted ones, and so needed a hold margin of 15 ps, which took 933
-# hold buffers. On extracted wires a hold margin of 2 ps left +8.7 ps at
-# sign-off's fast corner in the first trial.
+# hold buffers. On extracted wires a margin of 2 ps left +8.7 ps at
+# sign-off's fast corner, but any margin of 0 or more also pads every end
+# that meets hold narrowly: some 1,000 ends took 1,875 hold buffers in one
+# layout. Sign-off has read hold about 5 ps better than this extraction
+# (+8.3 ps against +2.8 ps on one layout), so a margin just under 0 repairs
+# every real miss and leaves the padding out.
 set setup_margin 10
-set hold_margin  2
+set hold_margin  -1
 
 # Power is recovered after the repair, by smaller cells and higher
 # thresholds on the paths that keep this much setup slack on the flow's

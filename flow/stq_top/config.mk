@@ -142,7 +142,7 @@ export TREE_SDC_FILE                     = $(CURDIR)/constraints/stq_top/flow.sd
 # route mend hold misses only: with a margin of 0 or more the repair also
 # pads every end that meets hold narrowly, which took some 1,500 buffers at
 # global route alone. The ECO stage repairs hold on extracted wires with a
-# margin of 2 ps.
+# margin of -1 ps, for the same reason.
 export SETUP_SLACK_MARGIN                = 10
 export HOLD_SLACK_MARGIN                 = -1
 
