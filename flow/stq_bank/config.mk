@@ -103,13 +103,15 @@ export TREE_SDC_FILE = constraints/stq_bank/flow.sdc
 # Margins in ps, at both corners. Setup and hold are closed on extracted
 # wires after routing (ECO_TCL), so the stages before keep small margins on
 # their estimates, and the global route mends only hold that misses by more
-# than 10 ps. The last hold margin covers the few ps by which flat timing of
-# the top reads a block's hold worse than the block alone. The repair there
-# ended at 11.7 to 14.4 ps of hold in every trial build.
+# than 10 ps. The last hold margin covers the 4 to 6 ps by which flat timing
+# of the top reads a block's hold worse than the block alone. Sign-off has
+# read the bank's hold about 6 ps above this margin (11.7 to 14.4 ps at a
+# margin of 6 ps), so 5 ps leaves every flat hold path above 0 with a few
+# ps to spare and pads fewer narrow ends.
 export SETUP_SLACK_MARGIN     = 5
 export TREE_HOLD_SLACK_MARGIN = 2
 export HOLD_SLACK_MARGIN      = -10
-export ECO_HOLD_SLACK_MARGIN  = 6
+export ECO_HOLD_SLACK_MARGIN  = 5
 
 # ----------------------------------------------------------------------------
 # Routing
