@@ -9,9 +9,11 @@ models of the ordering rules (the Niccolite-STQ Specification, section 6)
 added two more. The plan of release 1.1 was read once more against the
 released project, for faults where its parts meet each other or meet
 sign-off, and so was the plan of release 1.2, for faults in ordinary
-operation, at limits and mode changes, and against the budgets. Every finding is fixed in the Niccolite-STQ Specification or
-the Niccolite-STQ Interface, or stands with its reason below. Covering tests
-are testbench runs named by their plusargs.
+operation, at limits and mode changes, and against the budgets. The plan of
+release 1.3 and the change of the function after it were reviewed in the
+same way. Every finding is fixed in the Niccolite-STQ Specification or the
+Niccolite-STQ Interface, or stands with its reason below. Covering tests are
+testbench runs named by their plusargs.
 
 1. First review
 ===============
@@ -399,14 +401,32 @@ those of the second review. Each held for the plan as first written.
        and ``ci-bench-top`` on the top since the change is in the RTL),
        eco_bench_01
 
-6. Review of the release 1.3 plan
-=================================
+6. Review of release 1.3 and later changes
+==========================================
 
 Release 1.3 respins both levels from the 1.2 function to recover area and
 power, with planned ring link cells, the intake held in its band and the
 top's global route overflow worked at its cause. Its plan was read once
-against the released project, and the six cases below were found. Each held
-for the plan as first written.
+against the released project, and cases S11 to S16 below were found. Each
+held for the plan as first written.
+
+The change of the function after release 1.3 (dispatch eligibility, the BIST
+fail bits, the ``ERR_STATUS`` and ``STATUS`` crossings and a synchronizer of
+``apb_presetn`` into ``clk``) was reviewed by working cases through it, and
+cases S17 to S19 were found. S17 and S19 held for the change as first
+written, and S18 stands with its reason. The review found no fault in the
+margins of the error toggles (a hold of 15.6 ns against the 10 ns
+``apb_pclk`` period, a merged event at most 14.4 ns after its toggle against
+at least 20 ns to the set, a lag of about 33 ns against 40 ns), in random
+unit runs of the error crossing with metastable first stages resolving
+either way, in the one-bit steps of the ``STATUS`` word, in the 1 ns bound
+against the spread of its bits (paths of 109 to 122 ps on a routed top), in
+the fail bits against ``rst_n`` at 80 offsets, or in the dispatch change
+against cases S11 to S16. Sign-off runs, netlist simulation, fast-corner
+timing of the crossings and the scan behaviour of the new synchronizer were
+not part of this review.
+
+The cases of both reviews are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +501,36 @@ for the plan as first written.
        with its best figure.
      - base_13_01 (the 1.2 base); top_route_13_01 and bank_route_13_01 to
        bank_route_13_03 (the trials); signoff_04 (the release figures)
+   * - S17
+     - After an APB reset alone with the queue busy, reads in the first
+       transfers return ``STATUS`` 0x4 (idle). The word takes its reset value
+       until the ``clk`` side of the reset synchronizer lets go, two ``clk``
+       edges after the ``apb_pclk`` side (6 of 40 reads in a sweep of the
+       ``apb_presetn`` release against ``apb_pclk``).
+     - moderate
+     - The word takes its reset value only while both resets are low
+       (power-up). After a reset of either domain alone it steps to the
+       levels as they are.
+     - ``+test=resets`` (case ``status_after_apb_reset`` at its end)
+   * - S18
+     - A store to the younger line sent one cycle before the releasing
+       acknowledgment merges into the younger entry in the release cycle.
+       The entry is eligible two cycles after that write, so the request
+       comes 9 cycles after the acknowledgment (8 for a store two cycles
+       before), against the limit of 8.
+     - moderate
+     - None in the RTL. An entry written in this cycle or the previous one
+       stays ineligible, for the reason given in section 3, and such a store
+       is contention for the 8-cycle rule. The Niccolite-STQ Interface,
+       section 14, and the Niccolite-STQ Specification, section 5 (rule 8),
+       give cycles 9 and 8 for it.
+     - ``+test=barrier`` (the ``merge_release`` sweep at its end, with the
+       latest cycle of each request)
+   * - S19
+     - The Niccolite-STQ Interface, section 13.3, required an eligible entry
+       to be closed, while a release makes its entries eligible in the cycle
+       in which it closes them.
+     - minor
+     - Section 13.3 and the Niccolite-STQ Specification, section 4.1, say
+       closed or closed by a release in this cycle.
+     - documents only
