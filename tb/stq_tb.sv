@@ -2391,6 +2391,83 @@ module stq_tb;
       bench_fail($sformatf("TAP: IDCODE %h after tap_trst_n, expected %h", tdo[31:0], IDCODE_VALUE));
     expect_progress(earlier, 20, "traffic during tap_trst_n");
     gen_mode = GEN_NONE;
+    status_after_apb_reset_sweep();
+    finish_run();
+  endtask
+
+  // A line's machine waits for its acknowledgment, so STATUS reads 0, and
+  // apb_presetn alone is pulsed with its rise swept over one apb_pclk
+  // period. Each pulse gets one STATUS read, its setup phase sampled at
+  // edge A + SETUP, where edge A is the first to sample apb_presetn high.
+  // The queue keeps working through the APB reset, so no read may show it
+  // empty, and the wait states are those of the APB reset release.
+  task automatic status_after_apb_reset_sweep();
+    int          tag;
+    int          stall_before;
+    int          waits[4];
+    real         rise;
+    string       outcome;
+    logic [31:0] values[4];
+    logic [42:0] line;
+
+    fabric_prompt();
+    drain();
+    line = make_line(1, 41'h4C0);
+    hold_ack_line[line] = 1'b1;
+    send_line(4, line);
+    wait_machine(line, SENT, 400, tag);
+    cycles(40);
+    expect_status(32'h0, "line waiting for its acknowledgment");
+
+    // no port moves while the line is held
+    stall_before = stall_limit;
+    stall_limit  = 6000;
+    u_apb.wait_states_allowed = 2;
+    for (int step = 0; step < 10; step++) begin
+      rise    = 0.25 + step;
+      outcome = "";
+      for (int setup = 0; setup < 4; setup++) begin
+        @(posedge apb_pclk);
+        #1.0;
+        apb_presetn = 1'b0;
+        fork
+          begin
+            repeat (4) @(posedge apb_pclk);
+            #(rise);
+            apb_presetn = 1'b1;
+          end
+          begin
+            repeat (3 + setup) @(posedge apb_pclk);
+            u_apb.read(REG_STATUS, values[setup]);
+            waits[setup] = u_apb.last_waits;
+          end
+        join
+        outcome = {outcome, $sformatf(" %h/%0d", values[setup], waits[setup])};
+      end
+      $display("status: apb_presetn rise %.2f ns after an apb_pclk edge, reads set up at edges A to A+3 (STATUS/wait states):%s",
+               rise, outcome);
+      for (int setup = 0; setup < 4; setup++) begin
+        if (values[setup] !== 32'h0)
+          bench_fail($sformatf("apb_presetn rise %.2f ns after an apb_pclk edge: STATUS %h in the read set up at edge A+%0d with a line unacknowledged, expected 00000000",
+                               rise, values[setup], setup));
+        if (waits[setup] != (setup < 2 ? 2 - setup : 0))
+          bench_fail($sformatf("apb_presetn rise %.2f ns after an apb_pclk edge: %0d wait states in the read set up at edge A+%0d, expected %0d",
+                               rise, waits[setup], setup, setup < 2 ? 2 - setup : 0));
+      end
+    end
+    u_apb.wait_states_allowed = 0;
+    @(posedge clk);
+    stall_limit = stall_before;
+
+    if (model.machine_state[tag] != SENT)
+      bench_fail($sformatf("line %h left its machine while its acknowledgment was held", line));
+    hold_ack_line.delete(line);
+    drain();
+    apb_expect(REG_CTRL, 32'h40);
+  endtask
+
+  task automatic test_status_after_apb_reset();
+    status_after_apb_reset_sweep();
     finish_run();
   endtask
 
@@ -3365,20 +3442,21 @@ module stq_tb;
     if ($test$plusargs("verbose")) model.verbose = 1'b1;
 
     case (test_name)
-      "workload":      cycle_limit = 8000;
-      "barrier":       cycle_limit = 40000;
-      "same_line":     cycle_limit = 12000;
-      "random":        cycle_limit = 16000;
-      "errors":        cycle_limit = 50000;
-      "resets":        cycle_limit = 16000;
-      "snoop":         cycle_limit = 12000;
-      "full_bank":     cycle_limit = 8000;
-      "mbist":         cycle_limit = 60000;
-      "apb":           cycle_limit = 12000;
-      "ready":         cycle_limit = 20000;
-      "merge_release": cycle_limit = 8000;
-      "err_clear":     cycle_limit = 40000;
-      "bist_capture":  cycle_limit = 120000;
+      "workload":               cycle_limit = 8000;
+      "barrier":                cycle_limit = 40000;
+      "same_line":              cycle_limit = 12000;
+      "random":                 cycle_limit = 16000;
+      "errors":                 cycle_limit = 50000;
+      "resets":                 cycle_limit = 16000;
+      "snoop":                  cycle_limit = 12000;
+      "full_bank":              cycle_limit = 8000;
+      "mbist":                  cycle_limit = 60000;
+      "apb":                    cycle_limit = 12000;
+      "ready":                  cycle_limit = 20000;
+      "merge_release":          cycle_limit = 8000;
+      "err_clear":              cycle_limit = 40000;
+      "bist_capture":           cycle_limit = 120000;
+      "status_after_apb_reset": cycle_limit = 8000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3386,20 +3464,21 @@ module stq_tb;
 
     start_up();
     case (test_name)
-      "workload":      test_workload();
-      "barrier":       test_barrier();
-      "same_line":     test_same_line();
-      "random":        test_random();
-      "errors":        test_errors();
-      "resets":        test_resets();
-      "snoop":         test_snoop();
-      "full_bank":     test_full_bank();
-      "mbist":         test_mbist();
-      "apb":           test_apb();
-      "ready":         test_ready();
-      "merge_release": test_merge_release();
-      "err_clear":     test_err_clear();
-      "bist_capture":  test_bist_capture();
+      "workload":               test_workload();
+      "barrier":                test_barrier();
+      "same_line":              test_same_line();
+      "random":                 test_random();
+      "errors":                 test_errors();
+      "resets":                 test_resets();
+      "snoop":                  test_snoop();
+      "full_bank":              test_full_bank();
+      "mbist":                  test_mbist();
+      "apb":                    test_apb();
+      "ready":                  test_ready();
+      "merge_release":          test_merge_release();
+      "err_clear":              test_err_clear();
+      "bist_capture":           test_bist_capture();
+      "status_after_apb_reset": test_status_after_apb_reset();
       default: ;
     endcase
   end

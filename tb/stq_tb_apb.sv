@@ -27,6 +27,7 @@ module stq_tb_apb (
   localparam real SAMPLE_DELAY = 8.0;
 
   int  wait_states_allowed = 0;
+  int  last_waits          = 0;
   bit  busy                = 0;
   int  accesses            = 0;
 
@@ -77,6 +78,7 @@ module stq_tb_apb (
     end
     if (waits > wait_states_allowed)
       bench_fail($sformatf("APB: %0d wait states in an access to %h, the slave has none", waits, addr));
+    last_waits = waits;
     rdata  = apb_prdata;
     slverr = apb_pslverr;
 
