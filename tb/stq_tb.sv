@@ -1686,7 +1686,9 @@ module stq_tb;
   // the cycle in which the release closes the entry. Such an entry is
   // eligible two cycles after the merge, so every request of L must come
   // at least the idle fill latency after its youngest store, and the full
-  // bit must match the beats (checked by the model at the last beat).
+  // bit must match the beats (checked by the model at the last beat). The
+  // first request of L comes in cycle 7 after the acknowledgment at the
+  // latest, or in cycle 8 or 9 for a store sent two or one cycles before it.
   task automatic merge_release_case(input int form, input int offset, input int bank, input int latency);
     logic [42:0] older;
     logic [42:0] line;
@@ -1695,6 +1697,8 @@ module stq_tb;
     int          store_cycle;
     int          ack_cycle;
     int          count;
+    int          first_wait;
+    int          latest;
     string       outcome;
 
     older = make_line((bank + 1) % 4, 41'h2C20 + 41'(64 * form + 8 * (offset + 8) + bank));
@@ -1729,11 +1733,13 @@ module stq_tb;
       if (model.pending[i].line == line && model.pending[i].chunk == (form == 0 ? 3 : 1)) store_cycle = model.pending[i].cycle;
     drain();
 
-    count   = 0;
-    outcome = "";
+    count      = 0;
+    first_wait = -1;
+    outcome    = "";
     for (int i = from; i < model.requests.size(); i++) begin
       if (model.requests[i].line != line) continue;
       count++;
+      if (first_wait < 0) first_wait = model.requests[i].cycle - ack_cycle;
       outcome = {outcome, $sformatf(" %0d%s", model.requests[i].cycle - ack_cycle,
                                     model.requests[i].full ? "F" : "P")};
       if (model.requests[i].cycle - model.requests[i].last_cycle < latency)
@@ -1742,8 +1748,18 @@ module stq_tb;
     end
     if (count == 0)
       bench_fail($sformatf("form %0d offset %0d: no request for line %h", form, offset, line));
-    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it",
-             form, store_cycle - ack_cycle, outcome);
+    if (store_cycle < 0)
+      bench_fail($sformatf("form %0d offset %0d: the last store to line %h was not found", form, offset, line));
+
+    // release latency bound for the store's port cycle
+    latest = 7;
+    if (store_cycle - ack_cycle == -2) latest = 8;
+    if (store_cycle - ack_cycle == -1) latest = 9;
+    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it (first by %0d)",
+             form, store_cycle - ack_cycle, outcome, latest);
+    if (first_wait > latest)
+      bench_fail($sformatf("form %0d: store to line %h sent %0d cycles after the last acknowledgment, first request of the line in cycle %0d, at the latest %0d",
+                           form, line, store_cycle - ack_cycle, first_wait, latest));
   endtask
 
   task automatic merge_release_sweep();
