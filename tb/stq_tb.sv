@@ -1686,7 +1686,9 @@ module stq_tb;
   // the cycle in which the release closes the entry. Such an entry is
   // eligible two cycles after the merge, so every request of L must come
   // at least the idle fill latency after its youngest store, and the full
-  // bit must match the beats (checked by the model at the last beat).
+  // bit must match the beats (checked by the model at the last beat). The
+  // first request of L comes in cycle 7 after the acknowledgment at the
+  // latest, or in cycle 8 or 9 for a store sent two or one cycles before it.
   task automatic merge_release_case(input int form, input int offset, input int bank, input int latency);
     logic [42:0] older;
     logic [42:0] line;
@@ -1695,6 +1697,8 @@ module stq_tb;
     int          store_cycle;
     int          ack_cycle;
     int          count;
+    int          first_wait;
+    int          latest;
     string       outcome;
 
     older = make_line((bank + 1) % 4, 41'h2C20 + 41'(64 * form + 8 * (offset + 8) + bank));
@@ -1729,11 +1733,13 @@ module stq_tb;
       if (model.pending[i].line == line && model.pending[i].chunk == (form == 0 ? 3 : 1)) store_cycle = model.pending[i].cycle;
     drain();
 
-    count   = 0;
-    outcome = "";
+    count      = 0;
+    first_wait = -1;
+    outcome    = "";
     for (int i = from; i < model.requests.size(); i++) begin
       if (model.requests[i].line != line) continue;
       count++;
+      if (first_wait < 0) first_wait = model.requests[i].cycle - ack_cycle;
       outcome = {outcome, $sformatf(" %0d%s", model.requests[i].cycle - ack_cycle,
                                     model.requests[i].full ? "F" : "P")};
       if (model.requests[i].cycle - model.requests[i].last_cycle < latency)
@@ -1742,8 +1748,18 @@ module stq_tb;
     end
     if (count == 0)
       bench_fail($sformatf("form %0d offset %0d: no request for line %h", form, offset, line));
-    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it",
-             form, store_cycle - ack_cycle, outcome);
+    if (store_cycle < 0)
+      bench_fail($sformatf("form %0d offset %0d: the last store to line %h was not found", form, offset, line));
+
+    // release latency bound for the store's port cycle
+    latest = 7;
+    if (store_cycle - ack_cycle == -2) latest = 8;
+    if (store_cycle - ack_cycle == -1) latest = 9;
+    $display("merge: form %0d, store %0d cycles after the acknowledgment, requests of L at%s cycles after it (first by %0d)",
+             form, store_cycle - ack_cycle, outcome, latest);
+    if (first_wait > latest)
+      bench_fail($sformatf("form %0d: store to line %h sent %0d cycles after the last acknowledgment, first request of the line in cycle %0d, at the latest %0d",
+                           form, line, store_cycle - ack_cycle, first_wait, latest));
   endtask
 
   task automatic merge_release_sweep();
@@ -2391,6 +2407,83 @@ module stq_tb;
       bench_fail($sformatf("TAP: IDCODE %h after tap_trst_n, expected %h", tdo[31:0], IDCODE_VALUE));
     expect_progress(earlier, 20, "traffic during tap_trst_n");
     gen_mode = GEN_NONE;
+    status_after_apb_reset_sweep();
+    finish_run();
+  endtask
+
+  // A line's machine waits for its acknowledgment, so STATUS reads 0, and
+  // apb_presetn alone is pulsed with its rise swept over one apb_pclk
+  // period. Each pulse gets one STATUS read, its setup phase sampled at
+  // edge A + SETUP, where edge A is the first to sample apb_presetn high.
+  // The queue keeps working through the APB reset, so no read may show it
+  // empty, and the wait states are those of the APB reset release.
+  task automatic status_after_apb_reset_sweep();
+    int          tag;
+    int          stall_before;
+    int          waits[4];
+    real         rise;
+    string       outcome;
+    logic [31:0] values[4];
+    logic [42:0] line;
+
+    fabric_prompt();
+    drain();
+    line = make_line(1, 41'h4C0);
+    hold_ack_line[line] = 1'b1;
+    send_line(4, line);
+    wait_machine(line, SENT, 400, tag);
+    cycles(40);
+    expect_status(32'h0, "line waiting for its acknowledgment");
+
+    // no port moves while the line is held
+    stall_before = stall_limit;
+    stall_limit  = 6000;
+    u_apb.wait_states_allowed = 2;
+    for (int step = 0; step < 10; step++) begin
+      rise    = 0.25 + step;
+      outcome = "";
+      for (int setup = 0; setup < 4; setup++) begin
+        @(posedge apb_pclk);
+        #1.0;
+        apb_presetn = 1'b0;
+        fork
+          begin
+            repeat (4) @(posedge apb_pclk);
+            #(rise);
+            apb_presetn = 1'b1;
+          end
+          begin
+            repeat (3 + setup) @(posedge apb_pclk);
+            u_apb.read(REG_STATUS, values[setup]);
+            waits[setup] = u_apb.last_waits;
+          end
+        join
+        outcome = {outcome, $sformatf(" %h/%0d", values[setup], waits[setup])};
+      end
+      $display("status: apb_presetn rise %.2f ns after an apb_pclk edge, reads set up at edges A to A+3 (STATUS/wait states):%s",
+               rise, outcome);
+      for (int setup = 0; setup < 4; setup++) begin
+        if (values[setup] !== 32'h0)
+          bench_fail($sformatf("apb_presetn rise %.2f ns after an apb_pclk edge: STATUS %h in the read set up at edge A+%0d with a line unacknowledged, expected 00000000",
+                               rise, values[setup], setup));
+        if (waits[setup] != (setup < 2 ? 2 - setup : 0))
+          bench_fail($sformatf("apb_presetn rise %.2f ns after an apb_pclk edge: %0d wait states in the read set up at edge A+%0d, expected %0d",
+                               rise, waits[setup], setup, setup < 2 ? 2 - setup : 0));
+      end
+    end
+    u_apb.wait_states_allowed = 0;
+    @(posedge clk);
+    stall_limit = stall_before;
+
+    if (model.machine_state[tag] != SENT)
+      bench_fail($sformatf("line %h left its machine while its acknowledgment was held", line));
+    hold_ack_line.delete(line);
+    drain();
+    apb_expect(REG_CTRL, 32'h40);
+  endtask
+
+  task automatic test_status_after_apb_reset();
+    status_after_apb_reset_sweep();
     finish_run();
   endtask
 
@@ -3365,20 +3458,21 @@ module stq_tb;
     if ($test$plusargs("verbose")) model.verbose = 1'b1;
 
     case (test_name)
-      "workload":      cycle_limit = 8000;
-      "barrier":       cycle_limit = 40000;
-      "same_line":     cycle_limit = 12000;
-      "random":        cycle_limit = 16000;
-      "errors":        cycle_limit = 50000;
-      "resets":        cycle_limit = 16000;
-      "snoop":         cycle_limit = 12000;
-      "full_bank":     cycle_limit = 8000;
-      "mbist":         cycle_limit = 60000;
-      "apb":           cycle_limit = 12000;
-      "ready":         cycle_limit = 20000;
-      "merge_release": cycle_limit = 8000;
-      "err_clear":     cycle_limit = 40000;
-      "bist_capture":  cycle_limit = 120000;
+      "workload":               cycle_limit = 8000;
+      "barrier":                cycle_limit = 40000;
+      "same_line":              cycle_limit = 12000;
+      "random":                 cycle_limit = 16000;
+      "errors":                 cycle_limit = 50000;
+      "resets":                 cycle_limit = 16000;
+      "snoop":                  cycle_limit = 12000;
+      "full_bank":              cycle_limit = 8000;
+      "mbist":                  cycle_limit = 60000;
+      "apb":                    cycle_limit = 12000;
+      "ready":                  cycle_limit = 20000;
+      "merge_release":          cycle_limit = 8000;
+      "err_clear":              cycle_limit = 40000;
+      "bist_capture":           cycle_limit = 120000;
+      "status_after_apb_reset": cycle_limit = 8000;
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
       end
@@ -3386,20 +3480,21 @@ module stq_tb;
 
     start_up();
     case (test_name)
-      "workload":      test_workload();
-      "barrier":       test_barrier();
-      "same_line":     test_same_line();
-      "random":        test_random();
-      "errors":        test_errors();
-      "resets":        test_resets();
-      "snoop":         test_snoop();
-      "full_bank":     test_full_bank();
-      "mbist":         test_mbist();
-      "apb":           test_apb();
-      "ready":         test_ready();
-      "merge_release": test_merge_release();
-      "err_clear":     test_err_clear();
-      "bist_capture":  test_bist_capture();
+      "workload":               test_workload();
+      "barrier":                test_barrier();
+      "same_line":              test_same_line();
+      "random":                 test_random();
+      "errors":                 test_errors();
+      "resets":                 test_resets();
+      "snoop":                  test_snoop();
+      "full_bank":              test_full_bank();
+      "mbist":                  test_mbist();
+      "apb":                    test_apb();
+      "ready":                  test_ready();
+      "merge_release":          test_merge_release();
+      "err_clear":              test_err_clear();
+      "bist_capture":           test_bist_capture();
+      "status_after_apb_reset": test_status_after_apb_reset();
       default: ;
     endcase
   end
