@@ -285,7 +285,7 @@ reference model of the testbench checks each of them.
 4. Barriers of one thread are released in port order. Consecutive barriers
    whose conditions hold are released together.
 5. A barrier's release reaches the first younger request within 8 cycles
-   (section 14).
+   without contention (section 14).
 
 Requests of different lines are in a free order, except as rule 3 fixes it.
 Stores of different threads to different lines are not ordered by the block.
@@ -524,11 +524,12 @@ samples ``apb_presetn`` high. A transfer whose setup phase is sampled at
 edge *A* takes two wait states, one whose setup phase is sampled at edge
 *A* + 1 takes one, and a later transfer takes none.
 
-The senders of the error events and of ``STATUS`` in the ``clk`` domain are
-reset by the APB reset, synchronized into ``clk``, and not by ``rst_n``. An
-error event during the APB reset is lost, and one within about two
-``apb_pclk`` cycles after ``apb_presetn`` rises can be lost too. The reset
-itself sets no error bit. The queue keeps working.
+The senders of the error events in the ``clk`` domain are reset by the APB
+reset, synchronized into ``clk`` by two flops, and not by ``rst_n``. An error
+event during the APB reset, or in the first three ``clk`` cycles after
+``apb_presetn`` rises, is lost. The reset itself sets no error bit. An APB
+reset alone leaves ``STATUS`` as it is, so the first reads after it show the
+levels of the ``clk`` side. The queue keeps working.
 
 10.3 TAP reset
 --------------
@@ -752,4 +753,5 @@ partial younger line too, because the release closes it. A store to the
 younger line sent one or two cycles before the acknowledgment merges into its
 entry in the cycle of the release or the cycle before it, and the entry is
 then not eligible until two cycles after that write (section 13.3), so the
-request comes in cycle 9 or 8.
+request comes in cycle 9 or 8. Such a store is contention in the sense of the
+table.
