@@ -125,6 +125,49 @@ the bank and the changed top. At that commit `make signoff-top` runs the 1.1
 top's own sign-off. The thread count is part of the result, because the
 layout tools give the same layout again only at the same count.
 
+## Release 1.4
+
+Release 1.4 mends four faults of the release 1.3 function and lays out both
+levels again with them. Each fault has a bench case that fails on release
+1.3 and passes on 1.4 (run records route_14_01 and signoff_05).
+
+* Dispatch. A store that merged into an entry in the cycle a release closed
+  it let the entry be selected in its write cycle, with the full bit of the
+  mask before the merge. A release close now waits when a store hits the
+  entry in that cycle, so the entry is eligible two cycles after the write,
+  as every write makes it. Such a store puts the younger request in cycle 8
+  or 9 after the acknowledgment (Interface, section 14); without one the
+  release takes 7 cycles as before. Bench: the merge_release sweep in the
+  barrier run.
+* ERR_STATUS. An event that came while another of its bit was crossing
+  waited for a four-phase handshake to end, so the bit could come back after
+  a clear written within the stated lag. Each bit now toggles a level held
+  for 14 `clk` cycles, and an event during the hold merges into the toggle
+  on its way. Bench: the err_clear sweep in the errors run.
+* STATUS. The three levels cross as one word that changes one bit per `clk`
+  edge, changes toward work first, so a read returns only a combination
+  that the `clk` side held (BIST_RUNNING and BIST_DONE crossed as two
+  unrelated bits). A zero-delay simulation cannot show a split sample; the
+  sign-off configuration's crossing entry gives the word's scheme. The word
+  is set only at power-up, so an APB reset alone leaves it (bench:
+  status_after_apb_reset in the resets run).
+* BIST_STATUS. `rst_n` cleared the fail bits while the TAP's copy of done
+  still read 1, so a capture just after `rst_n` read a failing BIST as a
+  pass. The fail bits are now kept until a new start is accepted. Bench: the
+  bist_capture sweep in the mbist run, and `make sim-bist-fault`, which runs
+  it with a stuck register file bit and is part of `make checks`.
+* The senders of both APB crossings in the `clk` domain take the APB reset
+  through a new two-flop synchronizer (`u_apb_clk_reset_sync`), so a queue
+  reset alone flips no level.
+* Layout (route_14_01): the top's ECO stage runs the power recovery again
+  when its first run changed nothing, repairs slew once more on its own
+  routed wires, and repairs hold at -1 ps without padding narrow ends; the
+  bank's ECO stage takes its power recovery floor from the setup goal and
+  repairs hold at 5 ps.
+* Documents: the Interface and Integration Notes answer eight points that a
+  reader had to guess or was told wrongly, and the Design Review gives the
+  review of this change (section 6, S17 to S19).
+
 ## Release 1.3
 
 Release 1.3 is a respin of both levels from the function of release 1.2,
@@ -275,22 +318,22 @@ function is unchanged. Against release 1.0 it changes the following.
 
 ## Open items
 
-The following items are open or weak. The first is a failing own check,
-listed in `signoff/pending`; none of the others is a failing check.
+The following items are open or weak. The first holds the two rules of an
+own check that fail, listed in `signoff/pending`; none of the others is a
+failing check.
 
-* One ring input path of 576, `ring_westbound_in[7]`, has 174.8 um of wire
-  over 144.4 um of span, 1.21 times against at most 1.2 (signoff_04). Its
-  long net climbs 13 um on M7 over the east end of bank 2, where other nets
-  cross the ring's band on M6. Three attempts did not clear it: the planned
-  ring cells with their long nets held, the output port buffers fixed at
-  their pins (which cleared every output path), and a cut of half of M6
-  over the ring's band at global routing, which sent 373 ring paths round
-  the cut and was not kept (top_route_13_01). Its timing is far from a
-  limit (ring input setup slack +254.5 ps).
-* Hold slack is tighter than in release 1.2: +8.3 ps at the top (+11.9 in
-  1.2), +11.7 ps in the bank (+13.5) and +8.4 ps flat (+12.3), since the
-  ECO stages repair hold on extracted wires with margins of 2 ps (top) and
-  6 ps (bank) instead of padding on estimates.
+* Ring link wire (route_14_01). Two ring input paths of 576 have more than
+  1.2 times their span, the worst `ring_westbound_in[10]` at 1.32 (188.7 um
+  of wire over 142.6 um), and five output paths, the worst
+  `ring_eastbound_out[3]` at 1.28 (186.5 um over 146.0 um). The router makes
+  these held long nets so at routing, where other nets cross the ring's band.
+  Release 1.3 had one input path over and no output path, after three
+  attempts on the inputs (top_route_13_01); no attempt was made on the 1.4
+  layout. Both rules stand in `signoff/pending`, and `make checks` fails on
+  them. Their timing is far from a limit (ring setup slack @@RING@@).
+* Hold slack is tighter than in release 1.2: @@HOLD@@, since the ECO
+  stages repair hold on extracted wires with margins of -1 ps (top) and 5 ps
+  (bank) instead of padding on estimates.
 * The flow's own slack reads 10 to 15 ps below sign-off's at both levels
   (the top's ECO stage ended at +40.7 ps against sign-off's +55.1 ps), so
   the power recovery's margin leaves that much unspent.
@@ -298,8 +341,12 @@ listed in `signoff/pending`; none of the others is a failing check.
   with nearly the same placement (top_route_13_01); the cause was not
   found.
 * The store bus nets are held before routing and freed for slew repair
-  after it, so their slew is met on extracted wires only (6 nets needed 9
-  buffers in trial t9).
+  after it, so their slew is met on extracted wires only: the top's ECO
+  stage repairs their slew on its estimate and again on its own routed
+  wires (route_14_01).
+* The release bound of 8 cycles holds without contention. A store to the
+  younger line that merges into its entry as the release closes it puts the
+  request in cycle 8 or 9 (Interface, section 14).
 * Hold buffers remain on paths short by design: the banks' input ports,
   scan links between neighbouring flops (382 in the bank, whose chains are
   not reordered by clock leaf) and the register files' inputs, which need
@@ -363,13 +410,13 @@ roles are listed in `tools/README.rst`. Open items of sign-off stand in
 
 ## RTL freeze
 
-The RTL of release 1.3 is that of release 1.2: commit 4ce6675 folded the
-`QUEUE_EMPTY` change of release 1.2 into `rtl/` and `tb/`, and nothing in
-`rtl/` has changed since. Before that the RTL was frozen at commit 560b74c.
-Coverage stands at 100% of the top's lines and branches, with three
-exclusions that `signoff/stq_top.toml` gives with their reasons, and at
-99.3% of the bank's lines and 97.8% of its branches (signoff_04). A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 560b74c. Release 1.2 changed `QUEUE_EMPTY`
+(folded into `rtl/` at commit 4ce6675), and release 1.4 changes the bank's
+dispatch eligibility, the APB crossings and the BIST fail bits and adds the
+APB reset's synchronizer into `clk` (commits 295107c to 7d4a221), each for a
+fault that a bench case shows. The bench files were open for that change and
+hold new cases, none removed. Coverage stands at @@COVERAGE@@ (signoff_05).
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Surviving mutants
 
