@@ -524,12 +524,12 @@ samples ``apb_presetn`` high. A transfer whose setup phase is sampled at
 edge *A* takes two wait states, one whose setup phase is sampled at edge
 *A* + 1 takes one, and a later transfer takes none.
 
-The senders of the error events and of ``STATUS`` in the ``clk`` domain are
-set only at power-up, while both resets are low, so a reset of either domain
-alone changes nothing that crosses. An error event during the APB reset is
-lost, and the reset itself sets no error bit. The first reads after an APB
-reset alone show ``STATUS`` as the ``clk`` side holds it. The queue keeps
-working.
+The senders of the error events in the ``clk`` domain are reset by the APB
+reset, synchronized into ``clk`` by two flops, and not by ``rst_n``. An error
+event during the APB reset, or in the first three ``clk`` cycles after
+``apb_presetn`` rises, is lost. The reset itself sets no error bit. An APB
+reset alone leaves ``STATUS`` as it is, so the first reads after it show the
+levels of the ``clk`` side. The queue keeps working.
 
 10.3 TAP reset
 --------------

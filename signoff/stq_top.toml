@@ -94,8 +94,20 @@ reason = "registers are word-aligned and hold at most 12 bits of write data, and
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.err_toggle", "u_apb.timeout_request", "u_apb.timeout_taken", "u_mbist.bist_done", "u_tap.bist_start_level", "u_apb_reset_sync.sync_n"]
-reason = "error toggles, the timeout handshake toggles, the BIST done level into tap_tck, the TAP's BIST start level and the APB reset for the clk side of the APB crossings each enter the other domain through a two-flop stq_sync"
+from   = ["u_apb.err_toggle", "u_apb.timeout_request", "u_apb.timeout_taken", "u_mbist.bist_done", "u_tap.bist_start_level"]
+reason = "error toggles, the timeout handshake toggles, the BIST done level into tap_tck and the TAP's BIST start level each enter the other domain through a two-flop stq_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+modes  = ["func", "mbist"]
+reason = "the APB reset enters apb_pclk through u_apb_reset_sync and clk, for the senders of the APB crossings, through u_apb_clk_reset_sync, each two flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["apb_presetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses u_apb_reset_sync in the scan modes, where the tester drives apb_presetn as an apb_pclk input and holds it still while the clocks pulse. Its path into clk ends on the two flops of u_apb_clk_reset_sync, which has no bypass"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -18,20 +18,20 @@ if {$mode ne "shift"} {
   # no hold between unrelated clocks
   set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
-  # apb_pclk to clk: timeout handshake and the APB reset, asynchronous
+  # apb_pclk to clk: timeout handshake, asynchronous
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
   # no hold between unrelated clocks
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 } else {
   # The registers below take asynchronous data from apb_pclk by design: the
-  # first stages of the timeout request and APB reset synchronizers, and the
-  # timeout that the handshake qualifies. A capture
+  # first stage of the timeout request synchronizer, and the timeout that
+  # its handshake qualifies. A capture
   # pulse between shifts cannot load a defined value there, and the fabric
   # clock's tree, balanced against the banks, stands about 300 ps behind the
   # APB tree, so their hold is not timed in shift. The scan path between the
   # domains runs from clk to apb_pclk through the lockup latch and stays timed.
   set_false_path -hold -from [get_clocks apb_pclk] \
-    -to [get_cells {u_apb.u_timeout_request_sync.meta* u_apb_clk_reset_sync.meta* u_apb.cfg_timeout*}]
+    -to [get_cells {u_apb.u_timeout_request_sync.meta* u_apb.cfg_timeout*}]
 }
 
 # clk to tap_tck: BIST done and fail bits, asynchronous
@@ -44,3 +44,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clo
 # no hold between unrelated clocks
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 
+# apb_presetn to clk: the APB reset of the crossings' clk side enters a
+# two-flop synchronizer (u_apb_clk_reset_sync), the pin's only clk register
+# in any mode. The pin is asynchronous to clk and bounded like the other
+# crossings, 1 ns inside the block after the APB input budget at the pin.
+# The bound names the clock, not the register, because the scan swap after
+# the floorplan replaces the register and the flow's constraints then lose
+# an exception that names it.
+set_max_delay [expr {$apb_in + 1000}] -ignore_clock_latency \
+  -from [get_ports apb_presetn] -to [get_clocks clk]
+# no hold on an asynchronous pin into its synchronizer, in shift as well
+set_false_path -hold -from [get_ports apb_presetn] -to [get_clocks clk]

@@ -7,8 +7,7 @@ module stq_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n,
-  output logic rst_sync_n
+  output logic rst_out_n
 );
 
   logic meta_n;
@@ -20,7 +19,6 @@ module stq_reset_sync (
   end
 
   // scan controls reset straight from the pin
-  assign rst_out_n  = test_mode ? rst_in_n : sync_n;
-  assign rst_sync_n = sync_n;
+  assign rst_out_n = test_mode ? rst_in_n : sync_n;
 
 endmodule

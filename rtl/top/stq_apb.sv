@@ -184,10 +184,8 @@ module stq_apb
   // into the toggle on its way, which sets the bit after that event, at
   // least two apb_pclk periods after the toggle.
   //
-  // The senders are set only at power-up, with both resets low, like the
-  // status word. A reset of either domain alone leaves the levels as they
-  // are: a queue reset that flipped one would set a bit, and during an APB
-  // reset the apb_pclk side follows the levels and drops their changes.
+  // The senders take the APB reset, synchronized into clk. A queue reset
+  // that flipped a level would set a bit.
 
   localparam int HOLD_CYCLES = 14;
 
@@ -204,7 +202,7 @@ module stq_apb
   end
 
   always_ff @(posedge clk) begin
-    if (!apb_rst_clk_n && !rst_n) begin
+    if (!apb_rst_clk_n) begin
       err_toggle <= '0;
       err_hold   <= '0;
     end else begin

@@ -90,32 +90,29 @@ module stq_top
 
   logic             reset_n;
   logic             apb_reset_n;
-  logic             apb_reset_sync_n;
   logic             apb_clk_reset_n;
   logic [BANKS-1:0] bank_reset_n;
 
   stq_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_in_n   (rst_n),
-    .test_mode  (test_mode),
-    .rst_out_n  (reset_n),
-    .rst_sync_n ()
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (reset_n)
   );
 
   stq_reset_sync u_apb_reset_sync (
-    .clk        (apb_pclk),
-    .rst_in_n   (apb_presetn),
-    .test_mode  (test_mode),
-    .rst_out_n  (apb_reset_n),
-    .rst_sync_n (apb_reset_sync_n)
+    .clk       (apb_pclk),
+    .rst_in_n  (apb_presetn),
+    .test_mode (test_mode),
+    .rst_out_n (apb_reset_n)
   );
 
-  // The APB reset as the clk side of the APB crossings sees it, from the
-  // flop of its apb_pclk synchronizer, so that only apb_pclk registers take
-  // the pin.
+  // The clk side of the APB crossings takes the APB reset through a plain
+  // synchronizer, without the test bypass, so that the pin reaches no clk
+  // register but this one in any mode.
   stq_sync u_apb_clk_reset_sync (
     .clk (clk),
-    .d   (apb_reset_sync_n),
+    .d   (apb_presetn),
     .q   (apb_clk_reset_n)
   );
 
