@@ -34,6 +34,9 @@ t4    APB reset's false path names the clock; bank tree 3,199.8    --         6,
 t5    fail bits loaded without rst_n; top ECO hold      3,188.6    +55.0      6,700.0      +42.7
       margin -1 ps; bank ECO hold margin 5 ps; bank
       clusters as in 1.3
+t6    clk side's APB reset from the apb_pclk            --         --         6,845.4      +70.6 f
+      synchronizer's flop; senders set at power-up
+      only (not kept)
 ===== ================================================= ========== ========== ============ ============
 
 The goals are 3,190 um2 and +51.3 ps for the bank, 6,720 um2 and +27.6 ps
@@ -105,7 +108,24 @@ of t5 have the same wire at the routing stage and in the final database
 184.8 um), so the router made them at routing, not the ECO. No attempt on
 them was made in this record; both rules stand in ``signoff/pending``.
 
-4. Not checked
+4. Constraints of the APB reset pin
+===================================
+
+The pin's path into ``u_apb_clk_reset_sync`` first had a false path. A
+record run on t5 failed sign-off's constrained check on it in all four
+modes (``no bound on the paths to u_apb_clk_reset_sync.meta$_DFF_P_/D``),
+and a bound of the pin's 4 ns APB budget plus 1 ns failed the sdc check in
+CI (``set_max_delay: 5 (at most 1)``). t6 took the clk side's reset from
+the apb_pclk synchronizer's flop instead, which needs no bound of its own,
+but its synthesis came out different and the top 125 um2 over its goal;
+its ECO took back two power recoveries that ended 0.2 and 2.1 ps under
+their 40 ps margin (``The repair is taken back``). t6 was not kept. In
+sign-off's modes the pin is now asynchronous, with a 1 ns bound from it and
+no hold, and the flow keeps its APB budget, under which every path from it
+meets with room: the synthesized top of t5 came out the same file, and
+sign-off's early checks passed (constrained 33 of 33, sdc 44 of 44).
+
+5. Not checked
 ==============
 
 Trials t1 to t4 had no whole sign-off run. The top's goals were read in t5
