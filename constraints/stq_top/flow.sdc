@@ -7,6 +7,7 @@
 # the shift and bypass paths of every mode in one view.
 set mode       func
 set clk_period 1111
+set flow_view  1
 
 source constraints/stq_top/clocks.tcl
 source constraints/stq_top/ports.tcl

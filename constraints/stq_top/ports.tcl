@@ -104,7 +104,12 @@ if {$mode ne "shift"} {
 # ----------------------------------------------------------------------------
 # apb_pclk: APB3 slave and its reset
 # ----------------------------------------------------------------------------
-set inputs  [get_ports apb_* -filter "direction == input && name != apb_pclk"]
+# apb_presetn is asynchronous (crossings.tcl), but for the flow it keeps the
+# APB budget.
+set inputs  [get_ports apb_* -filter "direction == input && name != apb_pclk && name != apb_presetn"]
+if {[info exists flow_view]} {
+  set inputs [get_ports apb_* -filter "direction == input && name != apb_pclk"]
+}
 set outputs [get_ports apb_* -filter "direction == output"]
 set_input_delay  {*}$apb_clock    -max $apb_in     $inputs
 set_input_delay  {*}$apb_clock    -min 0           $inputs
