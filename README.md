@@ -344,6 +344,12 @@ failing check.
   after it, so their slew is met on extracted wires only: the top's ECO
   stage repairs their slew on its estimate and again on its own routed
   wires (route_14_01).
+* The flow times `apb_presetn` against its APB input budget and leaves its
+  path into `clk` free, while sign-off's modes take the pin as asynchronous
+  with a 1 ns bound from it (`constraints/stq_top/crossings.tcl`). Every
+  path from the pin meets either form with room, but the two differ.
+* An error event in the first three `clk` cycles after `apb_presetn` rises
+  is lost, like one during the APB reset (Interface, section 10.2).
 * The release bound of 8 cycles holds without contention. A store to the
   younger line that merges into its entry as the release closes it puts the
   request in cycle 8 or 9 (Interface, section 14).
