@@ -3,35 +3,35 @@ stq_bank,bench_line_rate,0.25
 stq_bank,bench_mbist_cycles,2909
 stq_bank,bench_release_cycles,7
 stq_bank,bench_store_rate,1
-stq_bank,cell_area_um2,3175.64
+stq_bank,cell_area_um2,3188.63
 stq_bank,core_area_um2,7046.92
 stq_bank,die_area_um2,7446.3
 stq_bank,excepted_endpoints,24
 stq_bank,exceptions,9
-stq_bank,hold_slack_ns,0.011685
+stq_bank,hold_slack_ns,0.010282
 stq_bank,period_ns,1.111
-stq_bank,power_mw,33.6952
-stq_bank,setup_slack_ns,0.057395
-stq_bank,synth_cells,16482
+stq_bank,power_mw,33.9618
+stq_bank,setup_slack_ns,0.055
+stq_bank,synth_cells,16529
 stq_bank,timed_endpoints,46790
-stq_bank,wire_length_um,152461
+stq_bank,wire_length_um,149736
 stq_top,bench_line_rate,0.25
 stq_top,bench_mbist_cycles,2909
 stq_top,bench_release_cycles,7
 stq_top,bench_store_rate,1
-stq_top,cell_area_um2,6663.22
+stq_top,cell_area_um2,6699.99
 stq_top,core_area_um2,55019.7
 stq_top,die_area_um2,56058.9
-stq_top,excepted_endpoints,524
-stq_top,exceptions,18
-stq_top,hold_slack_ns,0.008283
+stq_top,excepted_endpoints,769
+stq_top,exceptions,20
+stq_top,hold_slack_ns,0.002912
 stq_top,max_delays_ns,1
 stq_top,period_ns,1.111
-stq_top,power_mw,180.605
-stq_top,setup_slack_ns,0.055132
-stq_top,synth_cells,24368
-stq_top,timed_endpoints,114637
-stq_top,wire_length_um,629675
+stq_top,power_mw,181.6
+stq_top,setup_slack_ns,0.042682
+stq_top,synth_cells,23917
+stq_top,timed_endpoints,114720
+stq_top,wire_length_um,647308
 stq_top_eco,bench_line_rate,0.25
 stq_top_eco,bench_mbist_cycles,2909
 stq_top_eco,bench_release_cycles,7
