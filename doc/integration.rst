@@ -6,8 +6,14 @@ Niccolite-STQ is delivered as one hard macro ``stq_top`` of 289.98 x 193.32 um
 that contains its four bank partitions ``stq_bank``. These notes give what
 chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
-Interface, and the design in the Niccolite-STQ Specification. The figures
-are those of release 1.3, and each names the run that made it. The layout
+Interface, and the design in the Niccolite-STQ Specification. Release 1.4
+changed the function of a few registers of both levels and laid them out
+again (signoff_05, from commit bb90cfc), with the floorplan, pins, supply
+grid, clock plan and scan structure of release 1.3. The figures below are
+those of release 1.3, measured on its layout, except where a paragraph
+names signoff_05; the clock latencies, ring link, spare and hand-off
+figures were not measured again for 1.4. Each figure names the run that
+made it. The layout
 and sign-off figures come from signoff_04, one ``make -j2 signoff
 SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 1f44345,
 which built both levels, gave SIGNOFF PASS at both and then ran the

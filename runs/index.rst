@@ -73,6 +73,10 @@ handoff_06       hand-off       --       --       --       --         --        
 release_1.3      release bank   +57.4    0        +11.7    10         0         3,176
 release_1.3      release top    +55.1    0        +8.3     3          0         6,663
 checks_05        final layout   --       --       --       --         --        --
+route_14_01      final bank     +55.0    0        +10.3    --         0         3,189
+route_14_01      final top      +42.7    0        +2.9     --         0         6,700
+signoff_05       sign-off bank  +55.0    0        +10.3    --         0         3,189
+signoff_05       sign-off top   +42.7    0        +2.9     --         0         6,700
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The

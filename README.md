@@ -15,22 +15,21 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
 The floorplan of the routed top of release 1.3 (signoff_04), drawn without
 wires and supply straps by `make runs/stq_top_floorplan.png`
-(`PICTURE_BUILD` set to that run's build folder).
+(`PICTURE_BUILD` set to that run's build folder). Release 1.4 keeps the
+floorplan.
 
-**Signed off: release 1.3, SIGNOFF PASS at the bank and at the top.**
-Release 1.3 respins both levels from the function of release 1.2 and
-recovers area and power. One `make -j2 signoff SIGNOFF_FLAGS=--record
-THREADS=4` on a clean checkout of commit 1f44345, placed beside the locked
-limits and bench and with an empty build folder, built both levels, ran the
-bank's whole sign-off run (SIGNOFF PASS, 28 checks, its goals among them),
-then the top's (SIGNOFF PASS, 29 checks, goals, drc and levels among them),
-and then the project's own checks, of which all passed but one rule (run
-record signoff_04). The rule that failed is one ring input path of 576 with
-1.21 times its span against at most 1.2, which stands open in
-`signoff/pending`. The run took 71 minutes and ended with status 2 for that
-rule alone. The release runs (`signoff run signoff/NAME.toml --release`) on
-the same build then gave SIGNOFF PASS for the bank (29 checks) and for the
-top (30 checks), lock, record and goals among them (run record release_1.3).
+**Signed off: release 1.4, SIGNOFF PASS at the bank and at the top.** Release 1.4 mends four faults
+of the release 1.3 function and lays out both levels again. `make -j2
+signoff SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit
+bb90cfc, placed beside the locked limits and pending list, built both levels
+and ran the bank's whole sign-off run (SIGNOFF PASS, 28 checks, its goals
+among them). The top's run then refused a folder that a stopped earlier run
+had written into; the folder was emptied and the top's run and the own
+checks followed by hand on the same build (run record signoff_05). The top's run gave SIGNOFF PASS (29 checks,
+goals, drc, levels and mutants among them). The own checks all passed but
+two rules of the floorplan check, the ring paths over 1.2 times their span,
+which stand open in `signoff/pending`, so `make checks` ended with status 2.
+No release run (`--release`) was made for 1.4.
 
 ## Targets and results
 
@@ -40,14 +39,14 @@ corner for setup and the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +57.4 ps, hold +11.7 ps (sign-off) | signoff_04 |
-| | | top setup +55.1 ps, hold +8.3 ps (sign-off); slack met in all 96 mode and corner items | signoff_04 |
-| | | flat: setup +44.3 ps, hold +8.4 ps, every mode | signoff_04 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 25.9 ps flat (slow), 18.6 ps (fast) | signoff_04 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_04 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_04 |
-| release to younger request | at most 8 cycles | 7 | bench_01, signoff_04 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | signoff_04 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +55.0 ps, hold +10.3 ps (sign-off) | signoff_05 |
+| | | top setup +42.7 ps, hold +2.9 ps (sign-off); slack met in all 96 mode and corner items | signoff_05 |
+| | | flat: setup +33.8 ps, hold +3.8 ps, every mode | signoff_05 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 26.8 ps flat (slow), 24.3 ps (fast) | signoff_05 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_05 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_05 |
+| release to younger request | at most 8 cycles | 7 (8 or 9 with a store merging as the release closes the entry, Interface section 14) | bench_01, signoff_05 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | signoff_05 |
 | hold buffers | under 10% of cell area | bank 2.6%, top 3.6% | signoff_04 |
 | SLVT cells | at most 35% | bank 0.36%, top 0.0% | signoff_04 |
 | outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_04 |
@@ -55,9 +54,16 @@ corner for setup and the fast corner for hold.
 | top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_04 |
 | channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_04 |
 | scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_04 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29%, top VDD 1.08% and VSS 1.03% | signoff_04 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_04 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29%, top 1.09% (worst rail) | signoff_05 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_05 |
 | cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,296 synthesized, 114,678 final (sizes below) | signoff_04 |
+
+Rows that name signoff_04 were not measured again for release 1.4, whose
+floorplan, outline, chains and grid are those of 1.3. The goals of release
+1.3 stay in force and were met by signoff_05: top 6,700.0 um2 of cells
+(at most 6,720), 181.6 mW (at most 183.0) and +42.7 ps (at least +27.6);
+bank 3,188.6 um2 (at most 3,190), 33.96 mW (at most 34.0) and +55.0 ps
+(at least +51.3).
 
 The targets of release 1.3 are set against the figures of release 1.2
 (signoff_03). The first three rows are goals of the levels' sign-off
@@ -100,14 +106,15 @@ commit is what identifies a release.
 | 1.1 | `v1.1` | 28dd5f2 | respin of both levels: spare cells, edge keep-out, chain ends, line buffer supply | signoff_02, release_1.1 |
 | 1.2 | `v1.2` | e8da828 | metal-only ECO on the routed 1.1 top for `STATUS.QUEUE_EMPTY` | signoff_03, release_1.2 |
 | 1.3 | `v1.3` | 1f44345 | area and power respin of both levels from the 1.2 function | signoff_04, release_1.3, handoff_06 |
+| 1.4 | `v1.4` | bb90cfc | four function faults mended, both levels laid out again | signoff_05, route_14_01, handoff_07 |
 
-For release 1.3 the commit is that of the record run, and the tag marks the
-later commit with its records and documents, whose build inputs are the
-same. Release 1.3 is rebuilt from its commit beside the lock. An old
+For releases 1.3 and 1.4 the commit is that of the record run, and the tag
+marks the later commit with its records and documents, whose build inputs
+are the same. Release 1.4 is rebuilt from its commit beside the lock. An old
 release is rebuilt from its own commit, with no lock folder beside the
-clone. The lock that sign-off compares the project with now holds the
-bench of release 1.3 (the bench as patched by release 1.2), so the lock
-check of an older commit, whose bench differs, fails beside it. The steps
+clone. The lock that sign-off compares the project with holds the limits
+and the pending list, and no bench files while the bench is open for release
+1.4; an older commit's lock check may fail beside it. The steps
 are the same for every release.
 
 1. Clone the repository into a folder that has no lock folder beside it,
@@ -330,8 +337,10 @@ failing check.
   Release 1.3 had one input path over and no output path, after three
   attempts on the inputs (top_route_13_01); no attempt was made on the 1.4
   layout. Both rules stand in `signoff/pending`, and `make checks` fails on
-  them. Their timing is far from a limit (ring setup slack @@RING@@).
-* Hold slack is tighter than in release 1.2: @@HOLD@@, since the ECO
+  them. Their timing is far from a limit (ring setup slack +254.5 ps and +250.6 ps in release 1.3, signoff_04; not
+  traced again for 1.4).
+* Hold slack is tighter than in release 1.2: +2.9 ps at the top (+11.9 in 1.2, +8.3 in 1.3), +10.3 ps in the bank
+  and +3.8 ps flat (signoff_05), since the ECO
   stages repair hold on extracted wires with margins of -1 ps (top) and 5 ps
   (bank) instead of padding on estimates.
 * The flow's own slack reads 10 to 15 ps below sign-off's at both levels
@@ -421,7 +430,8 @@ The RTL was frozen at commit 560b74c. Release 1.2 changed `QUEUE_EMPTY`
 dispatch eligibility, the APB crossings and the BIST fail bits and adds the
 APB reset's synchronizer into `clk` (commits 295107c to 7d4a221), each for a
 fault that a bench case shows. The bench files were open for that change and
-hold new cases, none removed. Coverage stands at @@COVERAGE@@ (signoff_05).
+hold new cases, none removed. Coverage stands at 100% of the top's lines and branches and 99.3%
+and 97.8% of the bank's (signoff_05).
 A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Surviving mutants
@@ -437,7 +447,11 @@ signoff_02 (eco_bench_01 gives a second draw, 29 of 30). signoff_04, on
 the respun layouts of release 1.3 with the locked bench, caught 27 of 30
 and 20 of 20 in the bank and 27 of 30 and 18 of 20 at the top, with the
 same survivors: bank rows 3, 8 and 22, top rows 4, 7 and 17, and top
-control rows 99 and 105 (row 91 proved equivalent). The other survivors of both draws change nothing at the top's ports
+control rows 99 and 105 (row 91 proved equivalent). signoff_05, on the
+respun layouts and bench of release 1.4, caught 27 of 30 and 20 of 20 in the
+bank and 27 of 30 and 18 of 20 at the top, with the same survivors (the
+top's control row 105 now draws as row 104, and the bank's dispatch row at
+line 215). The other survivors of both draws change nothing at the top's ports
 with fault-free register file models, a zero-delay simulation and resets of
 the specified length. They are listed below by their draw and their row in
 `mutants/mutants.csv`, with the reason read from their cone.
