@@ -77,6 +77,7 @@ route_14_01      final bank     +55.0    0        +10.3    --         0         
 route_14_01      final top      +42.7    0        +2.9     --         0         6,700
 signoff_05       sign-off bank  +55.0    0        +10.3    --         0         3,189
 signoff_05       sign-off top   +42.7    0        +2.9     --         0         6,700
+handoff_07       hand-off       --       --       --       --         --        --
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
