@@ -121,7 +121,13 @@ $(LAYOUT_MK): $(LAYOUT_ENV) $(CTS_ENV) $(ROUTE_ENV) $(FINAL_ENV)
 sourced_by = $(sort $(addprefix flow/scripts/,$(shell sed -n \
   's/^[[:space:]]*source .*info script.*[[:space:]]\([A-Za-z0-9_]*\.tcl\)\][[:space:]]*$$/\1/p' \
   $(foreach file,$(1),$(if $(findstring /flow/scripts/,/$(file)),$(file))) /dev/null)))
-with_sourced = $(sort $(1) $(call sourced_by,$(1)) $(call sourced_by,$(call sourced_by,$(1))))
+with_sourced = $(sort $(1) $(call sourced_by,$(1)) $(call sourced_by,$(call sourced_by,$(1))) \
+  $(call rules_of,$(1) $(call sourced_by,$(1)) $(call sourced_by,$(call sourced_by,$(1)))))
+
+# laypnr's own net rules stand in tools/layout_rules.tcl as procedures, which
+# a hook sources by $::env(LAYOUT_RULES_TCL) and which count as its input.
+export LAYOUT_RULES_TCL := $(CURDIR)/tools/layout_rules.tcl
+rules_of = $(if $(shell grep -ls 'LAYOUT_RULES_TCL' $(filter %.tcl,$(1)) /dev/null),tools/layout_rules.tcl)
 FLOORPLAN_HOOKS := $(call with_sourced,$(foreach name,$(FLOORPLAN_VARS),$(LAYOUT_$(name))))
 PLACE_HOOKS     := $(call with_sourced,$(foreach name,$(PLACE_VARS),$(LAYOUT_$(name))) \
                    flow/scripts/stage_views.tcl flow/scripts/picture.tcl)
