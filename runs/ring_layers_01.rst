@@ -3,15 +3,12 @@ ring_layers_01: wire of the M6 and M7 nets on other layers
 ==========================================================
 
 The top keeps the ring link and the store bus to M6 and M7. top_place.tcl
-gives ``set_net_routing -layers M6-M7`` to every net on a ring port, on a
+gives the router's layer rule M6-M7 to every net on a ring port, on a
 bank's ``in_*`` pin and on the D or QN pin of a ring flop, 3,660 nets when it
 last runs before the timing repair at placement. The router of signoff_01
 (the layout of top_route_07, commit 9d480fb) reports at the ECO stage that
-1,769 nets miss their layers.
-
-.. code-block:: text
-
-   [WARNING DRT-9860] 1769 net(s) miss the layers or lengths of set_net_routing (first: _00099_); report_net_routing lists them.
+1,769 nets miss their layers. The router's warning is quoted in the tool
+log excerpts, section 10.
 
 ``scripts/ring_layers.py`` (``make ring-layers``) summed the routed wire of
 these nets by layer from that build's final DEF. Wire is the length of the

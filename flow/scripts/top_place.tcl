@@ -6,6 +6,7 @@
 # Sourced ahead of global placement, repair_design and the timing repair
 # after placement, since the layer settings are kept in the session only.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYOUT_RULES_TCL)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -92,5 +93,5 @@ foreach bank $banks {
   }
 }
 set long_nets [lsort -unique $long_nets]
-set_net_routing -layers M6-M7 [lmap net $long_nets {get_nets [$net getName]}]
+keep_nets_on_layers M6-M7 [lmap net $long_nets {get_nets [$net getName]}]
 puts "top_place: [llength $long_nets] ring and store bus nets on M6 to M7"

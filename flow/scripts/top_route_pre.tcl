@@ -18,7 +18,7 @@ foreach bank $banks {
     }
   }
 }
-set_net_routing -layers M4-M7 [lsort -unique $bus_nets]
+keep_nets_on_layers M4-M7 [lsort -unique $bus_nets]
 puts "top_route_pre: [llength [lsort -unique $bus_nets]] store bus nets on M4 to M7"
 
 # The platform holds back a quarter of every layer. The south band carries
@@ -44,7 +44,7 @@ set_global_routing_layer_adjustment M7 0.15
 # The repairs would buffer every net into or over the banks against
 # crosstalk, which no limit asks for. At global route that took 10,900
 # buffers and overflowed the routes again, so those cures are off.
-set_signoff_parts -noise_cures 0
+crosstalk_cures_off
 
 # The repairs here may use the delay cells.
 source [file join [file dirname [info script]] hold_delay_cells.tcl]
