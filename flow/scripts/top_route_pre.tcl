@@ -21,6 +21,9 @@ foreach bank $banks {
 keep_nets_on_layers M4-M7 [lsort -unique $bus_nets]
 puts "top_route_pre: [llength [lsort -unique $bus_nets]] store bus nets on M4 to M7"
 
+# The ring link's long nets are bounded in length, and so routed first.
+source [file join [file dirname [info script]] top_ring_length.tcl]
+
 # The platform holds back a quarter of every layer. The south band carries
 # the bank beats to the line buffer and the machines' byte enables across the
 # die, and left 11,400 tracks of overflow so, mostly on M6 around the third

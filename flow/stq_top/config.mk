@@ -155,6 +155,7 @@ export HOLD_SLACK_MARGIN                 = -1
 # again on its own wires.
 export PRE_GLOBAL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL             = $(CURDIR)/flow/scripts/top_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL              = $(CURDIR)/flow/scripts/top_drt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR           = 0
 
 # ----------------------------------------------------------------------------
