@@ -169,11 +169,9 @@ if {[cell_area $block] == $area_before} {
   repair_timing -recover_power 100 -setup_margin $power_margin
 }
 
-# The recovery may also stop well above its margin. On one layout its sizing
-# pass changed nothing and its buffering pass ended 5.5 ps above the margin;
-# run again with its last pass, it downsized a further 47 um2 and ended
-# 0.2 ps above. So it runs again, at most twice, while it ends more than 2 ps
-# above the margin and its last run changed the cells.
+# The recovery may also stop well above its margin with cells left to
+# downsize, so it runs again with its last pass, at most twice, while it
+# ends more than 2 ps above the margin and still changes cells.
 set recoveries 0
 while {$recoveries < 2 && [worst_slack -max] > $power_margin + 2} {
   set area_again [cell_area $block]

@@ -3,18 +3,13 @@
 # Greatest wire length of the ring link's long nets
 # ============================================================================
 
-# Each ring bit's long net runs level across half the die on M6, between its
-# planned cells. The banks' pins on their south edge are reached from the
-# south band, and the router took many of those nets up over the banks on M6
-# and M7, into the lowest rows of the ring's band. Routed after them, the
-# lowest ring nets there climbed round them: one layout had two input paths
-# and five output paths over 1.2 times their span, the worst 1.32, and 30
-# long nets over 1.1 times the distance of their pins, while the median net
-# took 0.6 um more than that distance. Each long net is therefore bounded to
-# 1.05 times the distance of its pins plus 1 um, which the routers meet by
-# routing these nets first and moving them last.
-# Sourced by the hooks of global routing, detailed routing and the ECO
-# stage, since the rule is kept in the session only.
+# Each ring bit's long net runs level across half the die on M6. Nets from
+# the banks' south pins climb over the banks into the lowest rows of the
+# band, and ring nets routed after them went round them, up to 1.3 times
+# their span. Each long net is bounded to 1.05 times the distance of its
+# pins plus 1 um, which the routers meet by taking these nets first. The
+# rule lives in the session only, so the hooks of global routing, detailed
+# routing and the ECO stage source this file.
 
 proc ring_long_net_bounds {block} {
   set micron [$block getDbUnitsPerMicron]
