@@ -19,19 +19,19 @@ stq_top,bench_line_rate,0.25
 stq_top,bench_mbist_cycles,2909
 stq_top,bench_release_cycles,7
 stq_top,bench_store_rate,1
-stq_top,cell_area_um2,6699.99
+stq_top,cell_area_um2,6703.59
 stq_top,core_area_um2,55019.7
 stq_top,die_area_um2,56058.9
 stq_top,excepted_endpoints,769
 stq_top,exceptions,20
-stq_top,hold_slack_ns,0.002912
+stq_top,hold_slack_ns,0.00344
 stq_top,max_delays_ns,1
 stq_top,period_ns,1.111
-stq_top,power_mw,181.6
-stq_top,setup_slack_ns,0.042682
+stq_top,power_mw,181.545
+stq_top,setup_slack_ns,0.039784
 stq_top,synth_cells,23917
 stq_top,timed_endpoints,114720
-stq_top,wire_length_um,647308
+stq_top,wire_length_um,644247
 stq_top_eco,bench_line_rate,0.25
 stq_top_eco,bench_mbist_cycles,2909
 stq_top_eco,bench_release_cycles,7
