@@ -78,6 +78,11 @@ route_14_01      final top      +42.7    0        +2.9     --         0         
 signoff_05       sign-off bank  +55.0    0        +10.3    --         0         3,189
 signoff_05       sign-off top   +42.7    0        +2.9     --         0         6,700
 handoff_07       hand-off       --       --       --       --         --        --
+route_15_01      final top      +45.9    0        +3.5     43         0         6,751
+route_15_01      final top      +35.1    0        +3.9     43         0         6,704
+signoff_06       sign-off bank  +55.0    0        +10.3    --         0         3,189
+signoff_06       sign-off top   +39.8    0        +3.4     --         0         6,704
+handoff_08       hand-off       --       --       --       --         --        --
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -236,3 +241,13 @@ signoff_04.
 
 checks_05 runs the floorplan check's faults on the final top of
 signoff_04 with the ring plan of that build.
+
+route_15_01 traces the ring wire misses of the release 1.4 top and gives
+its two trials, t1 with the ring long nets bounded and t2 with the ECO's
+power recovery run again as well. Their rows give the flow's own slack
+after the ECO stage.
+
+signoff_06 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
+release 1.5, from a clean checkout of commit e95255a and an empty build
+folder. Both levels passed sign-off and every own check passed. handoff_08
+gives the hand-off views written on its build.

@@ -15,55 +15,54 @@ gating, memory BIST started from an IEEE 1149.1 TAP, and APB3 configuration.
 
 The floorplan of the routed top of release 1.3 (signoff_04), drawn without
 wires and supply straps by `make runs/stq_top_floorplan.png`
-(`PICTURE_BUILD` set to that run's build folder). Release 1.4 keeps the
-floorplan.
+(`PICTURE_BUILD` set to that run's build folder). Releases 1.4 and 1.5
+keep the floorplan.
 
-**Signed off: release 1.4, SIGNOFF PASS at the bank and at the top.** Release 1.4 mends four faults
-of the release 1.3 function and lays out both levels again. `make -j2
-signoff SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit
-bb90cfc, placed beside the locked limits and pending list, built both levels
-and ran the bank's whole sign-off run (SIGNOFF PASS, 28 checks, its goals
-among them). The top's run then refused a folder that a stopped earlier run
-had written into; the folder was emptied and the top's run and the own
-checks followed by hand on the same build (run record signoff_05). The top's run gave SIGNOFF PASS (29 checks,
-goals, drc, levels and mutants among them). The own checks all passed but
-two rules of the floorplan check, the ring paths over 1.2 times their span,
-which stand open in `signoff/pending`, so `make checks` ended with status 2.
-No release run (`--release`) was made for 1.4.
+**Signed off: release 1.5, SIGNOFF PASS at the bank and at the top, with
+every own check passed.** Release 1.5 lays out the top of release 1.4 again
+with the ring link's long nets bounded in length. `make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=4` on a clean checkout of commit e95255a,
+placed beside the locked limits and pending list, built both levels, ran the
+bank's whole sign-off run (SIGNOFF PASS, 28 checks), the top's (SIGNOFF
+PASS, 29 checks, goals, drc, levels and mutants among them) and the own
+checks, which all passed, and ended with status 0 (run record signoff_06).
+The project's pending list is empty. Later commits change only documents
+and run records.
 
 ## Targets and results
 
 Each result names the run record (under `runs/`) that measured it. The
-layout figures come from signoff_04 (commit 1f44345). Timing is at the slow
+layout figures come from signoff_06 (commit e95255a). Timing is at the slow
 corner for setup and the fast corner for hold.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| fabric clock | 1.111 ns (900 MHz) | bank setup +55.0 ps, hold +10.3 ps (sign-off) | signoff_05 |
-| | | top setup +42.7 ps, hold +2.9 ps (sign-off); slack met in all 96 mode and corner items | signoff_05 |
-| | | flat: setup +33.8 ps, hold +3.8 ps, every mode | signoff_05 |
-| clock skew in the fabric domain | 100 ps through the hierarchy | 26.8 ps flat (slow), 24.3 ps (fast) | signoff_05 |
-| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_05 |
-| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_05 |
-| release to younger request | at most 8 cycles | 7 (8 or 9 with a store merging as the release closes the entry, Interface section 14) | bench_01, signoff_05 |
-| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | signoff_05 |
-| hold buffers | under 10% of cell area | bank 2.6%, top 3.6% | signoff_04 |
-| SLVT cells | at most 35% | bank 0.36%, top 0.0% | signoff_04 |
-| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_04 |
-| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_04 |
-| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_04 |
-| channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_04 |
-| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_04 |
-| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29%, top 1.09% (worst rail) | signoff_05 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_05 |
+| fabric clock | 1.111 ns (900 MHz) | bank setup +55.0 ps, hold +10.3 ps (sign-off) | signoff_06 |
+| | | top setup +39.8 ps, hold +3.4 ps (sign-off); slack met in all 96 mode and corner items | signoff_06 |
+| | | flat: setup +29.3 ps, hold +3.8 ps, every mode | signoff_06 |
+| clock skew in the fabric domain | 100 ps through the hierarchy | 27.9 ps flat (slow), 24.0 ps (fast) | signoff_06 |
+| stores accepted | at least 0.995 a cycle | 1.000 | bench_01, signoff_06 |
+| lines sent | at least 0.2488 a cycle | 0.250 | bench_01, signoff_06 |
+| release to younger request | at most 8 cycles | 7 (8 or 9 with a store merging as the release closes the entry, Interface section 14) | bench_01, signoff_06 |
+| TAP reset to BIST pass | at most 20,000 cycles | 2,909 (RTL), 2,862 (final netlists) | signoff_06 |
+| hold buffers | under 10% of cell area | bank 2.45%, top 2.44% | signoff_06 |
+| SLVT cells | at most 35% | bank 0.45%, top 0.0% | signoff_06 |
+| outline | 1.5 times as wide as tall | 289.98 x 193.32 um, 1.50 | signoff_06 |
+| bank die area | at most 7,450 um2 (57.456 x 129.6 um, frozen) | 57.456 x 129.6 um, 7,446.3 um2 | signoff_06 |
+| top die area | at most 56,100 um2 (289.98 x 193.32 um, frozen) | 289.98 x 193.32 um, 56,058.9 um2 | signoff_06 |
+| channels | at most 12 um | 2.16, 11.66, 2.16 um | signoff_06 |
+| scan chains | at most 600 flops, within 2% | bank 599 to 600 (0.17%), top 567 to 568 (0.18%) | signoff_06 |
+| static IR drop | 3% at 1.25 times the workload, shared as 0.6% (bank) and 1.8% (top) at the workload | bank 0.29%, top 1.09% (worst rail) | signoff_06 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | bank 27 of 30 and 20 of 20, top 27 of 30 and 18 of 20 | signoff_06 |
+| ring path wire against its span | at most 1.2 times, every ring path | worst input 1.07, worst output 1.06, none over 1.2 | signoff_06 |
 | cells | about 108,000 in all: 23,000 a bank, 16,000 of the top's own | 90,296 synthesized, 114,678 final (sizes below) | signoff_04 |
 
-Rows that name signoff_04 were not measured again for release 1.4, whose
-floorplan, outline, chains and grid are those of 1.3. The goals of release
-1.3 stay in force and were met by signoff_05: top 6,700.0 um2 of cells
-(at most 6,720), 181.6 mW (at most 183.0) and +42.7 ps (at least +27.6);
-bank 3,188.6 um2 (at most 3,190), 33.96 mW (at most 34.0) and +55.0 ps
-(at least +51.3).
+The cell counts were not read again after release 1.3 (signoff_04). The
+goals of release 1.3 stay in force and were met by signoff_06: top
+6,703.6 um2 of cells (at most 6,720), 181.55 mW (at most 183.0) and
++39.8 ps (at least +27.6); bank 3,188.6 um2 (at most 3,190), 33.96 mW (at
+most 34.0) and +55.0 ps (at least +51.3). The top's cell area is 16 um2
+under its goal.
 
 The targets of release 1.3 are set against the figures of release 1.2
 (signoff_03). The first three rows are goals of the levels' sign-off
@@ -107,14 +106,16 @@ commit is what identifies a release.
 | 1.2 | `v1.2` | e8da828 | metal-only ECO on the routed 1.1 top for `STATUS.QUEUE_EMPTY` | signoff_03, release_1.2 |
 | 1.3 | `v1.3` | 1f44345 | area and power respin of both levels from the 1.2 function | signoff_04, release_1.3, handoff_06 |
 | 1.4 | `v1.4` | bb90cfc | four function faults mended, both levels laid out again | signoff_05, route_14_01, handoff_07 |
+| 1.5 | `v1.5` | e95255a | the top laid out again with the ring link's long nets bounded in length | signoff_06, route_15_01, handoff_08 |
 
-For releases 1.3 and 1.4 the commit is that of the record run, and the tag
+For releases 1.3 to 1.5 the commit is that of the record run, and the tag
 marks the later commit with its records and documents, whose build inputs
-are the same. Release 1.4 is rebuilt from its commit beside the lock. An old
-release is rebuilt from its own commit, with no lock folder beside the
-clone. The lock that sign-off compares the project with holds the limits
-and the pending list, and no bench files while the bench is open for release
-1.4; an older commit's lock check may fail beside it. The steps
+are the same. Releases 1.4 and 1.5 are rebuilt from their commits beside the
+lock. An older release is rebuilt from its own commit, with no lock folder
+beside the clone. The lock that sign-off compares the project with holds the
+limits and the pending list, and no bench files, since the bench was opened
+for the function mends of release 1.4; an older commit's lock check may fail
+beside it. The steps
 are the same for every release.
 
 1. Clone the repository into a folder that has no lock folder beside it,
@@ -131,6 +132,41 @@ changed top from the patches in that commit's `eco/` folder, and signs off
 the bank and the changed top. At that commit `make signoff-top` runs the 1.1
 top's own sign-off. The thread count is part of the result, because the
 layout tools give the same layout again only at the same count.
+
+## Release 1.5
+
+Release 1.5 lays out the top of release 1.4 again so that every ring path
+keeps within 1.2 times its span, as release 1.3 set. The RTL, the bench,
+the constraints and the bank's layout are those of release 1.4; the bank's
+final DEF is the same (run record signoff_06).
+
+* Ring link (route_15_01). In release 1.4 the nets from the banks' pins on
+  their south edge to the south band's cells climbed over the banks on M6
+  and M7 into the lowest rows of the ring's band, and the ring nets routed
+  round them: 2 input and 5 output paths were over 1.2 times their span,
+  the worst at 1.32. Each of the 1,152 long nets is now bounded to 1.05
+  times the distance of its pins plus 1 um in global routing, detailed
+  routing and the ECO stage (`flow/scripts/top_ring_length.tcl`), which
+  makes the router take them first. The worst ring input path now has 1.07
+  times its span and the worst output path 1.06.
+* ECO. The top's ECO stage runs the power recovery again, at most twice,
+  while it ends more than 2 ps above its 40 ps margin and its last run
+  changed cells; with the bound, the first run had left the top 31 um2 over
+  its area goal.
+* The layout's hooks set the router's net rules through the procedures of
+  `tools/layout_rules.tcl`; the rules are those of release 1.4, whose clock
+  tree DEF the top gave again with them before the bound.
+
+The top's sign-off figures went as the table below shows (signoff_05
+against signoff_06).
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| cell area | 6,700.0 um2 | 6,703.6 um2 |
+| workload power | 181.6 mW | 181.55 mW |
+| setup slack, slow corner | +42.7 ps | +39.8 ps |
+| hold slack, fast corner | +2.9 ps | +3.4 ps |
+| ring paths over 1.2 times their span | 7 of 1,152 | none |
 
 ## Release 1.4
 
@@ -325,27 +361,25 @@ function is unchanged. Against release 1.0 it changes the following.
 
 ## Open items
 
-The following items are open or weak. The first holds the two rules of an
-own check that fail, listed in `signoff/pending`; none of the others is a
-failing check.
+The following items are open or weak. None of them is a failing check, and
+the project's pending list is empty.
 
-* Ring link wire (route_14_01). Two ring input paths of 576 have more than
-  1.2 times their span, the worst `ring_westbound_in[10]` at 1.32 (188.7 um
-  of wire over 142.6 um), and five output paths, the worst
-  `ring_eastbound_out[3]` at 1.28 (186.5 um over 146.0 um). The router makes
-  these held long nets so at routing, where other nets cross the ring's band.
-  Release 1.3 had one input path over and no output path, after three
-  attempts on the inputs (top_route_13_01); no attempt was made on the 1.4
-  layout. Both rules stand in `signoff/pending`, and `make checks` fails on
-  them. Their timing is far from a limit (ring setup slack +254.5 ps and +250.6 ps in release 1.3, signoff_04; not
-  traced again for 1.4).
-* Hold slack is tighter than in release 1.2: +2.9 ps at the top (+11.9 in 1.2, +8.3 in 1.3), +10.3 ps in the bank
-  and +3.8 ps flat (signoff_05), since the ECO
-  stages repair hold on extracted wires with margins of -1 ps (top) and 5 ps
-  (bank) instead of padding on estimates.
-* The flow's own slack reads 10 to 15 ps below sign-off's at both levels
-  (the top's ECO stage ended at +40.7 ps against sign-off's +55.1 ps), so
-  the power recovery's margin leaves that much unspent.
+* The lock's pending list still holds the row
+  `checks:floorplan:ring_input_wire`. The rule passes on this layout, and the
+  project's own list does not carry the row.
+* Hold slack is tighter than in release 1.2: +3.4 ps at the top (+11.9 in
+  1.2, +8.3 in 1.3), +10.3 ps in the bank and +3.8 ps flat (signoff_06),
+  since the ECO stages repair hold on extracted wires with margins of -1 ps
+  (top) and 5 ps (bank) instead of padding on estimates.
+* The top's cell area is 16 um2 under its goal of 6,720 um2 (signoff_06).
+  With the ring bound, the repair during global routing added 0.1% of area
+  where release 1.4's had taken 0.1% off, and only the ECO's second power
+  recovery brought the top under its goal (route_15_01). A small change to
+  the top's layout can move its area by more than that margin.
+* The flow's own slack reads below sign-off's at the top (+35.1 ps after
+  the ECO stage against sign-off's +39.8 ps in release 1.5, route_15_01 and
+  signoff_06; +40.7 against +55.1 ps in release 1.3), so the power
+  recovery's margin leaves that much unspent.
 * The clock tree of the top took between 727 and 1,301 cells in trials
   with nearly the same placement (top_route_13_01); the cause was not
   found.
@@ -430,9 +464,9 @@ The RTL was frozen at commit 560b74c. Release 1.2 changed `QUEUE_EMPTY`
 dispatch eligibility, the APB crossings and the BIST fail bits and adds the
 APB reset's synchronizer into `clk` (commits 295107c to 7d4a221), each for a
 fault that a bench case shows. The bench files were open for that change and
-hold new cases, none removed. Coverage stands at 100% of the top's lines and branches and 99.3%
-and 97.8% of the bank's (signoff_05).
-A later RTL change needs a reason from a report, a review or a failing test.
+hold new cases, none removed. Release 1.5 changes no RTL and no bench file.
+Coverage stands at 100% of the top's lines and branches and 99.3% and 97.8%
+of the bank's (signoff_06). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Surviving mutants
 
@@ -451,7 +485,9 @@ control rows 99 and 105 (row 91 proved equivalent). signoff_05, on the
 respun layouts and bench of release 1.4, caught 27 of 30 and 20 of 20 in the
 bank and 27 of 30 and 18 of 20 at the top, with the same survivors (the
 top's control row 105 now draws as row 104, and the bank's dispatch row at
-line 215). The other survivors of both draws change nothing at the top's ports
+line 215). signoff_06, on the same RTL and bench with the top laid out
+again for release 1.5, left the same survivors at both levels. The other
+survivors of both draws change nothing at the top's ports
 with fault-free register file models, a zero-delay simulation and resets of
 the specified length. They are listed below by their draw and their row in
 `mutants/mutants.csv`, with the reason read from their cone.
