@@ -8,22 +8,22 @@ chip integration must provide around it and what the hand-off views contain.
 The ports, registers and protocols are specified in the Niccolite-STQ
 Interface, and the design in the Niccolite-STQ Specification. Release 1.4
 changed the function of a few registers of both levels and laid them out
-again (signoff_05, from commit bb90cfc), with the floorplan, pins, supply
-grid, clock plan and scan structure of release 1.3. The figures below are
-those of release 1.3, measured on its layout, except where a paragraph
-names signoff_05; the clock latencies, ring link, spare and hand-off
-figures were not measured again for 1.4. Each figure names the run that
-made it. The layout
-and sign-off figures come from signoff_04, one ``make -j2 signoff
-SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 1f44345,
+again (signoff_05, from commit bb90cfc). Release 1.5 lays out the top again
+with the RTL, constraints, floorplan, pin edges and layers, supply grid,
+clock plan and scan structure of release 1.4, and keeps the bank's layout of release 1.4. In
+the top each long net of the ring link is bounded in routed length
+(section 4). Release 1.5 was signed off in signoff_06, one ``make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit e95255a,
 which built both levels, gave SIGNOFF PASS at both and then ran the
-project's own checks (``make checks``). Every own check passed except one
-item of the floorplan check, a ring input wire over 1.2 times its span
-(section 13). The hand-off views come from run record handoff_06, the
-hand-off of the build of signoff_04, which ``make handoff`` wrote at commit
-dbdbb3b. Between the two commits only documents, run records, tool notes
-and the summary text of the spare map changed. A figure that was not
-measured again in release 1.3 says so and names its earlier run.
+project's own checks (``make checks``), all of which passed. The hand-off
+views come from run record handoff_08, which ``make handoff`` wrote on the
+build of signoff_06 at the same commit. The figures of sections 1, 4, 6, 10,
+11 and 13 were measured again on release 1.5 (signoff_06 and handoff_08),
+except where a figure names an earlier run. The figures of sections 5 and 7
+to 9 are those of release 1.3 (signoff_04 or an earlier run, as each
+names), measured on layouts that releases 1.4 and 1.5 replaced. The checks
+that these sections describe passed again in signoff_06. Each figure names
+the run that made it.
 
 1. Clocks
 =========
@@ -32,15 +32,15 @@ measured again in release 1.3 says so and names its earlier run.
 ----------------
 
 The block takes three clocks, each at one pin on the south edge. They are
-listed below with their places in the layout of signoff_04.
+listed below with their places in the layout of signoff_06.
 
 ============ ====== ===== ============ ======================= ==============================
 Clock        Edge   Layer x (um)       Period                  Relation
 ============ ====== ===== ============ ======================= ==============================
 ``clk``      south  M5    145.02       1.111 ns, 10 ns in      fabric clock, a quarter of the
                                        shift                   DDR5-7200 memory clock
-``apb_pclk`` south  M5    115.21       10 ns                   asynchronous to ``clk``
-``tap_tck``  south  M5    142.96       40 ns                   asynchronous to both
+``apb_pclk`` south  M5    116.27       10 ns                   asynchronous to ``clk``
+``tap_tck``  south  M5    120.68       40 ns                   asynchronous to both
 ============ ====== ===== ============ ======================= ==============================
 
 The ``clk`` pin stands at the middle of the south edge. The top's tree feeds
@@ -57,21 +57,21 @@ source, because chain 38 passes from ``clk`` flops to ``apb_pclk`` flops
 The table below gives the latency from each clock pin to the clock pins of
 the registers, midway between early and late arrival, as least, mean and
 greatest value in ps. It comes from the timing reports of the hand-off
-(section 10) on the top's final database (handoff_06), one session a corner.
+(section 10) on the top's final database (handoff_08), one session a corner.
 The bank's registers are counted from the bank's own clock pin, in the
-timing reports of the bank's hand-off on its final database (handoff_06).
+timing reports of the bank's hand-off on its final database (handoff_08).
 Register files, clock gates and the spare flops, whose clock pins are tied
 off (section 11), are not counted.
 
 =================================== ======== ======================= ======================= =======================
 Sinks                               Count    Slow                    Typical                 Fast
 =================================== ======== ======================= ======================= =======================
-``clk``, top registers              11,254   330.5 / 342.7 / 354.5   243.7 / 252.4 / 263.6   193.5 / 201.3 / 212.1
-``clk``, bank clock pins            4        140.0 to 140.5          104.7 to 105.2          84.3 to 84.8
-``clk``, bank registers from the    4,798    194.1 / 206.3 / 219.5   144.8 / 152.4 / 161.0   116.2 / 121.9 / 127.9
+``clk``, top registers              11,263   303.3 / 314.7 / 331.2   223.2 / 231.0 / 245.2   176.0 / 183.6 / 197.1
+``clk``, bank clock pins            4        126.4 to 129.4          93.1 to 96.1            74.4 to 77.3
+``clk``, bank registers from the    4,798    188.0 / 195.6 / 204.6   138.1 / 145.0 / 153.0   109.7 / 116.6 / 124.5
 bank's clock pin                    a bank
-``apb_pclk``, registers             90       59.3 / 59.8 / 60.5      43.5 / 44.1 / 44.7      34.6 / 35.1 / 35.7
-``tap_tck``, registers              47       73.8 / 74.3 / 75.0      53.5 / 53.9 / 54.5      41.9 / 42.3 / 42.9
+``apb_pclk``, registers             90       60.9 / 61.3 / 61.8      44.3 / 44.8 / 45.3      34.8 / 35.4 / 36.3
+``tap_tck``, registers              47       70.9 / 71.4 / 73.3      52.0 / 52.4 / 53.8      41.1 / 41.5 / 42.6
 =================================== ======== ======================= ======================= =======================
 
 The corners are those of the kit's libraries: slow (SS, 0.63 V, 100 C),
@@ -82,31 +82,32 @@ their own.
 1.3 Skew
 --------
 
-Across both levels the fabric clock reaches its 30,446 clock pins between
-329.3 and 355.2 ps at the slow corner and between 193.5 and 212.1 ps at the
-fast corner, a skew of 25.9 ps and 18.6 ps against the specification's
+Across both levels the fabric clock reaches its 30,455 clock pins between
+303.2 and 331.1 ps at the slow corner and between 176.0 and 199.9 ps at the
+fast corner, a skew of 27.9 ps and 24.0 ps against the specification's
 100 ps. These figures come from the flat timing of both final netlists
-together, one of the own checks of signoff_04, and they are the same in
-every mode. The earliest pin at the slow corner is a bank register
-(``u_bank3``) and the latest another (``u_bank0``). The same analysis met
-setup and hold in every mode at both corners, with a worst setup slack of
-+44.3 ps at the slow corner and a worst hold slack of +8.4 ps at the fast
+together, one of the own checks of signoff_06, and they are the same in
+every mode. The earliest pin at the slow corner is a top register
+(``u_fabric_data``) and the latest another (``u_dispatch``). The same
+analysis met setup and hold in every mode at both corners, with a worst
+setup slack of +29.3 ps at the slow corner (``capture``, +36.2 ps in
+``func`` and ``mbist``) and a worst hold slack of +3.8 ps at the fast
 corner. No flat analysis was run at the typical corner.
 There the sum of the bank pin latency and the bank's own latency puts the
-bank registers between 249.5 and 266.2 ps, and the top's registers lie
-between 243.7 and 263.6 ps, so the spread over the whole block is about
-22.5 ps (estimate). The same sum gives a spread of 29.5 ps at the slow
-corner and 19.2 ps at the fast corner, against 25.9 and 18.6 ps in flat
+bank registers between 231.2 and 249.1 ps, and the top's registers lie
+between 223.2 and 245.2 ps, so the spread over the whole block is about
+25.9 ps (estimate). The same sum gives a spread of 30.7 ps at the slow
+corner and 25.8 ps at the fast corner, against 27.9 and 24.0 ps in flat
 timing, so at those corners it overstates the flat figure.
 
 The port budgets of section 6 count from the mean arrival at the top's
-registers, which is 342.7 ps (slow), 252.4 ps (typical) and 201.3 ps (fast)
-after the ``clk`` pin (handoff_06). The chip's tree must clock its own
+registers, which is 314.7 ps (slow), 231.0 ps (typical) and 183.6 ps (fast)
+after the ``clk`` pin (handoff_08). The chip's tree must clock its own
 registers at each port of the block at that time, and any skew between them
 and that mean comes out of the outside part of the port's budget. Release
-1.1 had 323.4, 236.3 and 187.5 ps (handoff_04), which the metal-only change
-of release 1.2 kept, so a chip tree balanced for those releases must be
-balanced again.
+1.3 had 342.7, 252.4 and 201.3 ps (handoff_06), and the views of release
+1.4 were not read for them, so a chip tree balanced for an earlier release
+must be balanced again.
 ``apb_pclk`` and ``tap_tck`` are asynchronous, and their ports need only
 meet their own budgets.
 
@@ -161,7 +162,7 @@ within one cycle to keep one store a cycle.
 ============
 
 The ring link enters and leaves at the same height on the west and east
-edges, on M6 between y = 49.55 and 128.34 um (signoff_04), with one
+edges, on M6 between y = 49.55 and 128.34 um (signoff_06), with one
 retiming flop stage each way inside the block and one cycle of latency. The
 pins of an edge stand every 0.128 um, the eastbound and westbound bits
 alternating, bits 0 to 209 from y = 49.55 to 103.18 um and bits 210 to 287
@@ -177,8 +178,12 @@ its flop in the centre channel at the bit's height, one output driver
 pin, so that each of the two long wires of a bit runs on M6 and M7 from
 one cell to the next without a repeater. From release 1.3 these cells are
 placed by the floorplan script and held from the repairs, with the two
-long nets (run record top_route_13_01). A hold buffer, where one is
-needed, stands on the short net between an input pin and its buffer.
+long nets (run record top_route_13_01). Each of the 1,152 long nets is also
+bounded in routed length to 1.05 times the distance of its pins plus 1 um,
+in global and detailed routing and in the ECO stage, so that every ring
+path keeps within 1.2 times its span (run record route_15_01). A hold
+buffer, where one is needed, stands on the short net between an input pin
+and its buffer.
 The clock of the ring flops is balanced to the mean arrival of the ``clk``
 registers.
 
@@ -188,7 +193,7 @@ line take M6 over the banks (section 7.1). The pin placement finds that band
 from the stacks themselves and stops if it finds none. The band lies inside
 the outline only, so it does not limit the chip's wires to these pins.
 
-The link's own figures in signoff_04 are listed below. Setup slack is at
+The link's own figures in signoff_06 are listed below. Setup slack is at
 the slow corner, from the setup trace of the final top
 (``scripts/setup_trace.sh``) on sign-off's slow-corner SPEF. The wire
 lengths are the floorplan check's, which holds every ring path's routed
@@ -197,23 +202,29 @@ wire to 1.2 times its span.
 ======================= ========== ================================ ===================================
 Direction               Paths      Worst setup slack (ps)           Worst wire against span
 ======================= ========== ================================ ===================================
-input pin to ring flop  576        +254.5, at the flop              1.21 (``ring_westbound_in[7]``,
-                                   ``u_ring.eastbound_out[218]``    174.8 um over 144.4 um)
-ring flop to output pin 576        +250.6                           1.18 (``ring_eastbound_out[0]``,
-                                   (``ring_westbound_out[286]``)    172.8 um over 146.0 um)
+input pin to ring flop  576        +263.6, at the flop              1.07 (``ring_eastbound_in[16]``,
+                                   ``u_ring.eastbound_out[136]``    151.9 um over 142.5 um)
+ring flop to output pin 576        +287.5                           1.06 (``ring_westbound_out[14]``,
+                                   (``ring_westbound_out[164]``)    152.1 um over 144.2 um)
 ======================= ========== ================================ ===================================
 
-Release 1.2 had +27.6 ps at its worst ring input (signoff_03). One input
-path exceeds 1.2 times its span, so the floorplan check fails on it
-(section 13). The check found all 1,152 planned cells in place, none moved
-or resized. The port slacks of the hand-off sessions are in section 6.
+The same trace gives a worst hold slack of +19.7 ps on the inputs and
++138.2 ps on the outputs, at the slow corner only. Release 1.2 had +27.6 ps
+at its worst ring input (signoff_03). The floorplan check found all 1,152
+planned cells in place, none moved or resized. The port slacks of the
+hand-off sessions are in section 6.
 
 5. Pins by edge and layer
 =========================
 
 The pins of ``stq_top`` lie on its edges as listed below (signoff_04).
-Their exact shapes are in the hand-off LEF and DEF, and the pin check of
-section 10.2 writes every pin's edge, layer and place to
+The ring link, ``clk`` and the scan pins stand at places that the layout
+script sets. The other pins of the north and south edges are placed by the
+pin placer within their edge at each layout, so their places can differ
+from one release to the next (``tap_tck`` stands 22 um further west in
+release 1.5 than in release 1.3), and the chip must take them from the
+release's own views. Their exact shapes are in the hand-off LEF and DEF,
+and the pin check of section 10.2 writes every pin's edge, layer and place to
 ``build/checks/handoff/<level>/pin_map.tsv``.
 
 ======= ===== ====================================================== ====== =========================
@@ -270,7 +281,7 @@ its south edge.
 The table below gives, for each interface, the delay budget outside the
 block and the slack that remains inside it. Setup is at the slow corner and
 hold at the fast corner, in ps, from the timing reports of the hand-off on
-the top's final database (handoff_06), each a session of the layout tool with
+the top's final database (handoff_08), each a session of the layout tool with
 the mode's own constraints and the flow's extracted wires. Hold is checked
 with 0 ps outside.
 
@@ -278,50 +289,55 @@ with 0 ps outside.
 Interface                          Ports  Budget outside        Setup      Hold      Setup
                                                                 (func)     (func)    (shift)
 ================================== ====== ===================== ========== ========= ==========
-store port and L1 invalidation, in 345    500 ps                +88.7      +16.6     +4,977.7
-store port and L1 invalidation,    45     500 ps                +219.2     +24.1     +5,108.2
+store port and L1 invalidation, in 345    500 ps                +48.5      +13.9     +4,937.5
+store port and L1 invalidation,    45     500 ps                +82.3      +22.0     +4,971.3
 out
-fabric, in                         59     445 ps                +79.5      +8.0      +5,413.5
-fabric, out                        363    555 ps                +115.3     +23.7     +4,559.3
-ring link, in                      576    555 ps                +269.9     +18.4     +4,713.9
-ring link, out                     576    555 ps                +224.6     +53.2     +4,668.6
-``rst_n``                          1      half a period         +286.2     +20.8     +4,496.4
-``scan_in``, ``scan_en``           53     half a period, 4 ns   +222.1     +13.2     +4,278.7
+fabric, in                         59     445 ps                +47.0      +8.5      +5,381.0
+fabric, out                        363    555 ps                +183.7     +21.2     +4,627.7
+ring link, in                      576    555 ps                +282.4     +5.6      +4,726.4
+ring link, out                     576    555 ps                +264.5     +55.4     +4,708.5
+``rst_n``                          1      half a period         +315.5     +17.4     +4,481.6
+``scan_in``, ``scan_en``           53     half a period, 4 ns   +218.8     +8.0      +3,959.4
                                           in shift
-``scan_out``                       52     not timed at speed,   not timed  +26.4     +714.6
+``scan_out``                       52     not timed at speed,   not timed  +24.8     +726.2
                                           4 ns in shift
-APB, in (with ``apb_presetn``)     48     4 ns                  +5,458.9   +9.4      +5,458.9
-APB, out                           34     4 ns                  +5,822.7   +44.1     +5,822.7
-TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,877.7   +9.6      +3,877.7
+APB, in (with ``apb_presetn``)     48     4 ns                  +921.4     +7.8      +379.2
+APB, out                           34     4 ns                  +5,824.2   +44.3     +5,824.2
+TAP, in (``tms``, ``tdi``,         3      16 ns                 +3,946.3   +5.2      +3,946.3
 ``trst_n``)
-TAP, out (``tdo``)                 1      16 ns                 +3,835.1   +20,036.5 +3,835.1
+TAP, out (``tdo``)                 1      16 ns                 +3,836.9   +20,041.1 +3,836.9
 ================================== ====== ===================== ========== ========= ==========
 
 In shift the fabric clock runs at 10 ns and the budgets of the ``clk``
 ports are shares of it: 45% for the store port, 40% for fabric inputs and
-50% for fabric outputs, the ring link and ``rst_n``. The ``mbist`` mode
-gives the same figures as ``func``. The ``capture`` mode does too, except
-for ``rst_n`` (+51.9 ps setup, +14.8 ps hold), which in ``test_mode``
-bypasses its synchronizer. ``test_mode`` is held constant in every mode and
-is not timed. ``tap_tdo`` changes on the falling edge of ``tap_tck``, hence
-its hold figure.
+50% for fabric outputs, the ring link and ``rst_n``. ``apb_presetn`` is
+asynchronous and is bounded to 1 ns from its pin instead of the APB budget,
+with no hold check, and it gives the setup figures of the APB inputs in
+every mode. The ``mbist`` mode gives the same figures as ``func``. The
+``capture`` mode does too, except for ``rst_n`` (+37.1 ps setup) and
+``apb_presetn`` (+379.2 ps setup), which in ``test_mode`` bypass their
+synchronizers. ``test_mode`` is held constant in every mode and is not
+timed. ``tap_tdo`` changes on the falling edge of ``tap_tck``, hence its
+hold figure.
 
 The flow's own analysis of the final top on the same extracted wires gave a
-worst setup slack of +39.7 ps at the slow corner, on a path inside the
-intake (``u_intake.entry_valid[0]`` to ``u_intake.credit_count[19]``), and
-a worst hold slack of +8.3 ps at the fast corner (signoff_04). The sessions
-here report port paths only. Their worst port hold slack, +8.0 ps at the
-fabric inputs (``fab_snp_addr[3]``), lies at the fast corner with 0 ps
-outside. On the ring link they give +269.9 ps at the input
-``ring_eastbound_in[218]`` and +224.6 ps at the output
-``ring_westbound_out[286]``, where the setup trace of section 4 on
-sign-off's SPEF gives +254.5 and +250.6 ps on the same bits. The cause of
+worst setup slack of +35.1 ps at the slow corner, from ``rst_n`` to
+``u_intake.credit_count[5]``, and a worst hold slack of +3.9 ps at the fast
+corner (signoff_06). The sessions here report port paths only. Their worst
+port hold slack, +5.2 ps at the TAP inputs (``tap_tms``), lies at the fast
+corner with 0 ps outside. On the ring link they give +282.4 ps at the input
+``ring_eastbound_in[114]`` and +264.5 ps at the output
+``ring_eastbound_out[246]``, where the setup trace of section 4 on
+sign-off's SPEF gives +269.0 ps on the same input bit. The cause of
 these differences was not examined. Sign-off's own analysis passed every
-mode at the three corners at both levels (signoff_04). At the top (96 of 96
-slack items) the worst setup slack was +55.1 ps, in ``capture`` from
-``rst_n`` to ``u_intake.write_select[3]`` (+63.4 ps in ``func``, inside the
-fabric data path), and the worst hold slack +8.3 ps, on a scan link of the
-fabric data path. In the bank (72 of 72) they were +57.4 ps and +11.7 ps.
+mode at the three corners at both levels (signoff_06). At the top (96 of 96
+slack items) the worst setup slack was +39.8 ps, in ``capture`` from
+``rst_n`` to ``u_intake.credit_count[5]`` (+44.0 ps in ``func``, from
+``fab_snp_addr[41]`` to its input register), and the worst hold slack
++3.4 ps, on a scan link between two dispatch machines
+(``u_dispatch.gen_machine[31].tag_q[3]`` to
+``u_dispatch.gen_machine[10].tag_q[3]``). In the bank (72 of 72) they were
++55.0 ps and +10.3 ps.
 Release 1.2 had +27.6 ps and +11.9 ps at the top and +51.3 ps and +13.5 ps
 in the bank (signoff_03).
 
@@ -549,11 +565,12 @@ The Niccolite-STQ Interface, section 11, gives the full protocol.
 ``make handoff`` writes the views of the bank and of the top from their
 final databases into ``build/handoff/stq_bank/`` and
 ``build/handoff/stq_top/``, and then runs the pin check of section 10.2.
-The views of release 1.3 are those of handoff_06, written from the layouts
-of signoff_04 for the bank and the top. Release 1.3 has no ECO level, so
+The views of release 1.5 are those of handoff_08, written from the layouts
+of signoff_06 for the bank and the top. Release 1.5 has no ECO level, so
 its views hold no ECO list, and its spare maps have no column ``used``. The
-``MANIFEST`` of each level names commit dbdbb3b, at which ``make handoff``
-ran on the build of commit 1f44345 (see the opening of these notes). The
+``MANIFEST`` of each level names commit e95255a, at which ``make handoff``
+ran on the build of signoff_06, with "work tree changed", because the
+record run had renewed the run table ``runs/signoff.csv``. The
 views of release 1.2 are those of release_1.2, written from the layouts
 of signoff_03 at that release's commit. There the changed top was a level
 of its own (``stq_top_eco``), whose views added the ECO list (``eco_list.txt``
@@ -599,12 +616,12 @@ File                            Level  Corner or mode   Use
 =============================== ====== ================ ================================================
 
 The GDS is the flow's merged layout. Sign-off's drc and lvs checks passed
-on the GDS of both levels (signoff_04). The register files
+on the GDS of both levels (signoff_06). The register files
 ``fakeregfile_64x64`` and ``fakeregfile_128x64`` are empty cells in it,
 because the kit ships no layout for them, and the chip must supply their
 layout under those cell names. A physical-only cell is one whose master has
-no signal pin: 25,391 fill, tap and decap cells in the bank and 82,132 in the
-top are left out of ``LEVEL.v`` (handoff_06).
+no signal pin: 25,390 fill, tap and decap cells in the bank and 83,608 in the
+top are left out of ``LEVEL.v`` (handoff_08).
 
 The timing views of each corner were written in a session of their own from
 the final database with its extracted wires, from constraints without a
@@ -617,7 +634,7 @@ own driving cell (``BUFx4_ASAP7_75t_L``) and load (10 fF), which the chip
 replaces with its own. In release 1.0 the four flat constraint files of
 each level were read back with its netlist and SPEF in a fresh timing
 session without error (run record handoff_03). That read-back is not part
-of ``make handoff`` and was not repeated on the views of release 1.3.
+of ``make handoff`` and was not repeated on the views of release 1.5.
 
 10.2 Pin check
 --------------
@@ -628,7 +645,7 @@ the kit's views, together with the final DEF. It holds every pin to the RTL
 ports of the level (names, directions and widths) and every LEF pin to the
 DEF (direction, layer and shape), and checks the supply pins and the size.
 On the views of this section it passed for both levels, with 746 bank pins
-and 2,160 top pins (handoff_06). ``make check-handoff-bad`` runs it on the
+and 2,160 top pins (handoff_08). ``make check-handoff-bad`` runs it on the
 top's LEF with one pin renamed, where it fails (run record handoff_01 of
 release 1.0, not run again).
 
@@ -641,8 +658,8 @@ level's rows, one cell of each kind below in a group, stacked one cell a
 row. Each group has one tie cell (``TIELOx1``) that holds every input of the
 group low. The outputs are open, and each spare flop's clock pin is tied
 low, so that it loads no clock tree. The count of each kind in the layouts
-of signoff_04 is given below, as the hand-off's ``spare_cells.txt`` of
-each level lists it (handoff_06). Release 1.3 uses no spare cell.
+of signoff_06 is given below, as the hand-off's ``spare_cells.txt`` of
+each level lists it (handoff_08). Release 1.5 uses no spare cell.
 
 ====== ========================== ====== ======
 Kind   Cell                       Bank   Top
@@ -673,8 +690,8 @@ its cell, lower left corner and orientation. The gates and tie nets are
 dont_touch. The flops are not, because a dont_touch flop stops the clock
 tree builder, and ``make check-spares`` holds every spare of the final
 layouts to the cell and place it was inserted with, within 5 um. In
-signoff_04 it found all 216 spares of the bank and all 531 of the top on
-their own cells, the farthest of them 1.00 um (bank) and 2.26 um
+signoff_06 it found all 216 spares of the bank and all 531 of the top on
+their own cells, the farthest of them 1.19 um (bank) and 2.86 um
 (top) from where it was inserted.
 
 An ECO that uses a spare disconnects the inputs it needs from the group's
@@ -776,30 +793,23 @@ The hand-off has the limits listed below.
   power and IR drop) is therefore an estimate.
 * The kit has one set of extraction rules, so one SPEF serves all three
   corners, and the wires do not change with the corner.
-* One ring input path, from ``ring_westbound_in[7]``, has 174.8 um of
-  routed wire over a span of 144.4 um (1.21 times), so the floorplan check
-  of signoff_04 fails on it against its limit of 1.2. Its long net runs
-  13 um on M7 between x = 184 and 220 um, over the east end of ``u_bank2``
-  and the channel to ``u_bank3``, where other nets cross the ring's band
-  (run record top_route_13_01). The miss stands in the project's pending
-  list with that record's three attempts.
 * The supply grid and bump places of section 7 are those of signoff_02,
-  kept in signoff_04, and the chip's bump map must follow them.
-* The top's global route ends with 3 tracks of overflow and the bank's
-  with 10 (signoff_04), against 169 and 39 in release 1.2. The supply stacks
-  over the third line buffer register file are unchanged. The overflow
-  fell because the repairs no longer place buffers in the register file
-  columns of the south band, so no supply change and no hand estimate of
-  its IR drop were needed (run record top_route_13_01). The detailed
-  router ended with 0 violations at both levels.
+  kept in signoff_06, and the chip's bump map must follow them.
+* The top's global route ends with 43 tracks of overflow and the bank's
+  with 22 (signoff_06), against 169 and 39 in release 1.2 (signoff_03). The
+  fall from release 1.2 came from repairs that no longer place buffers in
+  the register file columns of the south band (run record top_route_13_01),
+  so the supply stacks over the third line buffer register file stay as
+  they were. The detailed router ended with 0 violations at both levels
+  (signoff_06).
 * Sign-off's drc check reads a sample of each layout's windows (36 of 78 in
   the bank, 116 of 580 at the top) and does not judge the rules that stock
-  blocks also break. In signoff_04 these were 30,145 markers of 9 rules in
-  the bank's windows and 111,221 markers of 16 rules in the top's. Among
+  blocks also break. In signoff_06 these were 29,971 markers of 10 rules in
+  the bank's windows and 111,389 markers of 16 rules in the top's. Among
   them, the register file vias of section 7.1 carry V4.M5.AUX.2 markers (a
-  cut narrower than its M5 wire), of which the top's windows hold 29,457.
+  cut narrower than its M5 wire), of which the top's windows hold 29,463.
   How these split between the banks' register file vias, those of the line
-  buffer and the rest of the top was not measured in release 1.3. In
+  buffer and the rest of the top was not measured in release 1.5. In
   signoff_02 the bank's own windows held none, and of the 28,843 in the
   top's windows 486 lay at the banks' register file vias, 729 at those of
   the line buffer's four register files and 27,628 elsewhere in the top.

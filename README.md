@@ -380,6 +380,11 @@ the project's pending list is empty.
   the ECO stage against sign-off's +39.8 ps in release 1.5, route_15_01 and
   signoff_06; +40.7 against +55.1 ps in release 1.3), so the power
   recovery's margin leaves that much unspent.
+* The pins of the north and south edges other than `clk` and the scan pins
+  are placed by the pin placer at each layout, so their places differ
+  between releases (`tap_tck` stands 22 um further west in release 1.5
+  than in 1.3, Integration Notes section 5), and a chip must take them from
+  each release's views.
 * The clock tree of the top took between 727 and 1,301 cells in trials
   with nearly the same placement (top_route_13_01); the cause was not
   found.
