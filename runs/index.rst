@@ -83,6 +83,8 @@ route_15_01      final top      +35.1    0        +3.9     43         0         
 signoff_06       sign-off bank  +55.0    0        +10.3    --         0         3,189
 signoff_06       sign-off top   +39.8    0        +3.4     --         0         6,704
 handoff_08       hand-off       --       --       --       --         --        --
+release_1.5      release bank   +55.0    0        +10.3    --         0         3,189
+release_1.5      release top    +39.8    0        +3.4     --         0         6,704
 ================ ============== ======== ======== ======== ========== ========= ===========
 
 The hold figures of the placement runs are taken with ideal clocks. The
@@ -251,3 +253,6 @@ signoff_06 is the one ``make -j2 signoff SIGNOFF_FLAGS=--record`` of
 release 1.5, from a clean checkout of commit e95255a and an empty build
 folder. Both levels passed sign-off and every own check passed. handoff_08
 gives the hand-off views written on its build.
+
+release_1.5 gives the release runs of both levels on the build of
+signoff_06.

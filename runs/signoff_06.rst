@@ -100,6 +100,6 @@ DEF is unchanged, and the floorplan picture shows no wires.
 ==============
 
 No release run (``--release``) was made on this build before this record;
-handoff_08 follows on it. The ring link's hold figures are at the slow
+handoff_08 and release_1.5 follow on it. The ring link's hold figures are at the slow
 corner only. The register files have typical timing views, so paths and
 power through them are estimates, as sign-off notes.

@@ -26,8 +26,9 @@ placed beside the locked limits and pending list, built both levels, ran the
 bank's whole sign-off run (SIGNOFF PASS, 28 checks), the top's (SIGNOFF
 PASS, 29 checks, goals, drc, levels and mutants among them) and the own
 checks, which all passed, and ended with status 0 (run record signoff_06).
-The project's pending list is empty. Later commits change only documents
-and run records.
+The release runs (`--release`) of both levels on the same build passed too
+(run record release_1.5). The project's pending list is empty. Later
+commits change only documents and run records.
 
 ## Targets and results
 
@@ -106,7 +107,7 @@ commit is what identifies a release.
 | 1.2 | `v1.2` | e8da828 | metal-only ECO on the routed 1.1 top for `STATUS.QUEUE_EMPTY` | signoff_03, release_1.2 |
 | 1.3 | `v1.3` | 1f44345 | area and power respin of both levels from the 1.2 function | signoff_04, release_1.3, handoff_06 |
 | 1.4 | `v1.4` | bb90cfc | four function faults mended, both levels laid out again | signoff_05, route_14_01, handoff_07 |
-| 1.5 | `v1.5` | e95255a | the top laid out again with the ring link's long nets bounded in length | signoff_06, route_15_01, handoff_08 |
+| 1.5 | `v1.5` | e95255a | the top laid out again with the ring link's long nets bounded in length | signoff_06, route_15_01, handoff_08, release_1.5 |
 
 For releases 1.3 to 1.5 the commit is that of the record run, and the tag
 marks the later commit with its records and documents, whose build inputs
