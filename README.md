@@ -119,9 +119,9 @@ for the function mends of release 1.4; an older commit's lock check may fail
 beside it. The steps
 are the same for every release.
 
-1. Clone the repository into a folder that has no lock folder beside it,
-   and check out the release's commit (`git checkout 9d480fb`, `28dd5f2` or
-   `e8da828`).
+1. Clone the repository, beside the lock folder for releases 1.4 and 1.5
+   and into a folder without one for the older releases, and check out the
+   release's commit (for example `git checkout e95255a`).
 2. Make `build/` a link to an empty folder.
 3. Run `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=4`, then
    `make handoff`.
@@ -131,7 +131,8 @@ bank_route_05 and top_route_07. For 1.1 it is the command of signoff_02. For
 1.2 it is the command of signoff_03: it builds both 1.1 levels, makes the
 changed top from the patches in that commit's `eco/` folder, and signs off
 the bank and the changed top. At that commit `make signoff-top` runs the 1.1
-top's own sign-off. The thread count is part of the result, because the
+top's own sign-off. For 1.5 it is the command of signoff_06, which ran
+through in one go. The thread count is part of the result, because the
 layout tools give the same layout again only at the same count.
 
 ## Release 1.5
